@@ -1,0 +1,1278 @@
+==================================
+Archerfish-BIN block specification
+==================================
+
+Archerfish-BIN (``afbin``) is the primitive binner of a headset GPU. It takes clip-space
+triangles from the geometry engine, projects each one into up to eight lens-matched viewports
+(four quadrants per eye), and sorts the result into per-bin lists of setup records. At the end
+of each batch it sends the lists to the rasterizer bin by bin. The block is one flat partition
+in ASAP7 with a 1.1 GHz core clock (``clk``, 909 ps) and a 100 MHz APB clock (``pclk``), which
+are asynchronous to each other.
+
+This document is the reference for the RTL, the reference model and the testbench. Where it
+gives a number or a rule, the model implements exactly that, and the bench compares the RTL
+against the model's output beat for beat.
+
+Overview
+========
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Parameter
+     - Value
+     - Notes
+   * - ``NUM_LANES``
+     - 2
+     - Clip and setup lanes. 1 to 3 are accepted after trial synthesis.
+   * - Viewports
+     - 8
+     - Viewports 0 to 3 are the quadrants of one eye, 4 to 7 of the other.
+   * - Viewport size
+     - 1024 x 1024 px
+     - Screen positions are signed 16.8 fixed point, so the viewport is [0, 2^18) per axis.
+   * - Bins per viewport
+     - 16 x 16
+     - A bin is 64 x 64 px (2^14 in fixed point). Bin number = by * 16 + bx.
+   * - Record IDs per batch
+     - 512
+     - An ordinary pair takes 1, an extended pair takes 2.
+   * - Chunks per viewport per batch
+     - 512
+     - A chunk holds five list entries and a next pointer.
+   * - Input FIFO
+     - 64 primitives
+     - Bypassed when empty, so an idle block adds 1 cycle.
+
+Data flow
+---------
+
+A primitive passes these units in order.
+
+#. The input FIFO (``ifq``) takes one primitive per handshake. ``geo_data`` and ``geo_valid``
+   go straight into flops and ``geo_ready`` comes straight from a flop.
+#. The replicator (``rep``) expands the primitive into one primitive-viewport pair per set bit
+   of its viewport mask, lowest viewport first, and issues the pairs to the lanes in strict
+   rotation (lane 0, 1, ..., ``NUM_LANES`` - 1, 0, ...). It starts each pair's plane-table read
+   and tags the pair with the table buffer it reads.
+#. Each lane (``lane[i]``) sets up one vertex per cycle, so it takes one pair every 3 cycles. It
+   computes the lens w', the outcodes, the guard-band test, the projection to 16.8 fixed point,
+   then the pair's area, facing, bin box and edge equations.
+#. Each lane's bin walker (``walk[i]``) tests 2 x 2 groups of bins against the pair and queues
+   the hits, then ends the pair with an end-of-pair marker.
+#. Admission (``adm``) takes lane results in issue order, one per cycle, gives each pair its
+   record IDs and its chunk reservation, and writes its record into the record store (``rec``).
+#. The crossbar (``xbar``) passes hits from the lanes to the viewport writers. Each writer takes
+   hits from the lane whose pair is next for its viewport in admission order.
+#. The bin-list writers (``blw[v]``, one per viewport) append one entry per cycle to the per-bin
+   lists in the head/tail tables and chunk pools.
+#. Release (``rel``) walks the lists when a batch closes and sends one beat per cycle through a
+   two-entry output buffer (``out``) to the rasterizer.
+
+The APB register block (``regs``) runs on ``pclk``. It writes the plane tables through their
+second port and exchanges control and status with the core through the crossings described in
+`Clocks, resets and crossings`_.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 10 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 909 ps. Enters at the southwest corner.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low.
+   * - ``geo_valid``
+     - in
+     - 1
+     - ``clk``
+     - Primitive offered.
+   * - ``geo_ready``
+     - out
+     - 1
+     - ``clk``
+     - Primitive accepted when high together with ``geo_valid``. Driven from a flop.
+   * - ``geo_data``
+     - in
+     - 416
+     - ``clk``
+     - Primitive, layout in `Primitive input`_. Captured in flops.
+   * - ``rast_valid``
+     - out
+     - 1
+     - ``clk``
+     - Beat offered. Driven from a flop.
+   * - ``rast_ready``
+     - in
+     - 1
+     - ``clk``
+     - Beat taken when high together with ``rast_valid``. Captured in a flop.
+   * - ``rast_data``
+     - out
+     - 272
+     - ``clk``
+     - Beat, layout in `Output beats`_. Driven from flops.
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to ``clk``.
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low.
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - APB3 byte address.
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB3 control.
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - APB3 write data.
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - APB3 read data.
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - 1 in every access phase (no wait states), 0 while the APB reset is active.
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - 1 on a refused plane-table write, see `Refused writes`_.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable. Also the SE input of every clock gate.
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Takes the synchronised resets straight from the pins.
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - Scan chain inputs. Unused until the chains are stitched.
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - Scan chain outputs. Tied low until the chains are stitched.
+
+Primitive input
+---------------
+
+A primitive is accepted in the cycle where ``geo_valid`` and ``geo_ready`` are both high. The
+coordinates are FP32 clip-space values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - ``geo_data`` bits
+     - Field
+   * - [127:0]
+     - Vertex 0: x [31:0], y [63:32], z [95:64], w [127:96]
+   * - [255:128]
+     - Vertex 1, same layout
+   * - [383:256]
+     - Vertex 2, same layout
+   * - [399:384]
+     - Primitive ID
+   * - [407:400]
+     - Viewport mask, bit v selects viewport v
+   * - [408]
+     - End of batch (EOB)
+   * - [409]
+     - Cull back-facing
+   * - [410]
+     - Cull front-facing
+   * - [415:411]
+     - Reserved. Ignored and not carried.
+
+``geo_ready`` is low while the core is in reset, while the core does not see enable = 1 and
+tables_valid = 1 (see `Plane-table commit`_), while the input FIFO is full, and in the cycle in
+which the FIFO inserts a flush token.
+
+Output beats
+------------
+
+A beat is sent in the cycle where ``rast_valid`` and ``rast_ready`` are both high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - ``rast_data`` bits
+     - Field
+   * - [255:0]
+     - Record (ordinary record, one half of an extended record, or 0 in an empty beat)
+   * - [263:256]
+     - Bin number, by * 16 + bx
+   * - [266:264]
+     - Viewport
+   * - [267]
+     - First in bin. Set on the first beat of each bin.
+   * - [268]
+     - Last in bin. Set on the last beat of each bin.
+   * - [269]
+     - End of batch. Set on the last beat of each batch.
+   * - [270]
+     - Continued. Set on the first beat of an extended record.
+   * - [271]
+     - Empty batch. Set on the single beat of a batch without entries.
+
+An empty beat has viewport 0, bin 0, record 0 and the flags end of batch and empty batch.
+
+Ordinary record
+---------------
+
+A pair that lies in front of the eye and inside the guard band gets one 256-bit record with its
+screen positions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Record bits
+     - Field
+   * - [23:0], [47:24]
+     - X0, Y0: vertex 0 screen position, signed 16.8 fixed point
+   * - [71:48], [95:72]
+     - X1, Y1
+   * - [119:96], [143:120]
+     - X2, Y2
+   * - [175:144]
+     - Z0: FP32 z / w' of vertex 0
+   * - [207:176]
+     - Z1
+   * - [239:208]
+     - Z2
+   * - [255:240]
+     - Primitive ID
+
+Extended record
+---------------
+
+A pair that crosses the near plane or leaves the guard band has no valid projection. It gets two
+consecutive record IDs n and n + 1 and goes out as two beats, the first flagged continued. The
+record carries homogeneous screen coordinates Xh = sx * x + ox * w' and Yh = sy * y + oy * w',
+so the rasterizer needs no viewport transform and a later table commit cannot change the
+record's meaning.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Beat
+     - Record bits
+     - Field
+   * - 1 (ID n)
+     - [127:0]
+     - Vertex 0: Xh [31:0], Yh [63:32], z [95:64], w' [127:96]
+   * - 1 (ID n)
+     - [255:128]
+     - Vertex 1, same layout
+   * - 2 (ID n + 1)
+     - [127:0]
+     - Vertex 2, same layout
+   * - 2 (ID n + 1)
+     - [143:128]
+     - Primitive ID
+   * - 2 (ID n + 1)
+     - [146:144]
+     - Primitive flags ``geo_data[410:408]`` as received, EOB included on every pair
+   * - 2 (ID n + 1)
+     - [255:147]
+     - Zero
+
+The z field is the vertex's clip-space z exactly as received. The w' field is the lens w' of
+step 1 in `Per vertex`_, and Xh and Yh are the results of step 5. The reserved primitive flags
+[415:411] are not carried, so record bits [151:147] are zero.
+
+Floating-point arithmetic
+=========================
+
+Every FP32 operation of the lanes is defined here bit for bit. The model in ``model/fp32.py``
+implements exactly these rules, and you can compare a single result with
+``python3 model/fp32.py OP HEXA [HEXB]`` (for example ``python3 model/fp32.py fmul 3fc00000
+40000000`` prints ``40400000``). Comparisons print 0 or 1 and ``f2fix`` prints the 24-bit two's
+complement value.
+
+Common rules
+------------
+
+These rules apply to every operation.
+
+* An input denormal is read as zero of the same sign.
+* Any NaN input gives the canonical NaN 0x7FC00000.
+* A result is rounded to nearest, ties to even, to 24 significant bits with an unbounded
+  exponent. A rounded biased exponent above 254 gives infinity of the result's sign
+  (0x7F800000 | sign). A rounded biased exponent below 1 gives zero of the result's sign. The
+  flush to zero is decided after rounding, so a product that rounds up to 2^-126 stays normal.
+
+Operations
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Operation
+     - Definition
+   * - ``fmul(a, b)``
+     - Exact product, rounded by the common rules. inf * 0 is NaN. inf * (finite nonzero) is
+       infinity. zero * finite is zero. The sign is the XOR of the operand signs.
+   * - ``fadd(a, b)``
+     - Exact sum, rounded by the common rules. inf + (-inf) is NaN and inf + x is inf. An exact
+       zero sum of nonzero operands is +0. (+0) + (+0) = +0, (-0) + (-0) = -0 and (+0) + (-0) =
+       +0. x + 0 = x.
+   * - ``fneg(a)``
+     - Flips the sign bit, also of a NaN. The next operation canonicalises the NaN.
+   * - ``fabs(a)``
+     - Clears the sign bit.
+   * - ``flt``, ``fgt``, ``fge``
+     - IEEE ordered comparisons after the denormal-to-zero rule. -0 equals +0. Any NaN operand
+       gives false.
+   * - ``frcp(a)``
+     - Reciprocal from a table and one Newton step, truncated. Defined below.
+   * - ``f2fix(a)``
+     - a * 256 rounded to nearest, ties to even, saturated to [-2^23, 2^23 - 1]. NaN gives 0,
+       +inf gives 2^23 - 1, -inf gives -2^23, zero and denormal give 0.
+
+Reciprocal
+----------
+
+``frcp`` is not IEEE-rounded. For a NaN input it returns NaN. A zero or denormal input gives
+infinity of the same sign, and an infinite input gives zero of the same sign. For a normal input
+with sign s, biased exponent e (1 to 254), fraction f (23 bits) and M = 2^23 + f, the result is
+built as follows.
+
+#. If f = 0, the result has biased exponent 254 - e and fraction 0. A result exponent below 1
+   gives zero of sign s.
+#. Otherwise take the table index i = f[22:15] (8 bits) and the 16-bit seed
+   T = floor((2^26 + (513 + 2i)) / (2 * (513 + 2i))), which is 2^25 / (513 + 2i) rounded half up.
+   T runs from 65408 (i = 0) to 32800 (i = 255).
+#. P = M * T (40 bits), E = 2^40 - P, E1 = floor(E / 2^14), R = T * E1 (42 bits).
+#. If R[40] = 1, the fraction is R[39:17] and the biased exponent is 253 - e. Otherwise the
+   fraction is R[38:16] and the biased exponent is 252 - e. R[41] is never set and R[39] is set
+   whenever R[40] is clear.
+#. The fraction is truncated, not rounded. A biased exponent below 1 gives zero of sign s.
+
+As a worked example, frcp(3.0) = frcp(0x40400000) has i = 128, T = 43634, P = 549042782208,
+E1 = 33597952, R = 0x155552FB400 with R[40] = 1, so the result is 0x3EAAAA97 (0.33333275). Over
+all 2^23 - 1 nonzero fractions the result is never above the exact reciprocal and its relative
+error is at most 3.85e-6 (exhaustive sweep of the model).
+
+Lane algorithm
+==============
+
+Each pair has three vertices (x, y, z, w), a viewport v, the plane-table buffer it was tagged
+with, and the primitive's flags. The lane reads the viewport's entry from its plane table and the
+global guard-band factors gx and gy from the registers GUARD_X and GUARD_Y.
+
+.. list-table:: Plane-table word at address {b, v[2:0], k[1:0]}
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Word k
+     - Bits [31:0]
+     - Bits [63:32]
+   * - 0
+     - A (lens tilt in x)
+     - B (lens tilt in y)
+   * - 1
+     - sx (viewport scale in x, px)
+     - sy (viewport scale in y, px)
+   * - 2
+     - ox (viewport offset in x, px)
+     - oy (viewport offset in y, px)
+   * - 3
+     - Reserved
+     - Reserved
+
+Per vertex
+----------
+
+The lane computes these values in exactly this order of operations.
+
+#. w' = fadd(fadd(w, fmul(A, x)), fmul(B, y)).
+#. Outcodes. L = flt(x, fneg(w')), R = fgt(x, w'), D = flt(y, fneg(w')), U = fgt(y, w'),
+   N = NOT(fge(z, +0) AND fgt(w', +0)), F = fgt(z, w'). A NaN anywhere makes the comparisons
+   false, so N is set and the other codes are clear.
+#. Guard band. G = fgt(fabs(x), fmul(gx, w')) OR fgt(fabs(y), fmul(gy, w')).
+#. Projection. r = frcp(w'), X = f2fix(fadd(fmul(fmul(x, sx), r), ox)),
+   Y = f2fix(fadd(fmul(fmul(y, sy), r), oy)), Zs = fmul(z, r). The scale is applied before the
+   multiply by 1/w'.
+#. Homogeneous screen coordinates. Xh = fadd(fmul(x, sx), fmul(ox, w')),
+   Yh = fadd(fmul(y, sy), fmul(oy, w')).
+
+Per pair
+--------
+
+The lane decides each pair in this order.
+
+#. Trivial reject. If all three vertices have the same one of L, R, D, U, N or F set, the pair
+   becomes a null token.
+#. Extended pair. If any vertex has N or G set, the pair is extended. It is never culled for
+   facing or area (see `Facing of extended pairs`_). Its box is the whole viewport (bx and by 0
+   to 15), its reserve is 256, it takes two record IDs, and it hits all 256 bins.
+#. Area. For an ordinary pair, area2 = (X1 - X0) * (Y2 - Y0) - (X2 - X0) * (Y1 - Y0), an exact
+   51-bit signed integer. area2 = 0 gives a null token.
+#. Facing. The pair is front-facing when area2 > 0. Flag 409 set with area2 < 0 gives a null
+   token, and flag 410 set with area2 > 0 gives a null token.
+#. Pixel box. xmin, xmax, ymin and ymax are taken over X and Y. If xmax < 0, xmin >= 2^18,
+   ymax < 0 or ymin >= 2^18, the pair is outside the viewport and becomes a null token.
+#. Bin box. bx0 = clamp(xmin >>> 14, 0, 15) and bx1 = clamp(xmax >>> 14, 0, 15), with an
+   arithmetic shift, and by0 and by1 likewise from y. The pair's reserve is
+   (bx1 - bx0 + 1) * (by1 - by0 + 1).
+#. Edges. Let s = +1 if area2 > 0, else -1. For edge k from Vi to Vj, with (i, j) = (0, 1),
+   (1, 2), (2, 0), a_k = s * (Yi - Yj), b_k = s * (Xj - Xi) and c_k = -(a_k * Xi + b_k * Yi).
+   E_k(x, y) = a_k * x + b_k * y + c_k with x and y in 1/256 px, and the inside is E_k >= 0.
+
+A null token keeps its slot in the lane rotation and in the issue order, and carries the pair's
+end-of-batch flag.
+
+Facing of extended pairs
+------------------------
+
+The lane does not compute the facing of an extended pair. Such a pair is kept whatever its
+facing and whatever the cull flags, and the rasterizer culls it. The sign of det[x y w'] would
+be wrong under a mirrored viewport (sy < 0), so culling on it could drop a visible pair.
+
+Bin hit test
+------------
+
+Bin (bx, by) is hit when it lies inside the bin box and, for every edge k, the largest E_k over
+the four corners of the closed square [bx * 2^14, (bx + 1) * 2^14] x [by * 2^14, (by + 1) * 2^14]
+is at least 0. The corner x is (bx + 1) * 2^14 where a_k > 0, else bx * 2^14, and the corner y
+is chosen likewise from b_k.
+
+With the box clipping, this test is exact for a triangle against the closed square (a
+separating-axis test over the three edge normals and the two axes). The same test applied to a
+block of bins clipped to the box is therefore exact too, so a descent over 8 x 8, 4 x 4 and
+2 x 2 blocks clipped to the box never backtracks. The walker uses this descent to find a hit
+group within 3 cycles for every pair that overlaps its viewport, emits it, then walks the rest
+of the box in 2 x 2 groups, one group per cycle. The order of the hits within one pair is free,
+because each bin receives at most one entry per pair. Every walk ends with an end-of-pair
+marker, with or without hits.
+
+Batches
+=======
+
+A batch is the set of pairs admitted between two closes. Its lists are released only after it
+closes, so the rasterizer sees each batch complete and in bin order.
+
+Replication and null tokens
+---------------------------
+
+The replicator issues one pair per set mask bit, lowest viewport first, and puts the primitive's
+end-of-batch flag on the last pair only. A primitive with mask 0 issues one null token that
+carries the flags. Null tokens from the replicator and from the lanes (reject, zero area,
+facing, outside the viewport) go through admission in their slots. They take no record ID and no
+chunk, and a null token that carries end of batch closes the batch. So a batch can end on a
+culled or rejected primitive, and no pair can overtake another in a bin.
+
+Admission
+---------
+
+Admission takes lane results in the issue rotation, one per cycle. For each pair that is not a
+null token, let need be 1 (ordinary) or 2 (extended) and reserve the pair's box size. The pair
+is admitted when both of these hold:
+
+* ids_used + need <= 512, where ids_used counts the record IDs given out in this batch.
+* next_free[v] + outstanding[v] + reserve <= 512, where next_free[v] is viewport v's chunk
+  allocator and outstanding[v] is the sum of the reserves of admitted pairs of v whose
+  end-of-pair marker has not yet passed ``blw[v]``.
+
+An admitted pair gets the IDs ids_used (and ids_used + 1 if extended). Its record is written to
+the record store and its reserve is added to outstanding[v]. When its end-of-pair marker passes
+``blw[v]``, the reserve is removed from outstanding[v] and the chunks that its appends allocated
+stay in next_free[v].
+
+A pair that is not admissible waits until every older pair has finished. With every older pair
+finished, the batch closes in front of the pair when ids_used + need > 512 or
+chunks_used[v] + reserve > 512, where chunks_used[v] is the number of chunks the batch has
+allocated in viewport v. The pair is then admitted into the new batch, which it always fits,
+because a pair needs at most 2 IDs and 256 chunks. Nothing younger is admitted in between. The
+result does not depend on timing, so the model applies this rule with every older pair finished.
+
+Close causes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Cause
+     - When the batch closes
+   * - End of batch
+     - After a pair or null token that carries the end-of-batch flag is admitted.
+   * - Record store full
+     - In front of a pair with ids_used + need > 512.
+   * - Pool short
+     - In front of a pair of viewport v with chunks_used[v] + reserve > 512 while no older pair
+       of v is in flight.
+   * - Flush
+     - After the flush token, which behaves like a mask-0 primitive with end of batch.
+
+Bin-list writer
+---------------
+
+Each viewport writer appends one entry e = {extended, first ID} per cycle. The entry is 10 bits:
+the extended flag in bit 9 and the first record ID in bits [8:0]. For an append to bin b, the
+writer does the following.
+
+* Bin not yet touched in this batch. head = tail = next_free (one allocation), npending = 1,
+  pending[0] = e, touched[b] = 1.
+* Bin touched and npending < 4. pending[npending] = e and npending is incremented.
+* Bin touched and npending = 4. The writer writes the chunk with ids = (pending[0..3], e) and
+  next = next_free at address tail, then sets tail = next_free (one allocation) and npending = 0.
+
+A bin with n entries therefore uses 1 + floor(n / 5) chunks. Back-to-back appends to one bin
+bypass the word in flight, so the writer sustains one append per cycle to a single bin.
+
+.. list-table:: Head/tail word (``ht_word_t``), one per bin
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Field
+   * - [8:0]
+     - head chunk
+   * - [17:9]
+     - tail chunk
+   * - [20:18]
+     - npending
+   * - [60:21]
+     - pending[0..3], pending[k] in bits [30 + 10k : 21 + 10k]
+   * - [63:61]
+     - Unused
+
+.. list-table:: Chunk (``chunk_t``)
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Field
+   * - [49:0]
+     - ids[0..4], ids[k] in bits [9 + 10k : 10k]
+   * - [58:50]
+     - next chunk
+   * - [63:59]
+     - Unused
+
+Even bins go to head/tail table 0 and odd bins to table 1, at address bin[7:1]. Chunk c goes to
+pool c[8] at address c[7:0]. Record ID n goes to bank n[8] at address n[7:0], with record bits
+[127:0] and [255:128] in the bank's two halves.
+
+Release
+-------
+
+After the batch closes and every admitted pair's end-of-pair marker has passed its writer, the
+release unit sends the lists in this order.
+
+#. Viewports 0 to 7.
+#. Within a viewport, the touched bins in increasing bin number.
+#. Within a bin, the entries in append order, which is the full chunks from the head followed by
+   the pending entries.
+
+An ordinary entry gives one beat. An extended entry gives two beats, IDs n and n + 1, with the
+first flagged continued. First in bin marks the first beat of a bin, last in bin the last beat
+of a bin, and end of batch the last beat of the batch. A batch without entries (for example one
+closed by end of batch on a culled primitive, or one whose pairs all had no hit) gives the single
+empty beat. Then the touched maps clear, the allocators reset and admission resumes.
+
+Flush
+-----
+
+Writing 1 to CTRL[1] requests a flush. The request crosses to the core, where the input FIFO
+inserts a flush token (a null primitive with mask 0, flags EOB and ID 0) behind every primitive
+accepted before the request arrived. ``geo_ready`` is low in the cycle of the insertion. The token
+closes the batch like an end-of-batch flag, so no queued primitive is stranded, and a flush on an
+already empty batch gives one empty beat. The token is not counted in PRIMS. A flush with
+enable = 0 is still carried out. If you need to know exactly which primitives the flush
+follows, leave at least 32 ``clk`` cycles between the last accepted primitive and the flush
+write.
+
+Registers
+=========
+
+The APB block is an APB3 slave on ``pclk`` with 32-bit word-aligned registers. Addresses that
+are not listed read 0 and ignore writes without an error. Writes to read-only registers are
+ignored without an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 8 14 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - [0] enable. Writing 1 to [1] requests a flush and writing 1 to [2] requests a commit.
+       Bits [2:1] read 0.
+   * - 0x004
+     - STATUS
+     - RO
+     - 0
+     - See `STATUS fields`_.
+   * - 0x008
+     - GUARD_X
+     - RW
+     - 0x40800000
+     - FP32 guard-band factor gx (4.0).
+   * - 0x00C
+     - GUARD_Y
+     - RW
+     - 0x40800000
+     - FP32 guard-band factor gy (4.0).
+   * - 0x010
+     - PROBE_ID
+     - RW
+     - 0
+     - [15:0] primitive ID to time. A write arms the probe and clears PROBE_CYCLES. Bits
+       [31:16] read 0.
+   * - 0x014
+     - PROBE_CYCLES
+     - RO
+     - 0
+     - [15:0] cycles from acceptance to the first append of the probed primitive, [31] valid.
+   * - 0x020
+     - PRIMS
+     - RO
+     - 0
+     - Primitives accepted at the ``geo_*`` handshake.
+   * - 0x024
+     - PAIRS
+     - RO
+     - 0
+     - Pairs admitted (ordinary and extended, not null tokens).
+   * - 0x028
+     - BEATS
+     - RO
+     - 0
+     - Beats sent on ``rast_*``.
+   * - 0x02C
+     - BATCHES
+     - RO
+     - 0
+     - Batches released, empty batches included.
+   * - 0x800 to 0x9FC
+     - PLANE
+     - WO
+     - none
+     - Plane-table window into the shadow buffer. Reads give 0.
+
+GUARD_X, GUARD_Y, enable and PROBE_ID reach the core through the configuration crossing. Change
+them only while the block is idle. STATUS, PROBE_CYCLES and the counters are snapshots that the
+status crossing refreshes, so they lag the core by a few ``pclk`` cycles. The counters are 32
+bits wide, wrap, and are cleared by the core reset only.
+
+STATUS fields
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Bit
+     - Meaning
+   * - [0]
+     - Active buffer index, as seen through the status crossing.
+   * - [1]
+     - tables_valid. Set by a completed commit, cleared by the core reset.
+   * - [2]
+     - Commit pending. 1 from the commit write until the core's acknowledge returns.
+   * - [3]
+     - Index known to APB. Reads the flag as it was before this read (see below).
+   * - [4]
+     - Core enabled, as seen through the status crossing.
+   * - [5]
+     - Busy. 1 while a primitive, token, pair, hit or beat is anywhere between the input FIFO
+       and the output buffer, or a release is in progress.
+
+After either reset the index is unknown to APB. A STATUS read made after the status crossing
+has refreshed its snapshot makes it known, and that read returns [3] = 0. Later reads return
+[3] = 1. To start, wait at least 256 ``clk`` cycles after both resets end, read STATUS once, and
+then write the plane tables.
+
+Plane-table window
+------------------
+
+A write to the PLANE window goes to the shadow buffer (the buffer that is not active) of every
+lane's table at the same time. The address selects the table word and half:
+
+* Address bits [7:5] are the viewport.
+* Address bits [4:3] are the word k.
+* Address bit [2] is the half, 0 for bits [31:0] and 1 for bits [63:32].
+
+Address bit [8] is not decoded, so 0x900 to 0x9FC alias 0x800 to 0x8FC. The macro write mask
+limits the write to the selected half. The tables are not reset, so you must write every word 0
+to 2 of every viewport that primitives will use before the first commit, and again after each
+core reset.
+
+Refused writes
+--------------
+
+A PLANE write completes with ``apb_pslverr`` = 1 and leaves the table unchanged in either of two
+cases:
+
+* A commit is pending (STATUS[2] = 1).
+* The index is unknown to APB (after either reset, until the STATUS read described above).
+
+The write that directly follows the commit write, with no idle ``pclk`` cycle between the two
+transfers, is always refused, because the acknowledge needs at least two ``pclk`` synchroniser
+stages to return. Other registers never give an error.
+
+Plane-table commit
+------------------
+
+You change the tables with this sequence.
+
+#. Write the new words into the shadow buffer through the PLANE window.
+#. Write CTRL with [2] = 1 (keep [0] = 1 to stay enabled).
+#. The core swaps the active index at the next primitive boundary, when the replicator is
+   between primitives, so every pair of one primitive reads the same buffer.
+#. The core waits until no pair tagged with the old buffer still has table reads to do, sets
+   tables_valid and acknowledges. STATUS[2] returns to 0.
+
+A commit request while one is pending is ignored. ``geo_ready`` stays low until the core sees
+enable = 1 and tables_valid = 1, so after reset the block accepts nothing until you have written
+and committed the tables and set enable. Ordinary records hold screen positions and extended
+records hold Xh and Yh, so a commit in the middle of a batch does not change records already
+admitted.
+
+Latency probe
+-------------
+
+A write to PROBE_ID arms the probe and clears PROBE_CYCLES. The first primitive accepted after
+that whose ID matches is timed. PROBE_CYCLES[15:0] then holds the number of ``clk`` cycles from
+its ``geo_*`` handshake to the first append of any of its pairs by a writer, and [31] is set.
+Later primitives with the same ID are not timed until PROBE_ID is written again. A timed
+primitive without any hit leaves [31] clear.
+
+Clocks, resets and crossings
+============================
+
+Clocks
+------
+
+``clk`` drives every core flop, clock gate and SRAM clock pin, except the write ports of the
+plane tables, which run on ``pclk``. There are no generated clocks. Clock gating uses the
+wrapper ``afbin_icg`` (ICGx1_ASAP7_75t_R with SE = ``scan_en``). Each gate's enable is the
+functional enable ORed with its domain's synchronised reset, so a synchronous reset reaches the
+registers behind a closed gate.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Signal group
+     - Direction
+     - Method
+   * - enable, GUARD_X, GUARD_Y, PROBE_ID
+     - APB to core
+     - Quasi-static bus behind a request/acknowledge handshake with two-flop synchronisers.
+   * - Flush, commit requests
+     - APB to core
+     - Toggles through two-flop synchronisers.
+   * - Commit acknowledge
+     - Core to APB
+     - Toggle through a two-flop synchroniser.
+   * - STATUS, PROBE_CYCLES, counters
+     - Core to APB
+     - Snapshot handshake, refreshed continuously.
+   * - Plane-table writes
+     - APB to macro
+     - The macro's own ``pclk`` write port, guarded by the commit protocol.
+
+Every crossing flop (toggles, handshake flops and their synchronisers on both sides) is reset by
+either reset. ``rst_n`` is synchronised into ``pclk`` and ``presetn`` into ``clk`` for this
+purpose, so a reset of one domain alone makes no false commit or flush.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous at the pins. Each is synchronised by two flops in each
+clock domain and then distributed through a pipeline of at most three stages. All flops have
+synchronous resets. In ``test_mode`` the synchronised resets come straight from the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Cleared
+     - Kept
+   * - ``rst_n`` alone
+     - Input FIFO, lanes, walkers, open batch, touched maps, allocators, output buffer, counters,
+       probe result and arming, active index (0), tables_valid (0), all crossing flops. ``geo_ready`` and
+       ``rast_valid`` are 0 during the reset.
+     - APB registers (enable, GUARD_X, GUARD_Y, PROBE_ID), which the configuration crossing
+       sends again after the reset. Plane-table contents, which are no longer used.
+   * - ``presetn`` alone
+     - APB registers to their reset values (so enable = 0 and ``geo_ready`` goes low), probe
+       arming and result, commit pending, index known, all crossing flops. ``apb_pready`` is 0 during the reset.
+     - Core state, the open batch, the active index, tables_valid and the counters. Accepted
+       primitives are still binned and released.
+   * - Both
+     - Everything above.
+     -
+
+After a core reset alone, software must read STATUS, write the complete tables, and commit
+again. The open batch is lost without any beat. After an APB reset alone, software must read
+STATUS, write GUARD_X and GUARD_Y if they differ from 4.0, and set enable. No port accepts a
+transfer while the logic behind it is in reset.
+
+Minimum reset length
+--------------------
+
+Each reset must be held low for at least 16 ``pclk`` cycles (160 ns, 176 ``clk`` cycles), alone
+or together with the other. The length covers the slowest chain, which is a reset seen in the
+``pclk`` domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ``pclk`` cycles
+   * - Asynchronous assertion meets the next edge
+     - 1
+   * - Two-flop synchroniser
+     - 2
+   * - Distribution pipeline
+     - 3
+   * - A toggle already inside the far side's synchroniser settles while both sides hold reset
+     - 2
+   * - Total needed
+     - 8
+   * - Margin (factor 2) for the bench and for the reset from a random start state
+     - 8
+   * - Minimum length
+     - 16
+
+In the ``clk`` domain the same chain takes 8 ``clk`` cycles (7.3 ns), well inside the minimum.
+
+Throughput and latency
+======================
+
+Throughput
+----------
+
+Each lane takes one pair every 3 cycles, so two lanes take two pairs per three cycles. For
+primitives that cover one quadrant per eye (mask with one viewport of each eye, such as 0x11)
+that is one primitive per three cycles. The FIFO (reads first, writes in free cycles, bypass
+when empty), admission (one result a cycle), the crossbar and the writers (one append per
+viewport a cycle) are sized not to limit this for one-bin pairs at 1 to 3 lanes.
+
+The ``workload`` bench run prints ``FIGURE pairs_per_kcycle N``. N is accepted primitives times
+viewports per primitive times 1000, divided by the cycles, counted at the ports over the steady
+state of one batch's binning phase (input held valid, FIFO full, ``rast_ready`` high), with
+one-bin primitives that cover one quadrant per eye. The goal is pairs_per_kcycle / lanes >= 320
+(the ideal is 333), so at least 640 at ``NUM_LANES`` = 2. One batch holds at most 512 records,
+which is 256 such primitives, so the run sends 600 primitives in three batches of 200 and
+measures inside a batch.
+
+Latency
+-------
+
+The ``latency`` bench run prints ``FIGURE first_append_cycles N``, the largest PROBE_CYCLES over
+isolated primitives. The goal is at most 30 cycles. The run includes slivers whose first walked
+group misses, overlaps where no vertex lies in the viewport, near-plane and guard-band pairs,
+and primitives whose first pair is rejected. An RTL assertion checks the same bound whenever no
+unit is stalled.
+
+.. list-table:: Latency budget, acceptance to the first append of the first issued pair
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Input flops and FIFO bypass
+     - 2
+   * - Replicator and table read address
+     - 1
+   * - Table read
+     - 1
+   * - Vertex pipeline (w' 6, reciprocal 4, projection and fixed point 3)
+     - 13
+   * - Third vertex
+     - 2
+   * - Edges, cull and box
+     - 3
+   * - First-hit search (admission and crossbar overlap it)
+     - 3
+   * - Writer read and write
+     - 2
+   * - Total
+     - 27
+
+The 3 cycles between the budget and the goal cover one rejected pair of the same primitive
+ahead on the same lane (a lane takes 3 cycles per pair). Each further rejected pair of that
+primitive ahead on the same lane adds 3 cycles. That is contention of the lane by the
+primitive's own pairs, and the latency goal does not cover it. A unit that needs more cycles
+takes them from another unit's line in this table.
+
+Macros
+======
+
+The block uses 40 macros at ``NUM_LANES`` = 2. Each sits behind a wrapper in ``rtl/``
+(``afbin_ram_*``). Writes replace the word (they do not OR), a read in the same cycle as a write
+to the same address returns the old data, and read data holds until the next read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 26 18 30
+
+   * - Macro
+     - Count
+     - Role
+     - Clocks
+     - Bus sharing
+   * - fakeregfile_64x64
+     - 2
+     - Plane table, one per lane. 2 buffers x 8 viewports x 4 words.
+     - Read ``clk``, write ``pclk``
+     - One APB write bus (address, data, mask, enable) drives every lane's table.
+   * - fakeregfile_128x64
+     - 16
+     - Head/tail tables, two per viewport (even and odd bins).
+     - Read and write ``clk``
+     - The even and odd tables of a viewport share write address and data, with separate
+       enables.
+   * - fakeram_256x64
+     - 16
+     - Chunk pools, two per viewport (chunk bit 8).
+     - ``clk``
+     - The two pools of a viewport share address and write data, with separate enables.
+   * - fakeram_256x128
+     - 4
+     - Record store, two banks (ID bit 8) x two halves (record bits [127:0], [255:128]).
+     - ``clk``
+     - The two banks share address and write data per half, with separate enables.
+   * - fakeram7_64x256
+     - 2
+     - Input FIFO, ``geo_data`` bits [207:0] and [415:208].
+     - ``clk``
+     - One address and enable for both, each with its own data.
+
+The count is 2 + 16 + 16 + 4 + 2 = 40. The fakeregfile ports are ``rclk``, ``wclk``,
+``ren_in``, ``raddr_in``, ``rdata_out``, ``wen_in``, ``waddr_in``, ``wdata_in`` and ``wmask_in``
+(bit mask). The fakeram ports are ``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in`` and
+``rd_out``.
+
+Verification
+============
+
+Reference model
+---------------
+
+The reference model in ``model/`` is written in Python 3.11 with the standard library only.
+
+* ``fp32.py`` holds the operations of `Floating-point arithmetic`_ and the command line tool.
+* ``lane.py`` holds the lane algorithm, the bin hit test and the block descent.
+* ``afbin_model.py`` holds the block at transaction level. It covers APB writes and reads, the
+  double-buffered plane tables and commit, the replicator, admission with the record and chunk
+  rules, the writers' chunk accounting, the close causes, release, empty batches and flush
+  tokens.
+* ``gen_vectors.py`` writes the bench vectors.
+
+Run the unit tests with ``python3 -m unittest discover model/tests``, and write the vectors with
+``python3 model/gen_vectors.py``. The model treats every commit as taking effect at once, which
+holds because the vectors issue commits only while the block is idle.
+
+Vector format
+-------------
+
+The generator writes two text files per bench run NAME into ``tb/vectors/``. The first line of
+each file is a comment that says the file is generated and by which command.
+
+``NAME.stim`` holds one command per line, with fields separated by one space and numbers in hex
+without a prefix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - Meaning
+   * - ``# text``
+     - Comment. A comment ``# expect N beats`` before ``Q`` gives the beat count so far in
+       decimal.
+   * - ``W aaa dddddddd``
+     - APB write that must complete with ``apb_pslverr`` = 0.
+   * - ``E aaa dddddddd``
+     - APB write that must complete with ``apb_pslverr`` = 1.
+   * - ``R aaa dddddddd mmmmmmmm``
+     - APB read. (``apb_prdata`` & m) must equal (d & m).
+   * - ``G`` and 104 hex digits
+     - Offer one primitive (416 bits in the ``geo_data`` layout) on ``geo_valid`` until it is
+       accepted.
+   * - ``D nnnn``
+     - Let nnnn ``clk`` cycles pass with ``geo_valid`` low.
+   * - ``Q``
+     - Wait, with ``geo_valid`` low, until every expected beat so far has been received and the
+       block has been idle for 64 cycles.
+   * - ``C n``
+     - Wait until the block is idle and STATUS[2] reads 0 (poll over APB), then check that
+       STATUS[0] equals n, the active index after the commit.
+   * - ``X``
+     - End of run.
+
+APB commands run one after another, and each transfer starts in the ``pclk`` cycle after the
+previous one ends, so an ``E`` directly after a commit write is deterministic. ``NAME.exp``
+holds one expected ``rast_data`` beat per line, 68 hex digits, in order, after the comment line.
+The bench applies ``rast_ready`` back-pressure from its own plusargs. Runs that need resets or
+timing checks add directed code in the bench.
+
+Bench runs
+----------
+
+Every run starts by reading STATUS twice, writing all eight viewports of the table, and
+committing, and ends with reads of the four counters and STATUS. The cycle counts are estimates
+from the generator at ``NUM_LANES`` = 2 with ``rast_ready`` held high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 49 8 8 8 10
+
+   * - Run
+     - Content
+     - Prims
+     - Beats
+     - Batches
+     - Cycles
+   * - ``workload``
+     - 600 one-bin primitives, mask 0x11, input held valid, three batches of 200.
+     - 600
+     - 1200
+     - 3
+     - 5,700
+   * - ``latency``
+     - 19 isolated primitives, each probed and each closing its own batch: 6 slivers, 4
+       vertex-less overlaps, 3 near-plane or guard-band pairs, 3 with a rejected first pair, 3
+       one-bin pairs.
+     - 19
+     - 2233
+     - 19
+     - 12,800
+   * - ``dr01``
+     - Culled, rejected, mask-0 and zero-hit pairs, with end of batch on each, and between
+       appends to one bin.
+     - 21
+     - 15
+     - 9
+     - 2,900
+   * - ``dr02_dr03``
+     - The near-plane pair under back-face culling with a mirrored viewport, guard-band and NaN
+       pairs between ordinary ones, the 512-record limit with an extended pair counting two.
+     - 137
+     - 3699
+     - 5
+     - 9,500
+   * - ``dr08``
+     - Large quads to viewports 0 and 1, closing only on a true pool shortfall.
+     - 13
+     - 4892
+     - 3
+     - 9,800
+   * - ``append_same_bin``
+     - 240 back-to-back appends to one bin (49 chunks), then 200 to one bin of two viewports.
+     - 440
+     - 741
+     - 2
+     - 4,500
+   * - ``record_full``
+     - 80 primitives of 7 pairs each, the batch closes inside primitive 74.
+     - 80
+     - 653
+     - 2
+     - 4,200
+   * - ``pool_short``
+     - Exactly 512 chunks fit, chunk 257 plus a 256-bin reserve closes, a close that splits a
+       primitive between viewports 4 and 5.
+     - 20
+     - 1235
+     - 3
+     - 5,000
+   * - ``commit``
+     - Refused writes before the first STATUS read and after each commit, commits between and
+       inside batches, a partial table update, unmapped addresses.
+     - 40
+     - 1695
+     - 2
+     - 8,100
+   * - ``random``
+     - Random masks, sizes, depths, flags (reserved bits too), NaN and denormal vertices, random
+       gaps, several batches.
+     - 261
+     - 4218
+     - 7
+     - 8,900
+   * - ``flush``
+     - Flush on an empty batch, behind a few and behind queued primitives, after an end of batch,
+       back to back, and together with disable.
+     - 48
+     - 352
+     - 9
+     - 4,500
+
+Design review
+=============
+
+The architecture plan was reviewed before design work. A second review of the fixes found four
+more cases. Each row names the model test (in ``model/tests``) and the bench run that fail on the
+faulty behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 8 25 20 13
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-01
+     - A culled, rejected or mask-0 pair leaves no token, so a batch whose last pair is culled
+       never closes, pairs overtake each other in a bin, and a zero-hit pair stalls its writer.
+     - Serious
+     - Null tokens from the replicator and lanes keep their slot and carry end of batch. Every
+       walk ends with an end-of-pair marker.
+     - ``test_dr01_null_tokens``, run ``dr01``
+     - Model passes. Run not yet on RTL.
+   * - DR-02
+     - The near-plane pair v0 (-1, -1, w' = 1), v1 (1, -1, 1), v2 (0, 1, -0.5) is front-facing
+       in clip space but has negative projected area, so it is culled.
+     - Serious
+     - Extended pairs skip the facing, area and screen tests and are rejected only on a shared
+       outcode.
+     - ``test_dr02_near_plane_kept``, run ``dr02_dr03``
+     - Model passes. Run not yet on RTL.
+   * - DR-03
+     - A pair with no valid projection does not fit a 256-bit record.
+     - Serious
+     - Extended record of two IDs and two beats, the first flagged continued. The 512-ID limit
+       counts it as two.
+     - ``test_dr03_record_limit_counts_two``, run ``dr02_dr03``
+     - Model passes. Run not yet on RTL.
+   * - DR-04
+     - A reset of one domain alone makes a false commit (``presetn``) or a false flush
+       (``rst_n``).
+     - Serious
+     - Crossing flops reset by either reset, index held in the core, table writes refused until
+       the index is read.
+     - ``test_dr04_presetn_alone``, ``test_dr04_rst_n_alone``, bench reset runs
+     - Model passes. Bench reset runs not yet written.
+   * - DR-05
+     - A reset does not reach touched bits behind a closed clock gate, so two lists share a
+       chunk.
+     - Serious
+     - Clock-gate enable ORed with the synchronised reset.
+     - ``test_dr05_reset_mid_batch``, bench reset mid-batch, gate-level random start
+     - Model passes. Bench and gate-level runs not yet written.
+   * - DR-06
+     - The first append of a sliver whose first walked group misses comes after 35 cycles, and
+       up to 91 for a vertex-less overlap.
+     - Serious
+     - Exact block test and 8 x 8, 4 x 4, 2 x 2 descent that finds a hit group in 3 cycles.
+       Budget of 27 cycles.
+     - ``test_dr06_latency_cases_append``, ``DescentTest``, run ``latency``, RTL assertion
+     - Model passes. Run not yet on RTL.
+   * - DR-07
+     - Alternating FIFO writes and reads limit single-viewport primitives to 500 pairs per
+       kcycle against 667.
+     - Serious
+     - Reads first, writes in free cycles, bypass when empty.
+     - ``test_dr07_workload_premise``, runs ``workload`` and ``append_same_bin``
+     - Model passes. Runs not yet on RTL.
+   * - DR-08
+     - Two whole-viewport pairs reserve 512 chunks, so the third closes the batch with 256 used.
+     - Serious
+     - Unused reservations return on the end-of-pair marker. A pair waits for older pairs and
+       closes the batch only on a true shortfall.
+     - ``test_dr08_true_shortfall``, runs ``dr08`` and ``pool_short``
+     - Model passes. Runs not yet on RTL.
+   * - DR-09
+     - East macro rows cannot face their pins to the centre and do not fit the core height.
+     - Serious
+     - Full-height macro columns with pin edges paired across shared channels.
+     - Floorplan picture, macro table, congestion map at first placement
+     - Open until the first placement.
+   * - DR-10
+     - Hold repair at about 3,500 macro inputs exceeds the 7% hold-buffer cap.
+     - Serious
+     - Shared write buses (see `Macros`_), tied unused inputs, HB delay cells, SRAM clock pins on
+       register-tree leaves.
+     - Hold-buffer area script per macro class on the routed netlist
+     - Open until the first routed netlist.
+   * - SR-1
+     - Under a mirrored viewport (sy < 0) the sign of det[x y w'] is the opposite of the screen
+       facing, so culling an extended pair on it drops a visible pair.
+     - Serious
+     - Extended pairs are not culled on facing. The rasterizer culls them.
+     - ``test_sr1_mirrored_extended_not_culled``, run ``dr02_dr03``
+     - Model passes. Run not yet on RTL.
+   * - SR-2
+     - After ``rst_n`` alone the APB side keeps enable = 1 and the core returns to buffer 0,
+       which may be unwritten, so the block would bin against stale tables.
+     - Serious
+     - tables_valid is cleared by the core reset. ``geo_ready`` stays low until software writes
+       and commits again.
+     - ``test_sr2_core_reset_needs_commit``, bench ``rst_n`` run
+     - Model passes. Bench reset run not yet written.
+   * - SR-3
+     - A flush that closes the batch directly strands the primitives still queued in the FIFO.
+     - Serious
+     - The flush becomes an in-order token behind every primitive accepted before it.
+     - ``test_sr3_flush_is_in_order``, run ``flush``
+     - Model passes. Run not yet on RTL.
+   * - SR-4
+     - An extended record with clip-space x and y needs the viewport transform at the
+       rasterizer, and a commit before release changes it.
+     - Serious
+     - Extended records carry Xh and Yh.
+     - ``test_sr4_extended_record_survives_commit``, run ``commit``
+     - Model passes. Run not yet on RTL.
