@@ -1,0 +1,706 @@
+// Clip and setup lane
+module afbin_lane
+  import afbin_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,            // synchronous, active high, already pipelined for this unit
+  input  logic        scan_en,
+  // pair from the replicator
+  input  logic        pair_valid,
+  output logic        pair_ready,     // at most one pair every 3 cycles
+  input  pair_t       pair,
+  // global settings (quasi-static, from the configuration crossing)
+  input  fp32_t       guard_x,
+  input  fp32_t       guard_y,
+  // result to admission and this lane's walker
+  output logic        setup_valid,
+  input  logic        setup_take,     // admission pops the result in this cycle
+  output setup_t      setup,
+  // plane-table macro write port, on pclk (from the APB block)
+  input  logic        pclk,
+  input  logic        table_wen,
+  input  logic [5:0]  table_waddr,
+  input  logic [63:0] table_wdata,
+  input  logic [63:0] table_wmask,
+  // table reads of the old buffer still to do (commit handshake)
+  output logic [1:0]  table_busy      // bit b: a pair tagged with buffer b has reads pending
+);
+
+  // Vertex stage numbers count cycles after injection: a vertex enters stage 0 in the cycle after
+  // its pair is accepted and reaches stage 16 in fixed point. A and B are registered from the
+  // macro and meet the vertex in stage 1. Stage 16 holds vertex 2 in cycle U; the pair's record
+  // is written in U+1 and its edges in U+2.
+
+  // The whole pipeline holds while a finished result waits and the next pair is ready to write
+  // its record. Its clock is gated by a condition from registers only, so the gate does not
+  // wait for setup_take; the price is one held cycle when the result is taken in that very cycle.
+  logic advance;
+  logic output_valid;
+  logic record_step;
+  logic final_step;
+  logic pipe_clk;
+
+  assign advance = ~(output_valid & record_step);
+
+  // the reset opens the gate, so it reaches every register behind it
+  afbin_icg u_pipe_gate (
+    .clk(clk),
+    .enable(advance | rst),
+    .scan_en(scan_en),
+    .gated_clk(pipe_clk)
+  );
+
+  // pair intake, one vertex a cycle
+  logic  pair_accept;
+  logic  inject_valid;
+  logic [1:0] inject_index;
+  pair_t pair_q;
+
+  assign pair_ready = advance & (~inject_valid | (inject_index == 2'd2));
+  assign pair_accept = pair_valid & pair_ready;
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      inject_valid <= 1'b0;
+      inject_index <= 2'd0;
+    end else if (pair_accept) begin
+      inject_valid <= 1'b1;
+      inject_index <= 2'd0;
+    end else if (inject_valid) begin
+      inject_valid <= inject_index != 2'd2;
+      inject_index <= (inject_index == 2'd2) ? 2'd0 : inject_index + 2'd1;
+    end
+  end
+
+  // wide registers that load in one cycle of three have gates of their own
+  logic intake_clk;
+
+  afbin_icg u_intake_gate (
+    .clk(clk),
+    .enable(pair_accept | rst),
+    .scan_en(scan_en),
+    .gated_clk(intake_clk)
+  );
+
+  always_ff @(posedge intake_clk) begin
+    pair_q <= pair;
+  end
+
+  // plane-table reads: word 0 with the handshake, words 1 and 2 in the next two cycles
+  logic        read_buffer;
+  logic [2:0]  read_viewport;
+  logic        later_read;
+  logic        read_enable;
+  logic [5:0]  read_address;
+  logic [63:0] read_data;
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      read_buffer <= 1'b0;
+      read_viewport <= 3'd0;
+    end else if (pair_accept) begin
+      read_buffer <= pair.table_buf;
+      read_viewport <= pair.viewport;
+    end
+  end
+
+  assign later_read = inject_valid & ~pair_q.null_pair & (inject_index != 2'd2);
+  assign read_enable = (pair_accept & ~pair.null_pair) | (advance & later_read);
+  assign read_address = pair_accept ? {pair.table_buf, pair.viewport, 2'd0}
+                                    : {read_buffer, read_viewport, (inject_index == 2'd0) ? 2'd1 : 2'd2};
+  assign table_busy[0] = later_read & ~read_buffer;
+  assign table_busy[1] = later_read & read_buffer;
+
+  afbin_ram_table u_table (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_address(read_address),
+    .read_data(read_data),
+    .pclk(pclk),
+    .write_enable(table_wen),
+    .write_address(table_waddr),
+    .write_data(table_wdata),
+    .write_mask(table_wmask)
+  );
+
+  // plane words, each held for the three vertices of its pair
+  fp32_t lens_a_q;
+  fp32_t lens_b_q;
+  fp32_t scale_x_q;
+  fp32_t scale_y_q;
+  fp32_t offset_x_q;
+  fp32_t offset_y_q;
+  logic  load_words;
+
+  assign load_words = inject_valid & ~pair_q.null_pair;
+
+  always_ff @(posedge pipe_clk) begin
+    if (load_words & (inject_index == 2'd0)) begin
+      lens_a_q <= read_data[31:0];
+      lens_b_q <= read_data[63:32];
+    end
+    if (load_words & (inject_index == 2'd1)) begin
+      scale_x_q <= read_data[31:0];
+      scale_y_q <= read_data[63:32];
+    end
+    if (load_words & (inject_index == 2'd2)) begin
+      offset_x_q <= read_data[31:0];
+      offset_y_q <= read_data[63:32];
+    end
+  end
+
+  // stage 0 inputs
+  vertex_t    vertex_in;
+  logic [23:0] meta_word;
+  logic [7:0] meta_slice;
+
+  assign meta_word = {pair_q.null_pair, pair_q.probe, pair_q.viewport, pair_q.flags[2:0], pair_q.id};
+
+  always_comb begin
+    case (inject_index)
+      2'd0: begin
+        vertex_in = pair_q.v[0];
+        meta_slice = meta_word[7:0];
+      end
+      2'd1: begin
+        vertex_in = pair_q.v[1];
+        meta_slice = meta_word[15:8];
+      end
+      default: begin
+        vertex_in = pair_q.v[2];
+        meta_slice = meta_word[23:16];
+      end
+    endcase
+  end
+
+  // vertex control: valid, vertex number and a third of the pair's fields
+  logic [16:1]      valid_at;
+  logic [16:1][1:0] index_at;
+  logic [16:1][7:0] meta_at;
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      valid_at <= '0;
+    end else begin
+      valid_at <= {valid_at[15:1], inject_valid};
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    index_at <= {index_at[15:1], inject_index};
+    meta_at <= {meta_at[15:1], meta_slice};
+  end
+
+  // guard-band factors, registered here because they come from the far end of the block
+  fp32_t guard_x_q;
+  fp32_t guard_y_q;
+
+  always_ff @(posedge clk) begin
+    guard_x_q <= guard_x;
+    guard_y_q <= guard_y;
+  end
+
+  // carried operands
+  fp32_t x_at [1:9];
+  fp32_t y_at [1:9];
+  fp32_t z_at [1:16];
+  fp32_t w_at [1:3];
+  fp32_t by_at [4:5];
+  fp32_t xs_at [5:13];
+  fp32_t ys_at [5:13];
+  fp32_t ox_at [4:13];
+  fp32_t oy_at [4:13];
+  fp32_t wp_at [8:16];
+  logic [5:0] codes_at [8:16];
+  logic  guard_at [10:16];
+  fp32_t xh_at [16:16];
+  fp32_t yh_at [16:16];
+  fp32_t zs_at [14:16];
+
+  // unit results, named by the stage that reads them
+  fp32_t ax_3;
+  fp32_t by_3;
+  fp32_t xs_4;
+  fp32_t ys_4;
+  fp32_t t_5;
+  fp32_t wp_7;
+  fp32_t gx_9;
+  fp32_t gy_9;
+  fp32_t r_11;
+  fp32_t xr_13;
+  fp32_t yr_13;
+  fp32_t zs_13;
+  fp32_t ox_13;
+  fp32_t oy_13;
+  fp32_t xf_15;
+  fp32_t yf_15;
+  fp32_t xh_15;
+  fp32_t yh_15;
+  fix_t  x_16;
+  fix_t  y_16;
+
+  // outcodes in stage 7: L R D U N F in bits 0 to 5
+  logic [5:0] codes;
+  logic       left_less;
+  logic       right_greater;
+  logic       down_less;
+  logic       up_greater;
+  logic       z_less;
+  logic       z_greater;
+  logic       z_equal;
+  logic       w_less;
+  logic       w_greater;
+  logic       w_equal;
+  logic       far_greater;
+  logic       unused_compare;
+
+  afbin_fp_cmp u_left (.a(x_at[7]), .b({~wp_7[31], wp_7[30:0]}), .less(left_less), .greater(), .equal());
+  afbin_fp_cmp u_right (.a(x_at[7]), .b(wp_7), .less(), .greater(right_greater), .equal());
+  afbin_fp_cmp u_down (.a(y_at[7]), .b({~wp_7[31], wp_7[30:0]}), .less(down_less), .greater(), .equal());
+  afbin_fp_cmp u_up (.a(y_at[7]), .b(wp_7), .less(), .greater(up_greater), .equal());
+  afbin_fp_cmp u_near_z (.a(z_at[7]), .b(32'd0), .less(z_less), .greater(z_greater), .equal(z_equal));
+  afbin_fp_cmp u_near_w (.a(wp_7), .b(32'd0), .less(w_less), .greater(w_greater), .equal(w_equal));
+  afbin_fp_cmp u_far (.a(z_at[7]), .b(wp_7), .less(), .greater(far_greater), .equal());
+
+  assign codes = {far_greater, ~((z_greater | z_equal) & w_greater), up_greater, down_less, right_greater, left_less};
+  assign unused_compare = z_less | w_less | w_equal;
+
+  // guard band in stage 9
+  logic guard;
+  logic guard_x_greater;
+  logic guard_y_greater;
+
+  afbin_fp_cmp u_guard_x (.a({1'b0, x_at[9][30:0]}), .b(gx_9), .less(), .greater(guard_x_greater), .equal());
+  afbin_fp_cmp u_guard_y (.a({1'b0, y_at[9][30:0]}), .b(gy_9), .less(), .greater(guard_y_greater), .equal());
+
+  assign guard = guard_x_greater | guard_y_greater;
+
+  // lens w' = (w + A x) + B y
+  afbin_fp_mul u_ax (.clk(pipe_clk), .a(lens_a_q), .b(x_at[1]), .product(ax_3));
+  afbin_fp_mul u_by (.clk(pipe_clk), .a(lens_b_q), .b(y_at[1]), .product(by_3));
+  afbin_fp_add u_t (.clk(pipe_clk), .a(w_at[3]), .b(ax_3), .total(t_5));
+  afbin_fp_add u_wp (.clk(pipe_clk), .a(t_5), .b(by_at[5]), .total(wp_7));
+
+  // viewport scale before the reciprocal
+  afbin_fp_mul u_xs (.clk(pipe_clk), .a(scale_x_q), .b(x_at[2]), .product(xs_4));
+  afbin_fp_mul u_ys (.clk(pipe_clk), .a(scale_y_q), .b(y_at[2]), .product(ys_4));
+
+  // guard-band limits
+  afbin_fp_mul u_gx (.clk(pipe_clk), .a(guard_x_q), .b(wp_7), .product(gx_9));
+  afbin_fp_mul u_gy (.clk(pipe_clk), .a(guard_y_q), .b(wp_7), .product(gy_9));
+
+  // reciprocal
+  afbin_fp_rcp u_r (.clk(pipe_clk), .a(wp_7), .reciprocal(r_11));
+
+  // projection; r is the multiplier operand, whose bits reach fewer cells than a multiplicand's
+  afbin_fp_mul u_xr (.clk(pipe_clk), .a(xs_at[11]), .b(r_11), .product(xr_13));
+  afbin_fp_mul u_yr (.clk(pipe_clk), .a(ys_at[11]), .b(r_11), .product(yr_13));
+  afbin_fp_mul u_zr (.clk(pipe_clk), .a(z_at[11]), .b(r_11), .product(zs_13));
+  afbin_fp_add u_xf (.clk(pipe_clk), .a(xr_13), .b(ox_at[13]), .total(xf_15));
+  afbin_fp_add u_yf (.clk(pipe_clk), .a(yr_13), .b(oy_at[13]), .total(yf_15));
+  afbin_fp_fix u_x (.clk(pipe_clk), .a(xf_15), .fixed(x_16));
+  afbin_fp_fix u_y (.clk(pipe_clk), .a(yf_15), .fixed(y_16));
+
+  // homogeneous Xh, Yh, late so that fewer results are carried
+  afbin_fp_mul u_ox (.clk(pipe_clk), .a(ox_at[11]), .b(wp_at[11]), .product(ox_13));
+  afbin_fp_mul u_oy (.clk(pipe_clk), .a(oy_at[11]), .b(wp_at[11]), .product(oy_13));
+  afbin_fp_add u_xh (.clk(pipe_clk), .a(xs_at[13]), .b(ox_13), .total(xh_15));
+  afbin_fp_add u_yh (.clk(pipe_clk), .a(ys_at[13]), .b(oy_13), .total(yh_15));
+
+  // carry registers
+  always_ff @(posedge pipe_clk) begin
+    x_at[1] <= vertex_in.x;
+    y_at[1] <= vertex_in.y;
+    z_at[1] <= vertex_in.z;
+    w_at[1] <= vertex_in.w;
+    for (int stage = 2; stage <= 9; stage++) begin
+      x_at[stage] <= x_at[stage-1];
+      y_at[stage] <= y_at[stage-1];
+    end
+    for (int stage = 2; stage <= 16; stage++) begin
+      z_at[stage] <= z_at[stage-1];
+    end
+    for (int stage = 2; stage <= 3; stage++) begin
+      w_at[stage] <= w_at[stage-1];
+    end
+    by_at[4] <= by_3;
+    by_at[5] <= by_at[4];
+    xs_at[5] <= xs_4;
+    ys_at[5] <= ys_4;
+    for (int stage = 6; stage <= 13; stage++) begin
+      xs_at[stage] <= xs_at[stage-1];
+      ys_at[stage] <= ys_at[stage-1];
+    end
+    ox_at[4] <= offset_x_q;
+    oy_at[4] <= offset_y_q;
+    for (int stage = 5; stage <= 13; stage++) begin
+      ox_at[stage] <= ox_at[stage-1];
+      oy_at[stage] <= oy_at[stage-1];
+    end
+    wp_at[8] <= wp_7;
+    codes_at[8] <= codes;
+    for (int stage = 9; stage <= 16; stage++) begin
+      wp_at[stage] <= wp_at[stage-1];
+      codes_at[stage] <= codes_at[stage-1];
+    end
+    guard_at[10] <= guard;
+    for (int stage = 11; stage <= 16; stage++) begin
+      guard_at[stage] <= guard_at[stage-1];
+    end
+    xh_at[16] <= xh_15;
+    yh_at[16] <= yh_15;
+    zs_at[14] <= zs_13;
+    for (int stage = 15; stage <= 16; stage++) begin
+      zs_at[stage] <= zs_at[stage-1];
+    end
+  end
+
+  // collect the three vertices of a pair
+  typedef struct packed {
+    fix_t       x;
+    fix_t       y;
+    fp32_t      zs;
+    fp32_t      xh;
+    fp32_t      yh;
+    fp32_t      z;
+    fp32_t      wp;
+    logic [5:0] codes;
+    logic       guard;
+    logic [7:0] meta;
+  } collected_t;
+
+  collected_t arriving;
+  collected_t collected [3];
+
+  assign arriving = '{x: x_16, y: y_16, zs: zs_at[16], xh: xh_at[16], yh: yh_at[16], z: z_at[16],
+                      wp: wp_at[16], codes: codes_at[16], guard: guard_at[16], meta: meta_at[16]};
+
+  for (genvar vertex = 0; vertex < 3; vertex++) begin : g_collect
+    logic collect_clk;
+
+    afbin_icg u_collect_gate (
+      .clk(clk),
+      .enable((advance & valid_at[16] & (index_at[16] == 2'(vertex))) | rst),
+      .scan_en(scan_en),
+      .gated_clk(collect_clk)
+    );
+
+    collected_t held;
+
+    always_ff @(posedge collect_clk) begin
+      held <= arriving;
+    end
+
+    assign collected[vertex] = held;
+  end
+
+  // Edge cross products c'(i, j) = Xj Yi - Xi Yj share one unit over three cycles:
+  // U-1: c'(0,1); U: A' = (X1 - X0) Y2 - X2 (Y1 - Y0); U+1: c'(0,2).
+  // Then area2 = A' - c'(0,1) is known in U+1, and c'(1,2) = c'(0,2) - A' in U+2, so the facing
+  // chooses the final values from a register.
+  logic               product_first;
+  logic               product_second;
+  logic signed [24:0] hold_x_q;
+  logic signed [24:0] hold_y_q;
+  logic signed [24:0] edge_xi;
+  logic signed [24:0] edge_yi;
+  logic signed [24:0] edge_xj;
+  logic signed [24:0] edge_yj;
+  logic [5:0][50:0]   edge_terms;
+  logic [50:0]        cross_now;
+  logic [50:0]        cross_first_q;
+  logic [50:0]        area_term_q;
+
+  // The operand choice is registered one cycle early, so it drives the multipliers from flops.
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      product_first <= 1'b0;
+      product_second <= 1'b0;
+    end else begin
+      product_first <= valid_at[15] & (index_at[15] == 2'd1);
+      product_second <= valid_at[15] & (index_at[15] == 2'd2);
+    end
+  end
+
+  // The j operand comes from a register that holds vertex 1 minus vertex 0 in U and vertex 2
+  // in U+1, so each operand chooses between two sources.
+  always_ff @(posedge pipe_clk) begin
+    if (product_first) begin
+      hold_x_q <= 25'(x_16) - 25'(collected[0].x);
+      hold_y_q <= 25'(y_16) - 25'(collected[0].y);
+    end else if (product_second) begin
+      hold_x_q <= 25'(x_16);
+      hold_y_q <= 25'(y_16);
+    end
+  end
+
+  assign edge_xi = product_second ? 25'(x_16) : 25'(collected[0].x);
+  assign edge_yi = product_second ? 25'(y_16) : 25'(collected[0].y);
+  assign edge_xj = product_first ? 25'(x_16) : hold_x_q;
+  assign edge_yj = product_first ? 25'(y_16) : hold_y_q;
+
+  afbin_edge_product u_edge_product (
+    .clk(pipe_clk),
+    .xi(edge_xi),
+    .yi(edge_yi),
+    .xj(edge_xj),
+    .yj(edge_yj),
+    .terms(edge_terms)
+  );
+
+  assign cross_now = edge_terms[0] + edge_terms[1] + edge_terms[2] + edge_terms[3] + edge_terms[4] + edge_terms[5];
+
+  always_ff @(posedge pipe_clk) begin
+    if (product_second) begin
+      cross_first_q <= cross_now;
+    end
+    if (record_step) begin
+      area_term_q <= cross_now;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      record_step <= 1'b0;
+      final_step <= 1'b0;
+    end else begin
+      record_step <= product_second;
+      final_step <= record_step;
+    end
+  end
+
+  // record step: pair fields
+  logic [23:0] pair_meta;
+  logic        pair_null;
+  logic [2:0]  pair_flags;
+  logic [15:0] pair_id;
+
+  assign pair_meta = {collected[2].meta, collected[1].meta, collected[0].meta};
+  assign pair_null = pair_meta[23];
+  assign pair_flags = pair_meta[18:16];
+  assign pair_id = pair_meta[15:0];
+
+  // trivial reject and extended pairs
+  logic reject;
+  logic near_or_guard;
+  logic extended;
+
+  assign reject = (collected[0].codes & collected[1].codes & collected[2].codes) != 6'd0;
+  assign near_or_guard = collected[0].codes[4] | collected[1].codes[4] | collected[2].codes[4]
+                       | collected[0].guard | collected[1].guard | collected[2].guard;
+  assign extended = ~pair_null & ~reject & near_or_guard;
+
+  // pixel box
+  fix_t x_min;
+  fix_t x_max;
+  fix_t y_min;
+  fix_t y_max;
+  logic outside;
+
+  always_comb begin
+    x_min = collected[0].x;
+    x_max = collected[0].x;
+    y_min = collected[0].y;
+    y_max = collected[0].y;
+    for (int vertex = 1; vertex < 3; vertex++) begin
+      if (collected[vertex].x < x_min) begin
+        x_min = collected[vertex].x;
+      end
+      if (collected[vertex].x > x_max) begin
+        x_max = collected[vertex].x;
+      end
+      if (collected[vertex].y < y_min) begin
+        y_min = collected[vertex].y;
+      end
+      if (collected[vertex].y > y_max) begin
+        y_max = collected[vertex].y;
+      end
+    end
+  end
+
+  assign outside = x_max[23] | (x_min >= fix_t'(24'sh04_0000)) | y_max[23] | (y_min >= fix_t'(24'sh04_0000));
+
+  // bin box
+  function automatic logic [3:0] clamp_bin(fix_t value);
+    logic signed [9:0] coarse;
+    coarse = value[23:14];
+    if (coarse < 10'sd0) begin
+      return 4'd0;
+    end
+    if (coarse > 10'sd15) begin
+      return 4'd15;
+    end
+    return coarse[3:0];
+  endfunction
+
+  // records
+  logic [511:0] ordinary_record;
+  logic [511:0] extended_record;
+
+  assign ordinary_record = {256'd0, pair_id, collected[2].zs, collected[1].zs, collected[0].zs,
+                            collected[2].y, collected[2].x, collected[1].y, collected[1].x,
+                            collected[0].y, collected[0].x};
+  assign extended_record = {104'd0, 5'd0, pair_flags, pair_id,
+                            collected[2].wp, collected[2].z, collected[2].yh, collected[2].xh,
+                            collected[1].wp, collected[1].z, collected[1].yh, collected[1].xh,
+                            collected[0].wp, collected[0].z, collected[0].yh, collected[0].xh};
+
+  // area in U+1
+  logic [50:0] area;
+  logic        zero_area;
+  logic        front;
+
+  assign area = cross_now - cross_first_q;
+  assign zero_area = area == 51'd0;
+  assign front = ~area[50] & ~zero_area;
+
+  // result registers: record and box in U+1, verdict, edges and reserve in U+2
+  logic [511:0] record_q;
+  logic         extended_q;
+  logic         probe_q;
+  logic [2:0]   viewport_q;
+  logic         eob_q;
+  logic [3:0]   bx0_q;
+  logic [3:0]   bx1_q;
+  logic [3:0]   by0_q;
+  logic [3:0]   by1_q;
+  logic   front_q;
+  logic   zero_area_q;
+  logic   null_pending_q;
+  logic   cull_back_q;
+  logic   cull_front_q;
+
+  logic record_clk;
+
+  afbin_icg u_record_gate (
+    .clk(clk),
+    .enable((advance & record_step) | rst),
+    .scan_en(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_q <= extended ? extended_record : ordinary_record;
+    extended_q <= extended;
+    null_pending_q <= pair_null | reject | (~extended & outside);
+    cull_back_q <= pair_flags[FLAG_CULL_BACK];
+    cull_front_q <= pair_flags[FLAG_CULL_FRONT];
+    zero_area_q <= zero_area;
+    probe_q <= pair_meta[22];
+    viewport_q <= pair_meta[21:19];
+    eob_q <= pair_flags[FLAG_EOB];
+    bx0_q <= extended ? 4'd0 : clamp_bin(x_min);
+    bx1_q <= extended ? 4'd15 : clamp_bin(x_max);
+    by0_q <= extended ? 4'd0 : clamp_bin(y_min);
+    by1_q <= extended ? 4'd15 : clamp_bin(y_max);
+    front_q <= front;
+  end
+
+  // final step: verdict and edge values from the registered facing
+  logic        cull;
+  logic        verdict_null;
+  logic [50:0] mask;
+  logic [50:0] third_value;
+  logic [50:0] second_value;
+  logic [50:0] first_value;
+  logic        no_edges;
+
+  assign cull = (cull_back_q & ~front_q & ~zero_area_q) | (cull_front_q & front_q);
+  assign verdict_null = null_pending_q | (~extended_q & (zero_area_q | cull));
+  assign mask = {51{~front_q}};
+  assign no_edges = verdict_null | extended_q;
+
+  // s c'(0,2), s (A' - c'(0,2)) and -s c'(0,1), the negations as complements plus one
+  assign third_value = (edge_terms[0] ^ mask) + (edge_terms[1] ^ mask) + (edge_terms[2] ^ mask)
+                     + (edge_terms[3] ^ mask) + (edge_terms[4] ^ mask) + (edge_terms[5] ^ mask)
+                     + (front_q ? 51'd0 : 51'd6);
+  assign second_value = (area_term_q ^ mask) + (edge_terms[0] ^ ~mask) + (edge_terms[1] ^ ~mask)
+                      + (edge_terms[2] ^ ~mask) + (edge_terms[3] ^ ~mask) + (edge_terms[4] ^ ~mask)
+                      + (edge_terms[5] ^ ~mask) + (front_q ? 51'd6 : 51'd1);
+  assign first_value = (cross_first_q ^ ~mask) + (front_q ? 51'd1 : 51'd0);
+
+  // edges oriented so that the inside is >= 0
+  fix_t                     vertex_x [3];
+  fix_t                     vertex_y [3];
+  logic signed [2:0][24:0]  edge_a;
+  logic signed [2:0][24:0]  edge_b;
+  logic signed [2:0][50:0]  edge_c;
+  logic [2:0][50:0]         oriented_c;
+
+  assign vertex_x[0] = record_q[23:0];
+  assign vertex_y[0] = record_q[47:24];
+  assign vertex_x[1] = record_q[71:48];
+  assign vertex_y[1] = record_q[95:72];
+  assign vertex_x[2] = record_q[119:96];
+  assign vertex_y[2] = record_q[143:120];
+  assign oriented_c[0] = first_value;
+  assign oriented_c[1] = second_value;
+  assign oriented_c[2] = third_value;
+
+  for (genvar edge_index = 0; edge_index < 3; edge_index++) begin : g_edge
+    localparam int From = edge_index;
+    localparam int To = (edge_index + 1) % 3;
+
+    logic signed [24:0] rise;
+    logic signed [24:0] fall;
+    logic signed [24:0] run;
+    logic signed [24:0] run_back;
+
+    // Synthesis would share x - y with y - x and put the choice before the carries; the
+    // reversed difference is written as ~(x + ~y) = y - x so both are formed beside it.
+    assign rise = 25'(vertex_y[From]) - 25'(vertex_y[To]);
+    assign fall = ~(25'(vertex_y[From]) + ~25'(vertex_y[To]));
+    assign run = 25'(vertex_x[To]) - 25'(vertex_x[From]);
+    assign run_back = ~(25'(vertex_x[To]) + ~25'(vertex_x[From]));
+    assign edge_a[edge_index] = no_edges ? 25'sd0 : (front_q ? rise : fall);
+    assign edge_b[edge_index] = no_edges ? 25'sd0 : (front_q ? run : run_back);
+    assign edge_c[edge_index] = no_edges ? 51'sd0 : oriented_c[edge_index];
+  end
+
+  // reserve
+  logic [4:0] bins_x;
+  logic [4:0] bins_y;
+  logic [8:0] reserve;
+
+  assign bins_x = {1'b0, bx1_q} - {1'b0, bx0_q} + 5'd1;
+  assign bins_y = {1'b0, by1_q} - {1'b0, by0_q} + 5'd1;
+  assign reserve = verdict_null ? 9'd0 : 9'(bins_x * bins_y);
+
+  logic final_clk;
+
+  afbin_icg u_final_gate (
+    .clk(clk),
+    .enable((advance & final_step) | rst),
+    .scan_en(scan_en),
+    .gated_clk(final_clk)
+  );
+
+  logic                    null_q;
+  logic signed [2:0][24:0] edge_a_q;
+  logic signed [2:0][24:0] edge_b_q;
+  logic signed [2:0][50:0] edge_c_q;
+  logic [8:0]              reserve_q;
+
+  always_ff @(posedge final_clk) begin
+    null_q <= verdict_null;
+    edge_a_q <= edge_a;
+    edge_b_q <= edge_b;
+    edge_c_q <= edge_c;
+    reserve_q <= reserve;
+  end
+
+  // output handshake
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      output_valid <= 1'b0;
+    end else begin
+      output_valid <= (output_valid & ~setup_take) | final_step;
+    end
+  end
+
+  assign setup_valid = output_valid;
+  assign setup = '{null_pair: null_q, probe: probe_q, extended: extended_q, eob: eob_q, viewport: viewport_q,
+                   bx0: bx0_q, bx1: bx1_q, by0: by0_q, by1: by1_q, edge_a: edge_a_q, edge_b: edge_b_q,
+                   edge_c: edge_c_q, reserve: reserve_q, record: record_q};
+
+endmodule
