@@ -2,7 +2,8 @@
 package afbin_pkg;
 
   // sizing
-  parameter int NUM_LANES = 2;
+  parameter int NUM_LANES = 1;
+  parameter int LANE_BITS = (NUM_LANES > 1) ? $clog2(NUM_LANES) : 1;
   parameter int NUM_VIEWPORTS = 8;
   parameter int SCAN_CHAINS = 16;
   parameter int FIFO_DEPTH = 64;
