@@ -1,0 +1,152 @@
+# Archerfish-BIN build
+
+include tools/tools.mk
+
+DESIGN := afbin
+BUILD := build/$(DESIGN)
+SDC := flow/afbin.sdc
+PYTHON := python3
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: all synth floorplan place cts route final bench model-test lint signoff-bench signoff-early test clean FORCE
+
+all: final
+
+# RTL files
+# design.json lists them. Until it exists the package comes first and the modules follow.
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))')
+else
+RTL_FILES := rtl/afbin_pkg.sv $(filter-out rtl/afbin_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_INCLUDES :=
+endif
+
+# Write a content stamp
+# The stamp changes only when the sums of its inputs or the command change, so a step runs
+# again when the content of its inputs changes, never for a date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+# Synthesis
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC)
+SYNTH_ENV = TOP=$(DESIGN) OUT_DIR=$(BUILD) SDC_FILE=$(SDC) RTL_LIST=$(BUILD)/1_synth.f RTL_INCLUDES="$(RTL_INCLUDES)" THREADS=$(THREADS)
+
+$(BUILD)/1_synth.sum: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_ENV) $(SYNTH))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
+	@echo "synth: $(words $(RTL_FILES)) RTL files"
+	@printf '%s\n' $(RTL_FILES) > $(BUILD)/1_synth.f
+	$(SYNTH_ENV) $(SYNTH) 2>&1 | tee $(BUILD)/1_synth.log
+	@grep -h '\[FLOW-040\]' $(BUILD)/1_synth.log | tee -a $(BUILD)/1_synth_summary.txt
+
+synth: $(BUILD)/1_synth.v
+
+# Layout stages
+# Each stage script reads the database in IN and writes OUT, with DEF (and GDS at the end)
+# beside it. Shared flow scripts and the constraints are inputs of every stage.
+STAGES := floorplan place cts route final
+floorplan_in := $(BUILD)/1_synth.v
+floorplan_out := $(BUILD)/2_floorplan
+place_in := $(BUILD)/2_floorplan.odb
+place_out := $(BUILD)/3_place
+cts_in := $(BUILD)/3_place.odb
+cts_out := $(BUILD)/4_cts
+route_in := $(BUILD)/4_cts.odb
+route_out := $(BUILD)/5_route
+final_in := $(BUILD)/5_route.odb
+final_out := $(BUILD)/6_final
+FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl)) $(wildcard flow/*.sdc)
+
+define stage_rules
+$(BUILD)/$(1).sum: $($(1)_in) flow/$(1).tcl $(FLOW_SHARED) FORCE
+	$$(call stamp,$($(1)_in) flow/$(1).tcl $(FLOW_SHARED),$(PNR_VERSION) $$(call PNR_RUN,flow/$(1).tcl,$($(1)_out).log))
+
+$($(1)_out).odb: $(BUILD)/$(1).sum
+	@echo "$(1): $($(1)_in) to $$@"
+	IN=$($(1)_in) OUT=$$@ DEF=$($(1)_out).def GDS=$($(1)_out).gds THREADS=$(THREADS) $$(call PNR_RUN,flow/$(1).tcl,$($(1)_out).log)
+	@test -s $$@ || { echo "$(1): flow/$(1).tcl wrote no $$@"; exit 1; }
+
+$(1): $($(1)_out).odb
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+
+# Bench files and runs from design.json
+BENCH_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+
+$(BUILD)/bench.f: design.json FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) -c 'import glob, json; \
+	d = json.load(open("design.json")); b = d["bench"]; \
+	words = ["+incdir+" + i for i in (d["inc"] or []) + (b.get("inc") or [])]; \
+	words += ["+define+" + k for k in (b.get("defines") or [])]; \
+	words += ["--timescale " + b["timescale"]] if b.get("timescale") else []; \
+	words += dict.fromkeys(d["files"] + sorted(glob.glob("tb/models/*.v")) + ["$(CELL_MODELS)"] + b["files"]); \
+	print(*words, sep="\n")' > $@
+
+$(BUILD)/bench.runs: design.json FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) -c 'import json; \
+	d = json.load(open("design.json")); \
+	runs = [run + " +period_ns=%g" % d["clocks"][0]["period_ns"] for run in d["bench"]["plusargs"]]; \
+	print("".join(run + "\n" for run in runs), end="")' > $@
+
+# Bench
+# Every run goes, a failed one too; the bench fails when any run failed or none ran.
+bench: $(BUILD)/bench.f $(BUILD)/bench.runs
+	@passed=0; failed=0; number=0; \
+	while IFS= read -r arguments; do \
+	  number=$$((number + 1)); log=$(BUILD)/bench_$$number.log; \
+	  echo "bench: run $$number: $$arguments"; \
+	  if $(call SIM_RUN,$(BUILD)/bench.f,$(BENCH_TOP),$$arguments) > $$log 2>&1 \
+	     && [ "$$(grep -v '^\s*$$' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); echo "bench: run $$number passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "bench: run $$number FAILED, see $$log"; tail -n 5 $$log; \
+	  fi; \
+	done < $(BUILD)/bench.runs; \
+	[ $$number -gt 0 ] || echo "bench: design.json lists no run"; \
+	echo "bench: $$passed passed, $$failed failed"; \
+	[ $$number -gt 0 ] && [ $$failed -eq 0 ]
+
+# Model tests
+model-test:
+	$(PYTHON) -m unittest discover -s model/tests -v
+
+# Lint
+lint:
+	$(call LINT_RUN,$(DESIGN),$(CELL_MODELS) $(wildcard tb/models/*.v),$(RTL_FILES))
+
+# Sign-off on the sources
+signoff-bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+
+# Sign-off of the constraints before routing
+# It judges the synthesised netlist until CI places the block; give EARLY_INPUT a placed DEF then.
+EARLY_INPUT ?= $(BUILD)/1_synth.v
+signoff-early: $(EARLY_INPUT)
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
+
+# Continuous integration
+# Every step runs, a failed one too, and the closing line counts them.
+TEST_STEPS := model-test bench signoff-bench synth signoff-early
+test:
+	@passed=0; failed=0; missed=""; \
+	for step in $(TEST_STEPS); do \
+	  echo "test: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; echo "test: $$step FAILED"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "test: missed:$$missed"; \
+	echo "test: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(BUILD)
