@@ -1,0 +1,1396 @@
+// Archerfish-BIN top-level testbench
+module afbin_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import afbin_tb_pkg::*;
+
+  // bench limits
+  localparam int RESET_PCLK_CYCLES = 16;
+  localparam int RESET_SETTLE_CYCLES = 8;
+  localparam int WATCHDOG_CYCLES = 40000;
+  localparam longint RUN_LIMIT_CYCLES = 4000000;
+  localparam int APB_WAIT_LIMIT = 1000;
+  localparam int QUIET_CYCLES = 64;
+
+  // pclk runs 0.3% slow of 10 ns, so its phase walks about 31 ps a cycle
+  // against the 909 ps clk and crosses a whole clk period every 29 pclk cycles.
+  localparam real PCLK_HALF_NS = 5.015;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic geo_valid = 1'b0;
+  logic geo_ready;
+  logic [415:0] geo_data = '0;
+  logic rast_valid;
+  logic rast_ready = 1'b0;
+  logic [271:0] rast_data;
+  logic pclk = 1'b0;
+  logic presetn = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  afbin dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .geo_valid(geo_valid),
+    .geo_ready(geo_ready),
+    .geo_data(geo_data),
+    .rast_valid(rast_valid),
+    .rast_ready(rast_ready),
+    .rast_data(rast_data),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run options
+  string test_name = "";
+  string vector_folder = "tb/vectors";
+  int seed = 1;
+  int stall_percent = 0;
+  int stall_long = 0;
+  real period_ns = 0.909;
+  bit options_read = 1'b0;
+
+  // run state
+  longint cycle = 0;
+  longint progress_cycle = 0;
+  bit failed = 1'b0;
+  bit checks_armed = 1'b0;
+  string phase = "reset";
+
+  // stop at the first failure
+  function automatic void fail(string message);
+    failed = 1'b1;
+    $display("BENCH FAIL %s: %s (clk cycle %0d, %0t ps, during %s)", test_name, message, cycle, $time, phase);
+    $finish;
+  endfunction
+
+  function automatic void mark_progress();
+    progress_cycle = cycle;
+  endfunction
+
+  // clocks
+  task automatic start_clocks();
+    int period_ps;
+    real high_ns;
+    real low_ns;
+    real pclk_phase_ns;
+    period_ps = int'(period_ns * 1000.0);
+    high_ns = real'(period_ps / 2) / 1000.0;
+    low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    pclk_phase_ns = real'($urandom_range(0, 10000)) / 1000.0;
+    fork
+      forever begin
+        #(low_ns) clk = 1'b1;
+        #(high_ns) clk = 1'b0;
+      end
+      begin
+        #(pclk_phase_ns);
+        forever begin
+          #(PCLK_HALF_NS) pclk = 1'b1;
+          #(PCLK_HALF_NS) pclk = 1'b0;
+        end
+      end
+    join_none
+  endtask
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle - progress_cycle > WATCHDOG_CYCLES) fail($sformatf("watchdog: no progress for %0d clk cycles", WATCHDOG_CYCLES));
+    if (cycle > RUN_LIMIT_CYCLES) fail($sformatf("watchdog: run longer than %0d clk cycles", RUN_LIMIT_CYCLES));
+  end
+
+  // rast_ready back-pressure
+  int long_stall_left = 0;
+  initial begin
+    wait (options_read);
+    void'($urandom(seed * 7 + 1));
+    forever begin
+      @(negedge clk);
+      if (long_stall_left > 0) begin
+        long_stall_left--;
+        rast_ready = 1'b0;
+      end else if (stall_long != 0 && $urandom_range(0, 299) == 0) begin
+        long_stall_left = $urandom_range(64, 900);
+        rast_ready = 1'b0;
+      end else begin
+        rast_ready = ($urandom_range(0, 99) >= stall_percent);
+      end
+    end
+  end
+
+  // reset monitors: no port takes a transfer while its logic is in reset
+  int core_reset_cycles = 0;
+  int apb_reset_cycles = 0;
+  int apb_awake_cycles = 0;
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) core_reset_cycles <= core_reset_cycles + 1;
+    else core_reset_cycles <= 0;
+    if (rst_n === 1'b0 && core_reset_cycles >= RESET_SETTLE_CYCLES) begin
+      if (geo_ready !== 1'b0) fail($sformatf("geo_ready is %b during core reset", geo_ready));
+      if (rast_valid !== 1'b0) fail($sformatf("rast_valid is %b during core reset", rast_valid));
+    end
+    if (checks_armed && $isunknown(geo_ready)) fail("geo_ready unknown after reset");
+    if (checks_armed && $isunknown(rast_valid)) fail("rast_valid unknown after reset");
+  end
+
+  always @(posedge pclk) begin
+    if (presetn === 1'b0) begin
+      apb_reset_cycles <= apb_reset_cycles + 1;
+      apb_awake_cycles <= 0;
+    end else begin
+      apb_reset_cycles <= 0;
+      apb_awake_cycles <= apb_awake_cycles + 1;
+    end
+    if (presetn === 1'b0 && apb_reset_cycles >= RESET_SETTLE_CYCLES && apb_pready !== 1'b0) begin
+      fail($sformatf("apb_pready is %b during APB reset", apb_pready));
+    end
+    if (checks_armed && $isunknown(apb_pready)) fail("apb_pready unknown after reset");
+  end
+
+  // geo driver
+  logic [415:0] geo_queue[$];
+  bit geo_discard = 1'b0;
+  bit forbid_acceptance = 1'b0;
+  longint geo_accepted = 0;
+  longint geo_accept_cycle = 0;
+
+  // workload window
+  bit batch_started = 1'b0;
+  bit fifo_full_seen = 1'b0;
+  bit window_open = 1'b0;
+  bit window_valid = 1'b0;
+  longint window_start = 0;
+  longint window_pairs = 0;
+  longint window_prims = 0;
+  longint best_pairs = 0;
+  longint best_cycles = 0;
+  longint best_prims = 0;
+  int batches_seen = 0;
+
+  function automatic int popcount8(logic [7:0] value);
+    int count;
+    count = 0;
+    for (int i = 0; i < 8; i++) count += int'(value[i]);
+    return count;
+  endfunction
+
+  function automatic void note_acceptance(logic [415:0] data);
+    int pairs;
+    pairs = popcount8(data[407:400]);
+    geo_accepted++;
+    geo_accept_cycle = cycle;
+    mark_progress();
+    if (forbid_acceptance) fail($sformatf("primitive %h accepted while geo_ready must be 0", data[399:384]));
+
+    // window: from the first acceptance after the FIFO filled to the batch's last acceptance
+    if (!batch_started) begin
+      batch_started = 1'b1;
+      fifo_full_seen = 1'b0;
+      window_open = 1'b0;
+    end else if (window_open) begin
+      window_pairs += pairs;
+      window_prims++;
+    end else if (fifo_full_seen && rast_valid !== 1'b1) begin
+      window_open = 1'b1;
+      window_valid = 1'b1;
+      window_start = cycle;
+      window_pairs = 0;
+      window_prims = 0;
+    end
+    if (data[408]) begin
+      batches_seen++;
+      if (window_open && window_valid && window_prims >= 64) begin
+        if (test_name == "workload") begin
+          $display("progress: batch %0d window %0d primitives, %0d pairs in %0d cycles", batches_seen,
+                   window_prims, window_pairs, cycle - window_start);
+        end
+        if (window_prims > best_prims) begin
+          best_prims = window_prims;
+          best_pairs = window_pairs;
+          best_cycles = cycle - window_start;
+        end
+      end
+      batch_started = 1'b0;
+      window_open = 1'b0;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (geo_valid === 1'b1 && geo_ready === 1'b1) begin
+      note_acceptance(geo_data);
+      if (!geo_discard) void'(geo_queue.pop_front());
+    end
+    geo_discard = 1'b0;
+    if (batch_started && geo_valid === 1'b1 && geo_ready === 1'b0) fifo_full_seen = 1'b1;
+    if (window_open && (geo_valid !== 1'b1 || rast_ready !== 1'b1 || rast_valid === 1'b1)) window_valid = 1'b0;
+    if (geo_queue.size() != 0) begin
+      geo_valid <= 1'b1;
+      geo_data <= geo_queue[0];
+    end else begin
+      geo_valid <= 1'b0;
+    end
+  end
+
+  // drop what is offered; the beat at the next edge, if any, counts as accepted
+  function automatic void geo_clear();
+    geo_queue.delete();
+    geo_discard = 1'b1;
+  endfunction
+
+  // scoreboard
+  logic [271:0] expected[$];
+  logic [271:0] captured[$];
+  bit capture = 1'b0;
+  int received = 0;
+  longint beats_total = 0;
+  longint last_beat_cycle = 0;
+
+  always @(posedge clk) begin
+    if (rast_valid === 1'b1 && rast_ready === 1'b1) begin
+      beats_total++;
+      last_beat_cycle = cycle;
+      mark_progress();
+      if (capture) begin
+        captured.push_back(rast_data);
+      end else if (received >= expected.size()) begin
+        fail($sformatf("extra beat %0d, none expected: got %s", received, beat_text(rast_data)));
+      end else if (rast_data !== expected[received]) begin
+        $display("beat %0d expected %h", received, expected[received]);
+        $display("beat %0d got      %h", received, rast_data);
+        $display("beat %0d expected %s", received, beat_text(expected[received]));
+        fail($sformatf("beat %0d mismatch: got %s", received, beat_text(rast_data)));
+      end else begin
+        received++;
+        if (received % 2000 == 0) $display("progress: %0d beats matched", received);
+      end
+    end
+  end
+
+  // APB master; it drives on the falling edge, because a nonblocking drive from a
+  // resumed task lands before the design's own flops in Verilator
+  realtime apb_done_time = -1.0;
+  bit apb_start_now = 1'b0;
+  int apb_setup_count = 0;
+
+  task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output logic error);
+    int waits;
+    if (!apb_start_now && $realtime != apb_done_time) @(negedge pclk);
+    apb_start_now = 1'b0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    apb_setup_count++;
+    @(posedge pclk);
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1) break;
+      if (apb_pready !== 1'b0) fail($sformatf("apb_pready is %b in an access to %h", apb_pready, address));
+      waits++;
+      if (waits > APB_WAIT_LIMIT) fail($sformatf("APB access to %h not completed after %0d pclk cycles", address, waits));
+      if (presetn === 1'b1 && apb_awake_cycles > RESET_SETTLE_CYCLES) begin
+        fail($sformatf("wait state in an access to %h outside the APB reset", address));
+      end
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_done_time = $realtime;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    logic error;
+    apb_transfer(1'b1, address, data, rdata, error);
+    if (error !== 1'b0) fail($sformatf("write %h to %h: pslverr %b, expected 0", data, address, error));
+  endtask
+
+  task automatic apb_write_refused(logic [11:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    logic error;
+    apb_transfer(1'b1, address, data, rdata, error);
+    if (error !== 1'b1) fail($sformatf("write %h to %h: pslverr %b, expected 1", data, address, error));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_transfer(1'b0, address, 32'h0, data, error);
+    if (error !== 1'b0) fail($sformatf("read of %h: pslverr %b, expected 0", address, error));
+  endtask
+
+  task automatic apb_read_check(logic [11:0] address, logic [31:0] value, logic [31:0] mask, string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("%s: read %h from %h, expected %h under mask %h", what, data, address, value, mask));
+    end
+  endtask
+
+  // vectors
+  string stim_lines[$];
+  int stim_numbers[$];
+  int probe_values[$];
+  bit probe_read = 1'b0;
+
+  function automatic bit is_hex(string text);
+    byte character;
+    if (text.len() == 0) return 1'b0;
+    for (int i = 0; i < text.len(); i++) begin
+      character = text[i];
+      if (!((character >= "0" && character <= "9") || (character >= "a" && character <= "f")
+            || (character >= "A" && character <= "F"))) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string strip(string text);
+    int last;
+    last = text.len() - 1;
+    while (last >= 0 && (text[last] == "\n" || text[last] == "\r" || text[last] == " ")) last--;
+    return text.substr(0, last);
+  endfunction
+
+  task automatic load_vectors(string name);
+    int handle;
+    int count;
+    int number;
+    string line;
+    string token;
+    logic [271:0] beat;
+
+    // stimulus
+    handle = $fopen({vector_folder, "/", name, ".stim"}, "r");
+    if (handle == 0) fail($sformatf("cannot open %s/%s.stim", vector_folder, name));
+    number = 0;
+    while (!$feof(handle)) begin
+      line = "";
+      count = $fgets(line, handle);
+      number++;
+      line = strip(line);
+      if (count == 0 || line.len() == 0) continue;
+      stim_lines.push_back(line);
+      stim_numbers.push_back(number);
+    end
+    $fclose(handle);
+
+    // expected beats
+    handle = $fopen({vector_folder, "/", name, ".exp"}, "r");
+    if (handle == 0) fail($sformatf("cannot open %s/%s.exp", vector_folder, name));
+    number = 0;
+    while (!$feof(handle)) begin
+      line = "";
+      count = $fgets(line, handle);
+      number++;
+      line = strip(line);
+      if (count == 0 || line.len() == 0 || line[0] == "#") continue;
+      if (line.len() != 68 || !is_hex(line)) fail($sformatf("%s.exp line %0d is not 68 hex digits: %s", name, number, line));
+      void'($sscanf(line, "%h", beat));
+      expected.push_back(beat);
+    end
+    $fclose(handle);
+    $display("progress: %s has %0d stimulus lines and %0d expected beats", name, stim_lines.size(), expected.size());
+  endtask
+
+  // wait until the output has been quiet and STATUS says the block is not busy
+  task automatic wait_idle(string what);
+    int quiet;
+    logic [31:0] status;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      quiet = 0;
+      while (quiet < QUIET_CYCLES) begin
+        @(posedge clk);
+        if (rast_valid === 1'b0 && geo_queue.size() == 0) quiet++;
+        else quiet = 0;
+        if (cycle - progress_cycle > WATCHDOG_CYCLES / 2) fail($sformatf("%s: output never went quiet", what));
+      end
+      apb_read(ADDR_STATUS, status);
+      if (!status[STATUS_BUSY]) return;
+    end
+    fail($sformatf("%s: STATUS busy stayed 1", what));
+  endtask
+
+  task automatic wait_commit_done(string what);
+    logic [31:0] status;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      apb_read(ADDR_STATUS, status);
+      if (!status[STATUS_COMMIT_PENDING]) return;
+    end
+    fail($sformatf("%s: STATUS commit pending stayed 1", what));
+  endtask
+
+  task automatic wait_geo_drained();
+    while (geo_queue.size() != 0) @(posedge clk);
+  endtask
+
+  task automatic run_vectors(string name);
+    string word;
+    string token;
+    int address;
+    int data;
+    int mask;
+    int count;
+    int next;
+    logic [415:0] primitive_data;
+    logic [31:0] read_data;
+    bit finished;
+    load_vectors(name);
+    finished = 1'b0;
+    for (int index = 0; index < stim_lines.size() && !finished; index++) begin
+      string line;
+      line = stim_lines[index];
+      phase = $sformatf("%s.stim line %0d", name, stim_numbers[index]);
+      mark_progress();
+      if (line[0] == "#") continue;
+      word = "";
+      void'($sscanf(line, "%s", word));
+      if (index % 2000 == 0) $display("progress: %s stimulus line %0d of %0d", name, stim_numbers[index], stim_numbers[stim_numbers.size() - 1]);
+      case (word)
+        "G": begin
+          // queue this and every following G, so the input stays valid back to back
+          next = index;
+          while (next < stim_lines.size() && (stim_lines[next][0] == "G" || stim_lines[next][0] == "#")) begin
+            if (stim_lines[next][0] == "G") begin
+              token = "";
+              count = $sscanf(stim_lines[next], "G %s", token);
+              if (count != 1 || token.len() != 104 || !is_hex(token)) begin
+                fail($sformatf("%s.stim line %0d: G needs 104 hex digits", name, stim_numbers[next]));
+              end
+              void'($sscanf(token, "%h", primitive_data));
+              geo_queue.push_back(primitive_data);
+            end
+            next++;
+          end
+          index = next - 1;
+          wait_geo_drained();
+        end
+        "D": begin
+          if ($sscanf(line, "D %h", count) != 1) fail($sformatf("%s.stim line %0d unparsed", name, stim_numbers[index]));
+          wait_geo_drained();
+          repeat (count) @(posedge clk);
+        end
+        "W", "E": begin
+          if ($sscanf(line, "%s %h %h", word, address, data) != 3) fail($sformatf("%s.stim line %0d unparsed", name, stim_numbers[index]));
+          if (word == "W") apb_write(12'(address), 32'(data));
+          else apb_write_refused(12'(address), 32'(data));
+        end
+        "R": begin
+          if ($sscanf(line, "R %h %h %h", address, data, mask) != 3) fail($sformatf("%s.stim line %0d unparsed", name, stim_numbers[index]));
+          apb_read(12'(address), read_data);
+          if ((read_data & 32'(mask)) !== (32'(data) & 32'(mask))) begin
+            fail($sformatf("read %h from %h, expected %h under mask %h", read_data, address, data, mask));
+          end
+          if (12'(address) == ADDR_PROBE_CYCLES) begin
+            probe_read = 1'b1;
+            if (read_data[31]) probe_values.push_back(int'(read_data[15:0]));
+          end
+        end
+        "Q": begin
+          wait_geo_drained();
+          wait_idle("Q");
+        end
+        "C": begin
+          wait_geo_drained();
+          wait_idle("C");
+          wait_commit_done("C");
+        end
+        "X": finished = 1'b1;
+        default: fail($sformatf("%s.stim line %0d unparsed: %s", name, stim_numbers[index], line));
+      endcase
+    end
+    if (!finished) fail($sformatf("%s.stim has no X line", name));
+    phase = $sformatf("%s drain", name);
+    wait_geo_drained();
+    wait_expected($sformatf("%s vectors", name));
+    $display("progress: %s vectors done, %0d beats matched", name, received);
+  endtask
+
+  // wait for every expected beat, then a quiet spell that would show an extra one
+  task automatic wait_expected(string what);
+    longint start;
+    start = cycle;
+    wait_geo_drained();
+    while (received < expected.size()) begin
+      @(posedge clk);
+      if (cycle - start > 200000) fail($sformatf("%s: %0d of %0d beats after %0d cycles", what, received, expected.size(), cycle - start));
+    end
+    repeat (QUIET_CYCLES) @(posedge clk);
+    mark_progress();
+  endtask
+
+  // bench view of the block, for directed runs
+  logic [7:0][3:0] buffer_sets[2];
+  int active_index = 0;
+  logic [31:0] ctrl_value = 32'h0;
+  int guard_x = GUARD_RESET;
+  int guard_y = GUARD_RESET;
+  logic [15:0] next_id = 16'h0100;
+  int cell_x = 8;
+  int cell_y = 8;
+  item_t open_items[$];
+  int commits_since_reset = 0;
+  int flushes_since_reset = 0;
+
+  function automatic logic [7:0] known_viewports();
+    logic [7:0] known;
+    for (int v = 0; v < 8; v++) known[v] = (buffer_sets[active_index][v] != 4'(SET_UNKNOWN));
+    return known;
+  endfunction
+
+  function automatic item_t random_item(bit end_of_batch);
+    item_t item;
+    logic [7:0] allowed;
+    int pick;
+    int chance;
+    allowed = known_viewports();
+
+    // corners inside one bin, sometimes the same bin as the last one
+    if ($urandom_range(0, 99) >= 30) begin
+      cell_x = $urandom_range(4, 11);
+      cell_y = $urandom_range(4, 11);
+    end
+    for (int i = 0; i < 3; i++) begin
+      item.qx[i] = 12'(cell_x * 256 + 4 + $urandom_range(0, 247));
+      item.qy[i] = 12'(cell_y * 256 + 4 + $urandom_range(0, 247));
+      item.zq[i] = 12'($urandom_range(1, 4095));
+    end
+    if ($urandom_range(0, 99) < 5) begin
+      item.qx[2] = item.qx[0];
+      item.qy[2] = item.qy[0];
+    end
+
+    // viewport mask
+    chance = $urandom_range(0, 99);
+    item.mask = 8'h0;
+    if (chance >= 5 && chance < 12) item.mask = allowed;
+    if (chance >= 12) begin
+      for (int i = 0; i < $urandom_range(1, 3); i++) begin
+        pick = $urandom_range(0, 7);
+        item.mask[pick] = allowed[pick];
+      end
+    end
+
+    // flags: reserved bits random, culls sometimes
+    item.flags = {5'($urandom_range(0, 31)), 3'b000};
+    chance = $urandom_range(0, 99);
+    if (chance < 15) item.flags[1] = 1'b1;
+    else if (chance < 25) item.flags[2] = 1'b1;
+    item.flags[0] = end_of_batch;
+    item.id = next_id;
+    next_id++;
+    item.table_sets = buffer_sets[active_index];
+    return item;
+  endfunction
+
+  // a primitive whose pairs are extended when the guard band is 0.25
+  function automatic item_t wide_item(bit end_of_batch, logic [7:0] mask);
+    item_t item;
+    item = random_item(end_of_batch);
+    cell_x = 4 + 7 * $urandom_range(0, 1);
+    cell_y = $urandom_range(6, 9);
+    for (int i = 0; i < 3; i++) begin
+      item.qx[i] = 12'(cell_x * 256 + 4 + $urandom_range(0, 247));
+      item.qy[i] = 12'(cell_y * 256 + 4 + $urandom_range(0, 247));
+    end
+    item.mask = mask;
+    return item;
+  endfunction
+
+  // a primitive with pairs in viewports 6 to 9 only, ordinary at a guard band of 0.25
+  function automatic item_t narrow_item(bit end_of_batch);
+    item_t item;
+    item = random_item(end_of_batch);
+    cell_x = $urandom_range(6, 9);
+    cell_y = $urandom_range(6, 9);
+    for (int i = 0; i < 3; i++) begin
+      item.qx[i] = 12'(cell_x * 256 + 4 + $urandom_range(0, 247));
+      item.qy[i] = 12'(cell_y * 256 + 4 + $urandom_range(0, 247));
+    end
+    return item;
+  endfunction
+
+  // offer items and expect their beats; a batch closes on its end-of-batch item
+  task automatic send_items(item_list_t items);
+    beat_list_t beats;
+    foreach (items[i]) begin
+      geo_queue.push_back(item_data(items[i]));
+      open_items.push_back(items[i]);
+      if (items[i].flags[0]) begin
+        beats = predict(open_items, -1, guard_x, guard_y);
+        foreach (beats[j]) expected.push_back(beats[j]);
+        open_items.delete();
+      end
+    end
+  endtask
+
+  task automatic send_batch(int count);
+    item_list_t items;
+    for (int i = 0; i < count; i++) items.push_back(random_item(i == count - 1));
+    send_items(items);
+  endtask
+
+  // close the open batch by a flush, at least 32 cycles after the last acceptance
+  task automatic flush_open_batch();
+    beat_list_t beats;
+    wait_geo_drained();
+    while (cycle - geo_accept_cycle < 40) @(posedge clk);
+    beats = predict(open_items, open_items.size(), guard_x, guard_y);
+    foreach (beats[j]) expected.push_back(beats[j]);
+    open_items.delete();
+    apb_write(ADDR_CTRL, ctrl_value | (32'h1 << CTRL_FLUSH));
+    flushes_since_reset++;
+  endtask
+
+  // forget beats that a core reset cancels
+  function automatic void drop_unreceived();
+    while (expected.size() > received) void'(expected.pop_back());
+    open_items.delete();
+  endfunction
+
+  // read STATUS until the index is known to APB
+  task automatic learn_index(string what);
+    logic [31:0] status;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      apb_read(ADDR_STATUS, status);
+      if (status[STATUS_INDEX_KNOWN] === 1'b1) begin
+        active_index = int'(status[STATUS_INDEX]);
+        return;
+      end
+    end
+    fail($sformatf("%s: STATUS did not report the index as known in 64 reads", what));
+  endtask
+
+  task automatic write_tables(int set, logic [7:0] viewports);
+    int shadow;
+    logic [63:0] word;
+    shadow = 1 - active_index;
+    for (int v = 0; v < 8; v++) begin
+      if (!viewports[v]) continue;
+      for (int w = 0; w < 3; w++) begin
+        word = table_word(set, v, w);
+        apb_write(plane_address(v, w, 0), word[31:0]);
+        apb_write(plane_address(v, w, 1), word[63:32]);
+      end
+      buffer_sets[shadow][v] = 4'(set);
+    end
+  endtask
+
+  task automatic commit_tables(string what);
+    logic [31:0] status;
+    int target;
+    target = 1 - active_index;
+    apb_write(ADDR_CTRL, ctrl_value | (32'h1 << CTRL_COMMIT));
+    commits_since_reset++;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      apb_read(ADDR_STATUS, status);
+      if (!status[STATUS_COMMIT_PENDING] && status[STATUS_TABLES_VALID] && status[STATUS_INDEX] == target[0]) begin
+        active_index = target;
+        return;
+      end
+    end
+    fail($sformatf("%s: commit not acknowledged with index %0d and tables valid (STATUS %h)", what, target, status));
+  endtask
+
+  task automatic set_enable(bit enable);
+    ctrl_value = {31'h0, enable};
+    apb_write(ADDR_CTRL, ctrl_value);
+  endtask
+
+  task automatic set_guard(int quarter_x, int quarter_y);
+    guard_x = quarter_x;
+    guard_y = quarter_y;
+    apb_write(ADDR_GUARD_X, fp32_of_fixed(quarter_x, 11));
+    apb_write(ADDR_GUARD_Y, fp32_of_fixed(quarter_y, 11));
+  endtask
+
+  // both buffers written with sets first and second, second active, enabled
+  task automatic setup_tables(int first, int second);
+    learn_index("setup");
+    set_guard(GUARD_RESET, GUARD_RESET);
+    write_tables(first, 8'hFF);
+    commit_tables("setup");
+    write_tables(second, 8'hFF);
+    commit_tables("setup");
+    set_enable(1'b1);
+  endtask
+
+  // wait until a trigger point: 0 idle, 1 binning, 2 release
+  task automatic wait_trigger(int point, longint accepted_base, int received_base, int batch_beats);
+    if (point == 0) begin
+      wait_expected("before reset");
+    end else if (point == 1) begin
+      while (geo_accepted < accepted_base + longint'($urandom_range(1, 20))) @(posedge clk);
+    end else begin
+      while (received < received_base + $urandom_range(1, batch_beats > 1 ? batch_beats - 1 : 1)) @(posedge clk);
+    end
+    #(real'($urandom_range(0, 9000)) / 10000.0);
+  endtask
+
+  // reset pulse of the minimum length; truncate runs once the core reset has acted
+  task automatic pulse_reset(bit core, bit apb, item_list_t probe_items);
+    realtime start;
+    start = $realtime;
+    if (core) rst_n = 1'b0;
+    if (apb) presetn = 1'b0;
+    if (core) begin
+      repeat (RESET_SETTLE_CYCLES + 1) @(posedge clk);
+      drop_unreceived();
+      capture = 1'b0;
+      captured.delete();
+      geo_clear();
+      forbid_acceptance = 1'b1;
+      send_items(probe_items);
+    end
+    #(real'(RESET_PCLK_CYCLES) * 2.0 * PCLK_HALF_NS - ($realtime - start));
+    if (core) rst_n = 1'b1;
+    if (apb) presetn = 1'b1;
+    if (core) commits_since_reset = 0;
+    if (core) flushes_since_reset = 0;
+    if (apb) commits_since_reset = 0;
+    if (apb) flushes_since_reset = 0;
+    mark_progress();
+  endtask
+
+  // an APB access held through the APB reset; the monitor requires apb_pready 0
+  task automatic hold_access_in_reset();
+    repeat (RESET_SETTLE_CYCLES + 1) @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_pwrite = 1'b0;
+    apb_paddr = ADDR_STATUS;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    repeat (3) @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // core reset alone: geo_ready stays 0 until tables are written and committed again
+  task automatic core_reset_alone(int point);
+    item_list_t probe;
+    longint base;
+    int set;
+    $display("progress: core reset alone, trigger %0d", point);
+    phase = $sformatf("core reset alone, trigger %0d", point);
+    if (flushes_since_reset % 2 == 0) begin
+      item_list_t items;
+      for (int i = 0; i < 3; i++) items.push_back(random_item(1'b0));
+      send_items(items);
+      flush_open_batch();
+      wait_expected("flush before core reset");
+    end
+    send_batch(40);
+    wait_trigger(point, geo_accepted, received, expected.size() - received);
+
+    // probe primitives wait through the reset under the tables set that follows it
+    set = 2 + (point % 2);
+    buffer_sets[1] = {8{4'(set)}};
+    buffer_sets[0] = {8{4'(SET_UNKNOWN)}};
+    active_index = 1;
+    for (int i = 0; i < 6; i++) probe.push_back(random_item(i == 5));
+    active_index = 0;
+    fork
+      pulse_reset(1'b1, 1'b0, probe);
+      begin
+        repeat (RESET_SETTLE_CYCLES) @(posedge pclk);
+        apb_read_check(ADDR_CTRL, 32'h1, 32'h1, "CTRL during core reset");
+      end
+    join
+
+    // first cycle after the reset: table writes are refused until the index is read
+    apb_start_now = 1'b1;
+    apb_write_refused(plane_address(0, 2, 0), 32'hDEADBEEF);
+    learn_index("after core reset");
+    if (active_index != 0) fail($sformatf("buffer index %0d after core reset, expected 0", active_index));
+    apb_read_check(ADDR_STATUS, 32'h0, 32'h1 << STATUS_TABLES_VALID, "tables_valid after core reset");
+    write_tables(set, 8'hFF);
+    repeat (200) @(posedge clk);
+    base = geo_accepted;
+    forbid_acceptance = 1'b0;
+    commit_tables("commit after core reset");
+    wait_expected("probe batch after core reset");
+    mark_progress();
+  endtask
+
+  // APB reset alone: no false commit or flush, tables intact, core traffic goes on
+  task automatic apb_reset_alone(int point);
+    logic [31:0] status;
+    int index_before;
+    item_list_t none;
+    $display("progress: APB reset alone, trigger %0d", point);
+    phase = $sformatf("APB reset alone, trigger %0d", point);
+    if (commits_since_reset % 2 == 0) commit_tables("commit before APB reset");
+    if (flushes_since_reset % 2 == 0) begin
+      item_list_t items;
+      for (int i = 0; i < 2; i++) items.push_back(random_item(1'b0));
+      send_items(items);
+      flush_open_batch();
+    end
+    apb_write(ADDR_PROBE_ID, 32'h1234);
+    index_before = active_index;
+    send_batch(40);
+    wait_trigger(point, geo_accepted, received, expected.size() - received);
+    fork
+      pulse_reset(1'b0, 1'b1, none);
+      hold_access_in_reset();
+    join
+
+    // first cycle after the reset: index unknown, so the table write is refused
+    apb_start_now = 1'b1;
+    apb_write_refused(plane_address(1, 2, 0), 32'hDEADBEEF);
+    apb_read_check(ADDR_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL after APB reset");
+    apb_read_check(ADDR_PROBE_ID, 32'h0, 32'h0000FFFF, "PROBE_ID after APB reset");
+    apb_read_check(ADDR_GUARD_X, FP32_FOUR, 32'hFFFFFFFF, "GUARD_X after APB reset");
+    apb_read_check(ADDR_GUARD_Y, FP32_FOUR, 32'hFFFFFFFF, "GUARD_Y after APB reset");
+    guard_x = GUARD_RESET;
+    guard_y = GUARD_RESET;
+    learn_index("after APB reset");
+    if (active_index != index_before) fail($sformatf("buffer index %0d after APB reset, was %0d: false commit", active_index, index_before));
+    apb_read_check(ADDR_STATUS, 32'h1 << STATUS_TABLES_VALID, 32'h1 << STATUS_TABLES_VALID | 32'h1 << STATUS_COMMIT_PENDING,
+                   "STATUS after APB reset");
+    set_enable(1'b1);
+    wait_expected("batch across APB reset");
+
+    // the refused write left the shadow buffer as it was
+    commit_tables("commit after APB reset");
+    send_batch(12);
+    wait_expected("shadow buffer after APB reset");
+  endtask
+
+  // both resets together from a random state
+  task automatic both_resets(int scenario);
+    item_list_t probe;
+    int set;
+    $display("progress: both resets, scenario %0d", scenario);
+    phase = $sformatf("both resets, scenario %0d", scenario);
+    send_batch(30);
+    capture = 1'b1;
+    case (scenario)
+      0: wait_trigger(1, geo_accepted, received, 0);
+      1: begin
+        while (captured.size() < $urandom_range(1, 60)) @(posedge clk);
+      end
+      2: begin
+        apb_write(ADDR_CTRL, ctrl_value | (32'h1 << CTRL_COMMIT));
+        repeat ($urandom_range(0, 60)) @(posedge clk);
+      end
+      default: begin
+        apb_write(ADDR_CTRL, ctrl_value | (32'h1 << CTRL_FLUSH));
+        repeat ($urandom_range(0, 60)) @(posedge clk);
+      end
+    endcase
+    set = scenario % 4;
+    buffer_sets[1] = {8{4'(set)}};
+    buffer_sets[0] = {8{4'(SET_UNKNOWN)}};
+    active_index = 1;
+    for (int i = 0; i < 5; i++) probe.push_back(random_item(i == 4));
+    active_index = 0;
+    pulse_reset(1'b1, 1'b1, probe);
+
+    // first cycle after the reset
+    apb_start_now = 1'b1;
+    apb_write_refused(plane_address(2, 2, 1), 32'hDEADBEEF);
+    learn_index("after both resets");
+    if (active_index != 0) fail($sformatf("buffer index %0d after both resets, expected 0", active_index));
+    apb_read_check(ADDR_STATUS, 32'h0, 32'h1 << STATUS_TABLES_VALID | 32'h1 << STATUS_COMMIT_PENDING | 32'h1 << STATUS_ENABLED,
+                   "STATUS after both resets");
+    apb_read_check(ADDR_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL after both resets");
+    apb_read_check(ADDR_GUARD_X, FP32_FOUR, 32'hFFFFFFFF, "GUARD_X after both resets");
+    guard_x = GUARD_RESET;
+    guard_y = GUARD_RESET;
+    write_tables(set, 8'hFF);
+    forbid_acceptance = 1'b0;
+    commit_tables("commit after both resets");
+    set_enable(1'b1);
+    wait_expected("probe batch after both resets");
+    write_tables(set + 4, 8'hFF);
+    commit_tables("second commit after both resets");
+    send_batch(10);
+    wait_expected("batch after both resets");
+  endtask
+
+  // geo_ready needs enable and valid tables
+  task automatic enable_rule();
+    item_list_t items;
+    longint base;
+    $display("progress: geo_ready needs enable and committed tables");
+    phase = "enable rule";
+    learn_index("after the first reset");
+    if (active_index != 0) fail($sformatf("buffer index %0d after reset, expected 0", active_index));
+    apb_read_check(ADDR_STATUS, 32'h0, 32'h1 << STATUS_TABLES_VALID | 32'h1 << STATUS_COMMIT_PENDING | 32'h1 << STATUS_ENABLED,
+                   "STATUS after reset");
+    apb_read_check(ADDR_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL after reset");
+    apb_read_check(ADDR_GUARD_X, FP32_FOUR, 32'hFFFFFFFF, "GUARD_X after reset");
+    apb_read_check(ADDR_GUARD_Y, FP32_FOUR, 32'hFFFFFFFF, "GUARD_Y after reset");
+
+    // offer a batch under the tables that will be committed
+    buffer_sets[1] = {8{4'd1}};
+    buffer_sets[0] = {8{4'(SET_UNKNOWN)}};
+    active_index = 1;
+    for (int i = 0; i < 6; i++) items.push_back(random_item(i == 5));
+    active_index = 0;
+    forbid_acceptance = 1'b1;
+    send_items(items);
+    set_enable(1'b1);
+    repeat (300) @(posedge clk);
+    write_tables(1, 8'hFF);
+    set_enable(1'b0);
+    commit_tables("first commit");
+    repeat (300) @(posedge clk);
+    mark_progress();
+    forbid_acceptance = 1'b0;
+    set_enable(1'b1);
+    wait_expected("first batch");
+    write_tables(0, 8'hFF);
+    commit_tables("second commit");
+    send_batch(20);
+    wait_expected("second batch");
+  endtask
+
+  task automatic run_resets();
+    enable_rule();
+    core_reset_alone(0);
+    core_reset_alone(1);
+    core_reset_alone(2);
+    write_tables(5, 8'hFF);
+    commit_tables("before APB resets");
+    write_tables(6, 8'hFF);
+    commit_tables("before APB resets");
+    apb_reset_alone(0);
+    apb_reset_alone(1);
+    apb_reset_alone(2);
+    for (int scenario = 0; scenario < 4; scenario++) both_resets(scenario);
+  endtask
+
+  // wait for a number of end-of-batch beats in capture mode, then a quiet spell
+  task automatic wait_captured(int batches, string what);
+    longint start;
+    int closed;
+    int quiet;
+    start = cycle;
+    wait_geo_drained();
+    closed = 0;
+    quiet = 0;
+    while (closed < batches || quiet < QUIET_CYCLES) begin
+      @(posedge clk);
+      closed = 0;
+      foreach (captured[i]) closed += int'(captured[i][269]);
+      if (rast_valid === 1'b0) quiet++;
+      else quiet = 0;
+      if (cycle - start > 200000) fail($sformatf("%s: %0d of %0d batches after %0d cycles", what, closed, batches, cycle - start));
+    end
+    mark_progress();
+  endtask
+
+  // index of the first difference of two beat lists, or -1
+  function automatic int first_difference(beat_list_t want, beat_list_t got);
+    for (int i = 0; i < want.size() || i < got.size(); i++) begin
+      if (i >= want.size() || i >= got.size()) return i;
+      if (want[i] !== got[i]) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic void report_difference(string what, beat_list_t want, beat_list_t got);
+    int index;
+    index = first_difference(want, got);
+    if (index < want.size()) $display("beat %0d expected %s", index, beat_text(want[index]));
+    else $display("beat %0d expected none", index);
+    if (index < got.size()) $display("beat %0d got      %s", index, beat_text(got[index]));
+    else $display("beat %0d got none", index);
+    fail($sformatf("%s: beat %0d of %0d differs (%0d expected)", what, index, got.size(), want.size()));
+  endfunction
+
+  function automatic beat_list_t captured_beats();
+    beat_list_t beats;
+    foreach (captured[i]) beats.push_back(captured[i]);
+    return beats;
+  endfunction
+
+  // commit while primitives flow: one swap point, at a primitive boundary, before the acknowledge
+  task automatic commit_during_traffic(int round);
+    item_list_t items;
+    beat_list_t want;
+    beat_list_t got;
+    logic [7:0][3:0] old_sets;
+    logic [7:0][3:0] new_sets;
+    logic [31:0] status;
+    longint base;
+    int upper;
+    int found;
+    phase = $sformatf("commit during traffic, round %0d", round);
+    $display("progress: %s", phase);
+    old_sets = buffer_sets[active_index];
+    new_sets = buffer_sets[1 - active_index];
+    for (int i = 0; i < 100; i++) items.push_back(random_item(i == 99));
+    capture = 1'b1;
+    captured.delete();
+    base = geo_accepted;
+    foreach (items[i]) geo_queue.push_back(item_data(items[i]));
+    while (geo_accepted < base + longint'($urandom_range(2, 15))) @(posedge clk);
+    apb_write(ADDR_CTRL, ctrl_value | (32'h1 << CTRL_COMMIT));
+    commits_since_reset++;
+    for (int attempt = 0; attempt <= 400; attempt++) begin
+      if (attempt == 400) fail("commit during traffic not acknowledged");
+      apb_read(ADDR_STATUS, status);
+      if (!status[STATUS_COMMIT_PENDING]) break;
+    end
+    upper = int'(geo_accepted - base);
+    wait_captured(1, phase);
+    capture = 1'b0;
+    got = captured_beats();
+    captured.delete();
+    found = -1;
+    for (int swap = 0; swap <= items.size() && found < 0; swap++) begin
+      foreach (items[i]) items[i].table_sets = (i < swap) ? old_sets : new_sets;
+      want = predict(items, -1, guard_x, guard_y);
+      if (first_difference(want, got) < 0) found = swap;
+    end
+    if (found < 0) begin
+      foreach (items[i]) items[i].table_sets = (i < upper) ? old_sets : new_sets;
+      report_difference($sformatf("%s, no swap point fits; swap after the acknowledge", phase),
+                        predict(items, -1, guard_x, guard_y), got);
+    end
+    if (found > upper) fail($sformatf("%s: swap after primitive %0d, but %0d were accepted by the acknowledge", phase, found, upper));
+    $display("progress: swap in front of primitive %0d, acknowledge seen after %0d", found, upper);
+    active_index = 1 - active_index;
+  endtask
+
+  // a write right behind a commit is refused and changes no table
+  task automatic commit_refusals();
+    logic [31:0] status;
+    phase = "writes refused behind a commit";
+    $display("progress: %s", phase);
+    for (int round = 0; round < 4; round++) begin
+      apb_write(ADDR_CTRL, ctrl_value | (32'h1 << CTRL_COMMIT));
+      apb_write_refused(plane_address(round * 2 + 1, 2, round % 2), 32'hDEADBEEF);
+      apb_read_check(ADDR_PLANE, 32'h0, 32'hFFFFFFFF, "PLANE read");
+      wait_commit_done(phase);
+      active_index = 1 - active_index;
+      commits_since_reset++;
+      apb_read_check(ADDR_STATUS, 32'(active_index), 32'h1, "index after commit");
+      send_batch(10);
+      wait_expected(phase);
+    end
+  endtask
+
+  // unmapped addresses, read-only registers and counters
+  task automatic register_checks();
+    logic [31:0] prims;
+    logic [31:0] beats;
+    logic [31:0] batches;
+    logic [31:0] value;
+    longint prims_base;
+    longint beats_base;
+    phase = "register map";
+    $display("progress: %s", phase);
+    apb_write(12'h100, 32'h12345678);
+    apb_read_check(12'h100, 32'h0, 32'hFFFFFFFF, "unmapped address");
+    apb_read_check(12'h7FC, 32'h0, 32'hFFFFFFFF, "unmapped address");
+    apb_read_check(plane_address(3, 1, 1), 32'h0, 32'hFFFFFFFF, "PLANE read");
+    apb_write(ADDR_PROBE_ID, 32'hABCD5678);
+    apb_read_check(ADDR_PROBE_ID, 32'h5678, 32'hFFFF, "PROBE_ID");
+    apb_read(ADDR_STATUS, value);
+    apb_write(ADDR_STATUS, ~value);
+    apb_read_check(ADDR_STATUS, value, 32'h1F, "STATUS after a write");
+
+    // counters move by what the ports saw
+    repeat (20) @(posedge pclk);
+    apb_read(ADDR_PRIMS, prims);
+    apb_read(ADDR_BEATS, beats);
+    apb_read(ADDR_BATCHES, batches);
+    prims_base = geo_accepted;
+    beats_base = beats_total;
+    send_batch(25);
+    send_batch(5);
+    wait_expected(phase);
+    repeat (20) @(posedge pclk);
+    apb_read_check(ADDR_PRIMS, prims + 32'(geo_accepted - prims_base), 32'hFFFFFFFF, "PRIMS");
+    apb_read_check(ADDR_BEATS, beats + 32'(beats_total - beats_base), 32'hFFFFFFFF, "BEATS");
+    apb_read_check(ADDR_BATCHES, batches + 32'd2, 32'hFFFFFFFF, "BATCHES");
+  endtask
+
+  // time from a commit write to the acknowledge, in clk cycles
+  task automatic measure_commit(output int cycles);
+    logic [31:0] status;
+    longint start;
+    apb_write(ADDR_CTRL, ctrl_value | (32'h1 << CTRL_COMMIT));
+    start = cycle;
+    wait_commit_done("commit timing");
+    cycles = int'(cycle - start);
+    active_index = 1 - active_index;
+    commits_since_reset++;
+  endtask
+
+  // a CTRL write with a reset pulse offset clk cycles after its access edge (before it if negative)
+  task automatic reset_around_write(logic [31:0] value, int offset, bit core, bit apb, item_list_t probe);
+    int setups;
+    if (offset >= 0) begin
+      apb_write(ADDR_CTRL, value);
+      repeat (offset) @(posedge clk);
+      #(real'($urandom_range(0, 900)) / 1000.0);
+      pulse_reset(core, apb, probe);
+    end else begin
+      setups = apb_setup_count;
+      fork
+        apb_write(ADDR_CTRL, value);
+        begin
+          wait (apb_setup_count > setups);
+          repeat (16 + offset) @(posedge clk);
+          #(real'($urandom_range(0, 900)) / 1000.0);
+          pulse_reset(core, apb, probe);
+        end
+      join
+    end
+  endtask
+
+  // an APB reset at each point of a commit handshake: swap or no swap, never half of one
+  task automatic commit_apb_reset_sweep(int span);
+    item_list_t none;
+    int old_index;
+    int swaps;
+    swaps = 0;
+    for (int offset = -14; offset < span; offset += 2) begin
+      phase = $sformatf("APB reset %0d cycles from a commit write", offset);
+      old_index = active_index;
+      reset_around_write(ctrl_value | (32'h1 << CTRL_COMMIT), offset, 1'b0, 1'b1, none);
+      apb_start_now = 1'b1;
+      apb_read_check(ADDR_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL after APB reset");
+      learn_index(phase);
+      if (active_index != old_index) swaps++;
+      apb_read_check(ADDR_STATUS, 32'h1 << STATUS_TABLES_VALID, 32'h1 << STATUS_TABLES_VALID | 32'h1 << STATUS_COMMIT_PENDING,
+                     "STATUS after APB reset in a commit");
+      guard_x = GUARD_RESET;
+      guard_y = GUARD_RESET;
+      set_enable(1'b1);
+      send_batch(4);
+      wait_expected(phase);
+    end
+    $display("progress: APB reset across a commit, %0d points, %0d swapped", (span + 15) / 2, swaps);
+  endtask
+
+  // a core reset at each point of a commit handshake: the APB side is released, index 0
+  task automatic commit_core_reset_sweep(int span, int step);
+    item_list_t probe;
+    int set;
+    for (int offset = -15; offset < span; offset += step) begin
+      phase = $sformatf("core reset %0d cycles from a commit write", offset);
+      set = 2 + ((offset + 15) / step) % 6;
+      probe.delete();
+      buffer_sets[1] = {{7{4'(SET_UNKNOWN)}}, 4'(set)};
+      buffer_sets[0] = {8{4'(SET_UNKNOWN)}};
+      active_index = 1;
+      for (int i = 0; i < 4; i++) probe.push_back(random_item(i == 3));
+      active_index = 0;
+      reset_around_write(ctrl_value | (32'h1 << CTRL_COMMIT), offset, 1'b1, 1'b0, probe);
+      apb_start_now = 1'b1;
+      apb_write_refused(plane_address(0, 2, 0), 32'hDEADBEEF);
+      wait_commit_done(phase);
+      learn_index(phase);
+      if (active_index != 0) fail($sformatf("%s: index %0d, expected 0", phase, active_index));
+      write_tables(set, 8'h01);
+      forbid_acceptance = 1'b0;
+      commit_tables(phase);
+      wait_expected(phase);
+    end
+    $display("progress: core reset across a commit, %0d points", (span + 15 + step - 1) / step);
+  endtask
+
+  task automatic run_commit_directed();
+    int handshake;
+    phase = "commit setup";
+    $display("progress: commit directed tests");
+    setup_tables(0, 1);
+    commit_refusals();
+    for (int round = 0; round < 3; round++) commit_during_traffic(round);
+    register_checks();
+    measure_commit(handshake);
+    $display("progress: commit handshake %0d clk cycles from write to acknowledge", handshake);
+    commit_apb_reset_sweep(handshake + 40);
+    write_tables(0, 8'hFF);
+    commit_core_reset_sweep(handshake + 40, 6);
+    write_tables(1, 8'hFF);
+    commit_tables("end of commit tests");
+  endtask
+
+  // flush while primitives flow: the token stands behind every primitive accepted before the write
+  task automatic flush_during_traffic(int round);
+    item_list_t items;
+    beat_list_t got;
+    int lower;
+    int upper;
+    int found;
+    longint base;
+    phase = $sformatf("flush during traffic, round %0d", round);
+    $display("progress: %s", phase);
+    for (int i = 0; i < 100; i++) items.push_back(random_item(i == 99));
+    capture = 1'b1;
+    captured.delete();
+    base = geo_accepted;
+    foreach (items[i]) geo_queue.push_back(item_data(items[i]));
+    while (geo_accepted < base + longint'($urandom_range(2, 20))) @(posedge clk);
+    @(posedge pclk);
+    lower = int'(geo_accepted - base);
+    apb_write(ADDR_CTRL, ctrl_value | (32'h1 << CTRL_FLUSH));
+    flushes_since_reset++;
+    repeat (20) @(posedge clk);
+    upper = int'(geo_accepted - base);
+    wait_captured(2, phase);
+    capture = 1'b0;
+    got = captured_beats();
+    captured.delete();
+    found = -1;
+    for (int split = lower; split <= upper && found < 0; split++) begin
+      if (first_difference(predict(items, split, guard_x, guard_y), got) < 0) found = split;
+    end
+    if (found < 0) report_difference($sformatf("%s, no flush point from %0d to %0d fits", phase, lower, upper),
+                                     predict(items, lower, guard_x, guard_y), got);
+    $display("progress: flush token in front of primitive %0d (%0d to %0d allowed)", found, lower, upper);
+  endtask
+
+  // an APB reset at each point of a flush handshake: one flush or none, never two
+  task automatic flush_apb_reset_sweep(int span);
+    item_list_t items;
+    item_list_t none;
+    beat_list_t got;
+    int taken;
+    taken = 0;
+    for (int offset = -14; offset < span; offset += 2) begin
+      phase = $sformatf("APB reset %0d cycles from a flush write", offset);
+      items.delete();
+      for (int i = 0; i < 7; i++) items.push_back(random_item(i == 6));
+      capture = 1'b1;
+      captured.delete();
+      for (int i = 0; i < 4; i++) geo_queue.push_back(item_data(items[i]));
+      wait_geo_drained();
+      while (cycle - geo_accept_cycle < 40) @(posedge clk);
+      reset_around_write(ctrl_value | (32'h1 << CTRL_FLUSH), offset, 1'b0, 1'b1, none);
+      learn_index(phase);
+      guard_x = GUARD_RESET;
+      guard_y = GUARD_RESET;
+      set_enable(1'b1);
+      for (int i = 4; i < 7; i++) geo_queue.push_back(item_data(items[i]));
+      wait_captured(1, phase);
+      capture = 1'b0;
+      got = captured_beats();
+      captured.delete();
+      if (first_difference(predict(items, 4, guard_x, guard_y), got) < 0) taken++;
+      else if (first_difference(predict(items, -1, guard_x, guard_y), got) >= 0) begin
+        report_difference($sformatf("%s, neither one flush nor none fits", phase), predict(items, 4, guard_x, guard_y), got);
+      end
+    end
+    $display("progress: APB reset across a flush, %0d points, %0d flushed", (span + 15) / 2, taken);
+  endtask
+
+  task automatic run_flush_directed();
+    item_list_t items;
+    phase = "flush setup";
+    $display("progress: flush directed tests");
+    setup_tables(2, 3);
+
+    // flush of an empty batch, then behind a closed one
+    phase = "flush of an empty batch";
+    flush_open_batch();
+    send_batch(6);
+    flush_open_batch();
+    wait_expected(phase);
+
+    // flush closes an open batch
+    phase = "flush of an open batch";
+    for (int round = 0; round < 3; round++) begin
+      items.delete();
+      for (int i = 0; i < 8; i++) items.push_back(random_item(1'b0));
+      send_items(items);
+      flush_open_batch();
+    end
+    wait_expected(phase);
+    for (int round = 0; round < 3; round++) flush_during_traffic(round);
+    flush_apb_reset_sweep(60);
+  endtask
+
+  // options and the first reset
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    void'($value$plusargs("vectors=%s", vector_folder));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("stall=%d", stall_percent));
+    void'($value$plusargs("stall_long=%d", stall_long));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+    options_read = 1'b1;
+    $display("progress: test %s seed %0d stall %0d%% long stalls %0d clk %0.3f ns", test_name, seed, stall_percent,
+             stall_long, period_ns);
+    if (test_name == "") fail("no +test=NAME");
+    start_clocks();
+
+    // both resets for the minimum length
+    #(real'(RESET_PCLK_CYCLES) * 2.0 * PCLK_HALF_NS + 0.3);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    checks_armed = 1'b1;
+    mark_progress();
+    $display("progress: reset released at clk cycle %0d", cycle);
+
+    if (test_name == "resets") begin
+      run_resets();
+    end else begin
+      run_vectors(test_name);
+    end
+    if (test_name == "commit") run_commit_directed();
+    if (test_name == "flush") run_flush_directed();
+
+    // end of run
+    phase = "end of run";
+    wait_expected("end of run");
+    if (capture) fail("run ended in capture mode");
+    if (received != expected.size()) fail($sformatf("%0d beats of %0d received", received, expected.size()));
+    $display("progress: %0d beats matched, %0d primitives accepted", received, geo_accepted);
+    $display("FIGURE cycles %0d", cycle);
+    if (test_name == "workload") begin
+      if (best_cycles == 0) fail("workload: no batch had a saturated window of 64 primitives or more");
+      $display("FIGURE pairs_per_kcycle %0d", best_pairs * 1000 / best_cycles);
+      $display("FIGURE lanes %0d", afbin_pkg::NUM_LANES);
+    end
+    if (test_name == "latency") begin
+      int largest;
+      if (probe_values.size() == 0) fail("latency: no valid PROBE_CYCLES read");
+      largest = 0;
+      foreach (probe_values[i]) if (probe_values[i] > largest) largest = probe_values[i];
+      $display("progress: %0d probes read", probe_values.size());
+      $display("FIGURE first_append_cycles %0d", largest);
+    end
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

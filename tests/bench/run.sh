@@ -1,0 +1,46 @@
+#!/bin/sh
+# Testbench runs in Verilator
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+build=build/bench/verilator
+mkdir -p "$build"
+
+# design files: the package first, then every other module and the macro models
+design=${AFBIN_DESIGN:-$(ls rtl/afbin_pkg.sv; ls rtl/*.sv | grep -v afbin_pkg.sv; ls tb/models/*.v tb/models/*.sv 2>/dev/null)}
+bench="tb/afbin_tb_pkg.sv tb/afbin_tb.sv"
+
+# build once
+echo "build: verilator, $(echo $design | wc -w) design files"
+if ! verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module afbin_tb --Mdir "$build" -o afbin_tb $design $bench > "$build/build.log" 2>&1; then
+  tail -30 "$build/build.log"
+  echo "build: FAIL"
+  exit 1
+fi
+echo "build: done"
+
+# one run per line of runs.txt, with the clock period last as sign-off gives it
+pass=0
+fail=0
+start=$(date +%s.%N)
+while read -r args; do
+  [ -z "$args" ] && continue
+  name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+  log="$build/$name.log"
+  t0=$(date +%s.%N)
+  "$build/afbin_tb" $args +period_ns=0.909 > "$log" 2>&1
+  t1=$(date +%s.%N)
+  seconds=$(echo "$t1 - $t0" | bc)
+  last=$(tail -n 1 "$log")
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    pass=$((pass + 1))
+    echo "run $name: PASS in ${seconds} s $(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  else
+    fail=$((fail + 1))
+    echo "run $name: FAIL in ${seconds} s: $(grep -m 1 'BENCH FAIL' "$log" || echo "$last")"
+  fi
+done < tests/bench/runs.txt
+total=$(echo "$(date +%s.%N) - $start" | bc)
+echo "bench: $pass passed, $fail failed, ${total} s of runs"
+[ "$fail" -eq 0 ]
