@@ -95,6 +95,14 @@ set_input_delay {*}$core_outside -min 0 $test_inputs
 set_output_delay {*}$core_outside -max 365 $test_outputs
 set_output_delay {*}$core_outside -min 0 $test_outputs
 
+# Bound scan enable in the layout flow
+# Both sign-off modes hold scan_en constant by case analysis, so it is never timed there.
+# The flow leaves it free for hold repair of the shift paths, and bounds its 25,000-pin
+# tree by 4 ns, well inside the 10 ns shift period, so repair spends nothing on it.
+if {$mode eq "flow"} {
+    set_max_delay 4000 -from [get_ports scan_en]
+}
+
 # Bound between clk and pclk
 # The clocks are asynchronous. Every crossing goes through a two-flop synchroniser or a held
 # word that one qualifies, so each path only needs to arrive within one core period.

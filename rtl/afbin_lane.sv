@@ -448,7 +448,9 @@ module afbin_lane
     .terms(edge_terms)
   );
 
-  assign cross_now = edge_terms[0] + edge_terms[1] + edge_terms[2] + edge_terms[3] + edge_terms[4] + edge_terms[5];
+  // The three complemented terms each lack a one.
+  assign cross_now = edge_terms[0] + edge_terms[1] + edge_terms[2] + edge_terms[3] + edge_terms[4] + edge_terms[5]
+                   + 51'd3;
 
   always_ff @(posedge pipe_clk) begin
     if (product_second) begin
@@ -491,34 +493,21 @@ module afbin_lane
   assign extended = ~pair_null & ~reject & near_or_guard;
 
   // pixel box
-  fix_t x_min;
-  fix_t x_max;
-  fix_t y_min;
-  fix_t y_max;
-  logic outside;
+  // Every vertex is tested on its own, so no test waits for a minimum or a maximum.
+  logic [2:0] x_negative;
+  logic [2:0] x_beyond;
+  logic [2:0] y_negative;
+  logic [2:0] y_beyond;
+  logic       outside;
 
-  always_comb begin
-    x_min = collected[0].x;
-    x_max = collected[0].x;
-    y_min = collected[0].y;
-    y_max = collected[0].y;
-    for (int vertex = 1; vertex < 3; vertex++) begin
-      if (collected[vertex].x < x_min) begin
-        x_min = collected[vertex].x;
-      end
-      if (collected[vertex].x > x_max) begin
-        x_max = collected[vertex].x;
-      end
-      if (collected[vertex].y < y_min) begin
-        y_min = collected[vertex].y;
-      end
-      if (collected[vertex].y > y_max) begin
-        y_max = collected[vertex].y;
-      end
-    end
+  for (genvar vertex = 0; vertex < 3; vertex++) begin : g_box_test
+    assign x_negative[vertex] = collected[vertex].x[23];
+    assign x_beyond[vertex] = collected[vertex].x >= fix_t'(24'sh04_0000);
+    assign y_negative[vertex] = collected[vertex].y[23];
+    assign y_beyond[vertex] = collected[vertex].y >= fix_t'(24'sh04_0000);
   end
 
-  assign outside = x_max[23] | (x_min >= fix_t'(24'sh04_0000)) | y_max[23] | (y_min >= fix_t'(24'sh04_0000));
+  assign outside = (&x_negative) | (&x_beyond) | (&y_negative) | (&y_beyond);
 
   // bin box
   function automatic logic [3:0] clamp_bin(fix_t value);
@@ -532,6 +521,50 @@ module afbin_lane
     end
     return coarse[3:0];
   endfunction
+
+  // Clamping keeps the order, so the clamped bins of all vertices are formed beside the
+  // comparisons and the least or greatest is chosen after them.
+  function automatic logic [3:0] least_bin(fix_t value0, fix_t value1, fix_t value2);
+    logic one_below_zero;
+    logic two_below_zero;
+    logic two_below_one;
+    one_below_zero = value1 < value0;
+    two_below_zero = value2 < value0;
+    two_below_one = value2 < value1;
+    if (two_below_zero & two_below_one) begin
+      return clamp_bin(value2);
+    end
+    if (one_below_zero) begin
+      return clamp_bin(value1);
+    end
+    return clamp_bin(value0);
+  endfunction
+
+  function automatic logic [3:0] greatest_bin(fix_t value0, fix_t value1, fix_t value2);
+    logic one_above_zero;
+    logic two_above_zero;
+    logic two_above_one;
+    one_above_zero = value1 > value0;
+    two_above_zero = value2 > value0;
+    two_above_one = value2 > value1;
+    if (two_above_zero & two_above_one) begin
+      return clamp_bin(value2);
+    end
+    if (one_above_zero) begin
+      return clamp_bin(value1);
+    end
+    return clamp_bin(value0);
+  endfunction
+
+  logic [3:0] bin_x_low;
+  logic [3:0] bin_x_high;
+  logic [3:0] bin_y_low;
+  logic [3:0] bin_y_high;
+
+  assign bin_x_low = least_bin(collected[0].x, collected[1].x, collected[2].x);
+  assign bin_x_high = greatest_bin(collected[0].x, collected[1].x, collected[2].x);
+  assign bin_y_low = least_bin(collected[0].y, collected[1].y, collected[2].y);
+  assign bin_y_high = greatest_bin(collected[0].y, collected[1].y, collected[2].y);
 
   // records
   logic [511:0] ordinary_record;
@@ -550,7 +583,10 @@ module afbin_lane
   logic        zero_area;
   logic        front;
 
-  assign area = cross_now - cross_first_q;
+  // One sum, so the subtraction joins the compressor of the terms: minus c'(0,1) is its
+  // complement plus one, and the complemented terms add three more.
+  assign area = edge_terms[0] + edge_terms[1] + edge_terms[2] + edge_terms[3] + edge_terms[4] + edge_terms[5]
+              + ~cross_first_q + 51'd4;
   assign zero_area = area == 51'd0;
   assign front = ~area[50] & ~zero_area;
 
@@ -589,10 +625,10 @@ module afbin_lane
     probe_q <= pair_meta[22];
     viewport_q <= pair_meta[21:19];
     eob_q <= pair_flags[FLAG_EOB];
-    bx0_q <= extended ? 4'd0 : clamp_bin(x_min);
-    bx1_q <= extended ? 4'd15 : clamp_bin(x_max);
-    by0_q <= extended ? 4'd0 : clamp_bin(y_min);
-    by1_q <= extended ? 4'd15 : clamp_bin(y_max);
+    bx0_q <= extended ? 4'd0 : bin_x_low;
+    bx1_q <= extended ? 4'd15 : bin_x_high;
+    by0_q <= extended ? 4'd0 : bin_y_low;
+    by1_q <= extended ? 4'd15 : bin_y_high;
     front_q <= front;
   end
 
@@ -611,28 +647,21 @@ module afbin_lane
   assign no_edges = verdict_null | extended_q;
 
   // s c'(0,2), s (A' - c'(0,2)) and -s c'(0,1), the negations as complements plus one
+  // With the three ones the complemented terms lack, both facings of the third value add three.
   assign third_value = (edge_terms[0] ^ mask) + (edge_terms[1] ^ mask) + (edge_terms[2] ^ mask)
                      + (edge_terms[3] ^ mask) + (edge_terms[4] ^ mask) + (edge_terms[5] ^ mask)
-                     + (front_q ? 51'd0 : 51'd6);
+                     + 51'd3;
   assign second_value = (area_term_q ^ mask) + (edge_terms[0] ^ ~mask) + (edge_terms[1] ^ ~mask)
                       + (edge_terms[2] ^ ~mask) + (edge_terms[3] ^ ~mask) + (edge_terms[4] ^ ~mask)
-                      + (edge_terms[5] ^ ~mask) + (front_q ? 51'd6 : 51'd1);
+                      + (edge_terms[5] ^ ~mask) + (front_q ? 51'd3 : 51'd4);
   assign first_value = (cross_first_q ^ ~mask) + (front_q ? 51'd1 : 51'd0);
 
   // edges oriented so that the inside is >= 0
-  fix_t                     vertex_x [3];
-  fix_t                     vertex_y [3];
   logic signed [2:0][24:0]  edge_a;
   logic signed [2:0][24:0]  edge_b;
   logic signed [2:0][50:0]  edge_c;
   logic [2:0][50:0]         oriented_c;
 
-  assign vertex_x[0] = record_q[23:0];
-  assign vertex_y[0] = record_q[47:24];
-  assign vertex_x[1] = record_q[71:48];
-  assign vertex_y[1] = record_q[95:72];
-  assign vertex_x[2] = record_q[119:96];
-  assign vertex_y[2] = record_q[143:120];
   assign oriented_c[0] = first_value;
   assign oriented_c[1] = second_value;
   assign oriented_c[2] = third_value;
@@ -641,19 +670,23 @@ module afbin_lane
     localparam int From = edge_index;
     localparam int To = (edge_index + 1) % 3;
 
-    logic signed [24:0] rise;
-    logic signed [24:0] fall;
-    logic signed [24:0] run;
-    logic signed [24:0] run_back;
+    logic signed [24:0] rise_q;
+    logic signed [24:0] fall_q;
+    logic signed [24:0] run_q;
+    logic signed [24:0] run_back_q;
 
-    // Synthesis would share x - y with y - x and put the choice before the carries; the
-    // reversed difference is written as ~(x + ~y) = y - x so both are formed beside it.
-    assign rise = 25'(vertex_y[From]) - 25'(vertex_y[To]);
-    assign fall = ~(25'(vertex_y[From]) + ~25'(vertex_y[To]));
-    assign run = 25'(vertex_x[To]) - 25'(vertex_x[From]);
-    assign run_back = ~(25'(vertex_x[To]) + ~25'(vertex_x[From]));
-    assign edge_a[edge_index] = no_edges ? 25'sd0 : (front_q ? rise : fall);
-    assign edge_b[edge_index] = no_edges ? 25'sd0 : (front_q ? run : run_back);
+    // Both orientations are subtracted in the record step, from the vertices before the record
+    // register, so the final step only chooses. Synthesis would share x - y with y - x and put
+    // the choice before the carries; the reversed difference is written as ~(x + ~y) = y - x.
+    always_ff @(posedge record_clk) begin
+      rise_q <= 25'(collected[From].y) - 25'(collected[To].y);
+      fall_q <= ~(25'(collected[From].y) + ~25'(collected[To].y));
+      run_q <= 25'(collected[To].x) - 25'(collected[From].x);
+      run_back_q <= ~(25'(collected[To].x) + ~25'(collected[From].x));
+    end
+
+    assign edge_a[edge_index] = no_edges ? 25'sd0 : (front_q ? rise_q : fall_q);
+    assign edge_b[edge_index] = no_edges ? 25'sd0 : (front_q ? run_q : run_back_q);
     assign edge_c[edge_index] = no_edges ? 51'sd0 : oriented_c[edge_index];
   end
 
