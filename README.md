@@ -72,4 +72,5 @@ Open (each is in signoff/pending):
 - First-append latency is estimated at about 33 cycles: the lane takes 22 cycles against 19
   in the budget and the walker's first hit leaves 5 cycles after load against 3.
 - Clock tree, routing, hold repair, GDS, equivalence and a whole sign-off run.
-- The tool's per-bin chunk pool, DR-10 hold-buffer share and IR drop need the routed layout.
+- The DR-10 hold-buffer share, IR drop and the clock report need the routed layout.
+- doc/floorplan.rst still quotes the two-lane trial floorplan; run r02 gives the one-lane figures.
