@@ -68,8 +68,21 @@
     "data": [
       "tb/vectors"
     ],
-    "seconds": null,
-    "plusargs": []
+    "seconds": 11,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=dr01",
+      "+test=dr02_dr03",
+      "+test=dr08",
+      "+test=append_same_bin",
+      "+test=record_full",
+      "+test=pool_short +stall_long=1 +seed=25",
+      "+test=commit +stall=10 +seed=21",
+      "+test=random +stall=30 +seed=22",
+      "+test=flush +stall=10 +seed=23",
+      "+test=resets +stall=20 +seed=24"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/afbin_model.py",

@@ -9,7 +9,7 @@ import sys
 import afbin_model as am
 import lane
 from afbin_model import AfbinModel, Primitive
-from fp32 import from_float, to_float
+from fp32 import fadd, fmul, frcp, from_float, to_float
 
 COMMAND = "python3 model/gen_vectors.py"
 NUM_LANES = 2
@@ -148,6 +148,8 @@ class Run:
         self.comment("expect %d beats" % len(self.model.beats))
         self.lines.append("Q")
         self.cycles += 100
+        for address in (am.PRIMS, am.PAIRS, am.BEATS, am.BATCHES):
+            self.read(address)
 
     def flush(self, enable=True):
         self.accepted_write(am.CTRL, am.CTRL_FLUSH | (am.CTRL_ENABLE if enable else 0))
@@ -536,6 +538,11 @@ def run_pool_short():
         run.primitive(side_pair())
     assert pool.batch.chunks_used[5] == 257
 
+    run.comment("five more into bin 0x33 fill chunk 256, the first chunk of the second pool")
+    while pool.batch.chunks_used[5] == 257:
+        run.primitive(one_bin_primitive(generator, plane, 3, 3, next(next_id), 0x20))
+    assert pool.batch.chunks_used[5] == 258
+
     run.comment("the next whole-viewport pair closes the batch, viewport 6 goes on")
     run.primitive(full([(1200, 1150), (-250, 1200), (1150, -250)]), expect=["ordinary"])
     assert run.causes() == ["pool_short"]
@@ -631,9 +638,107 @@ def random_primitive(generator, planes, primitive_id):
     return pixel_primitive(plane, points, primitive_id, mask, flags, z=z)
 
 
+def underflow_vertex(plane):
+    """w + A*x lands between 0 and the smallest normal, so the first w' add underflows."""
+    w = 0x04000000
+    x = from_float(-to_float(w) / to_float(plane.a))
+    for step in range(-64, 65):
+        candidate = x + step
+        product = fmul(plane.a, candidate)
+        exact = to_float(w) + to_float(product)
+        if exact != 0.0 and abs(exact) < 2.0 ** -126:
+            return (candidate, 0, from_float(0.5), w)
+    raise AssertionError("no underflowing vertex found")
+
+
+def rounding_limit_vertex(plane):
+    """w' is exactly 1 and x * sx + ox is 0x46FFFFFF, which rounds up to 2^23 in 16.8."""
+    x = from_float((to_float(0x46FFFFFF) - to_float(plane.ox)) / to_float(plane.sx))
+    w = fadd(from_float(1.0), fmul(plane.a, x) ^ 0x80000000)
+    for step in range(-8, 9):
+        candidate = w + step
+        wp = fadd(candidate, fmul(plane.a, x))
+        if wp == from_float(1.0) and fadd(fmul(fmul(x, plane.sx), frcp(wp)), plane.ox) == 0x46FFFFFF:
+            return (x, 0, from_float(0.5), candidate)
+    raise AssertionError("no vertex at the rounding limit found")
+
+
+def special_primitives(planes, first_id):
+    """Infinities, overflow, underflow, w' of 0 and of near the largest exponent, and 16.8
+    saturation, each in viewport 0 (A < 0) and viewport 1 (A > 0)."""
+    plane = planes[0]
+    half = from_float(0.5)
+    one = from_float(1.0)
+    inf = 0x7F800000
+    big = from_float(3.0e38)
+    normal = clip_vertex(plane, 500, 500)
+    vertex_lists = [
+        [(inf, 0, half, one), (0, 0, half, inf), normal],
+        [(inf | 0x80000000, one, half, one), (0, 0, half, inf | 0x80000000), normal],
+        [(big, 0, half, big), (big | 0x80000000, 0, half, big), (0, 0, half, 0)],
+        [(0, 0, half, 0x7F000000), (0, 0, half, from_float(1.5 * 2.0 ** 126)), normal],
+        [underflow_vertex(plane), underflow_vertex(planes[1]), normal],
+        [rounding_limit_vertex(plane), (one, 0, half, from_float(0.3001)),
+         (one | 0x80000000, 0, half, from_float(-0.2999))],
+    ]
+    return [Primitive(tuple(vertices), first_id + index, 0x03, 0)
+            for index, vertices in enumerate(vertex_lists)]
+
+
+def saturating_primitives(planes, first_id):
+    """Ordinary pairs with one vertex beyond +-32768 pixels in x or y, inside a guard band of 128.
+    Each goes to a viewport whose lens plane keeps w' positive out there."""
+    cases = [(0, [(500, 500), (33024, 600), (600, 700)]),
+             (1, [(500, 500), (-33500, 600), (600, 700)]),
+             (0, [(500, 500), (600, 33024), (700, 600)]),
+             (2, [(500, 500), (600, -33500), (700, 600)])]
+    return [(viewport, pixel_primitive(planes[viewport], points, first_id + index, 1 << viewport, EOB))
+            for index, (viewport, points) in enumerate(cases)]
+
+
+def rejected_primitives(planes, first_id):
+    """All three vertices beyond one plane, one of them outside the guard band of 4, so only
+    the trivial reject keeps the pair from being extended: L, R, D, U, F, then N. Each goes
+    to a viewport whose lens plane keeps w' positive out there."""
+    cases = [(1, [(-300, 300), (-600, 500), (-2500, 400)]),
+             (0, [(1300, 300), (1600, 500), (3500, 400)]),
+             (2, [(300, -300), (500, -600), (400, -2500)]),
+             (0, [(300, 1300), (500, 1600), (400, 3700)])]
+    primitives = [pixel_primitive(planes[viewport], points, first_id + index, 1 << viewport, EOB)
+                  for index, (viewport, points) in enumerate(cases)]
+    far = pixel_primitive(planes[0], [(300, 300), (500, 600), (3000, 400)], first_id + 4, 0x01,
+                          EOB, z=2.0)
+    behind = Primitive(tuple((from_float(x), from_float(y), from_float(0.5), from_float(-1.0))
+                             for x, y in [(0.1, 0.1), (0.3, 0.2), (5.0, 0.1)]),
+                       first_id + 5, 0x01, EOB)
+    return primitives + [far, behind]
+
+
 def run_random():
     run = Run("random")
     run.prologue()
+    run.comment("special FP32 values, one batch each, closed by a mask-0 primitive")
+    for primitive in special_primitives(run.planes, 0x8000):
+        run.primitive(primitive)
+        run.primitive(Primitive(((0, 0, 0, 0),) * 3, primitive.primitive_id, 0, EOB))
+    run.quiesce()
+
+    run.comment("guard band at 128, 16.8 saturation in ordinary records")
+    run.accepted_write(am.GUARD_X, from_float(128.0))
+    run.accepted_write(am.GUARD_Y, from_float(128.0))
+    run.delay(0x80)
+    for viewport, primitive in saturating_primitives(run.planes, 0x8100):
+        assert classify(run.model, primitive, viewport).kind == "ordinary"
+        run.primitive(primitive)
+    run.quiesce()
+    run.accepted_write(am.GUARD_X, 0x40800000)
+    run.accepted_write(am.GUARD_Y, 0x40800000)
+    run.delay(0x80)
+
+    run.comment("trivial reject by each plane of pairs that would be extended")
+    for primitive in rejected_primitives(run.planes, 0x8200):
+        run.primitive(primitive, expect=["reject"])
+    run.quiesce()
     generator = random.Random(1010)
     for index in range(260):
         run.primitive(random_primitive(generator, run.planes, index))

@@ -26,6 +26,7 @@ module afbin_ifq
   localparam logic [7:0] TOKEN_FLAGS = 8'h01;
 
   // input stage
+  logic         accept_open;
   logic         geo_valid_q;
   logic         ready_q;
   prim_t        in_prim;
@@ -139,6 +140,7 @@ module afbin_ifq
   always_ff @(posedge clk) begin
     if (rst) begin
       geo_ready <= 1'b0;
+      accept_open <= 1'b0;
       ready_q <= 1'b0;
       in_kept <= 1'b0;
       in_kept_probe <= 1'b0;
@@ -152,7 +154,8 @@ module afbin_ifq
       flush_pending <= 1'b0;
     end else begin
       geo_ready <= accept_enable & ~hold_valid_next & ~flush_pending_next;
-      ready_q <= geo_ready;
+      accept_open <= accept_enable & ~hold_valid_next & ~flush_pending_next;
+      ready_q <= accept_open;
       in_kept <= in_keep | flush_insert;
       in_kept_probe <= in_keep & in_probe;
       hold_valid <= hold_valid_next;
@@ -170,10 +173,11 @@ module afbin_ifq
     end
   end
 
-  // input data, straight from the pins
+  // input data, straight from the pins; the port's ready flop drives the port alone, and its
+  // twin accept_open drives the 416 enables
   always_ff @(posedge clk) begin
     geo_valid_q <= geo_valid;
-    if (geo_ready) begin
+    if (accept_open) begin
       in_prim <= prim_t'(geo_data);
     end else if (flush_insert) begin
       in_prim.flags <= TOKEN_FLAGS;

@@ -143,3 +143,25 @@ reason = "held in pclk from the request until its acknowledge; clk loads them on
 scheme = "qualified"
 from = ["u_regs.u_core.snap_active_buf", "u_regs.u_core.snap_tables_valid", "u_regs.u_core.snap_commit_echo", "u_regs.u_core.snap_enable", "u_regs.u_core.snap_busy", "u_regs.u_core.snap_probe_gen", "u_regs.u_core.snap_probe_valid", "u_regs.u_core.snap_probe_cycles", "u_regs.u_core.snap_prims", "u_regs.u_core.snap_pairs", "u_regs.u_core.snap_beats", "u_regs.u_core.snap_batches"]
 reason = "held in clk from the snapshot until the next request; pclk loads it on the synchronised acknowledge edge"
+
+# Coverage: lane selection at NUM_LANES = 1
+[[coverage.exclude]]
+module = "afbin_adm"
+text = ["if (lane == LANE_BITS'(i)) begin", "lane <= (lane == LANE_BITS'(NUM_LANES - 1)) ? '0 : lane + 1'b1;"]
+reason = "NUM_LANES is 1, so the lane index is always 0 and the other arm is never taken"
+
+[[coverage.exclude]]
+module = "afbin_rep"
+text = ["if (next_lane == LANE_BITS'(i)) begin", "next_lane <= next_lane == LANE_BITS'(NUM_LANES - 1) ? '0 : next_lane + 1'b1;"]
+reason = "NUM_LANES is 1, so the lane index is always 0 and the other arm is never taken"
+
+[[coverage.exclude]]
+module = "afbin_xbar"
+text = ["if (head_lane[v] == LANE_BITS'(i)) begin"]
+reason = "NUM_LANES is 1, so the lane index is always 0 and the other arm is never taken"
+
+# Coverage: release start without a release
+[[coverage.exclude]]
+module = "afbin_rel"
+text = ["else if (~start)"]
+reason = "admission pulses release_start for one cycle, and only after release_done of the batch before, when the release is idle and armed, so start never stays high without starting a release"

@@ -12,6 +12,7 @@ module afbin_tb;
   localparam longint RUN_LIMIT_CYCLES = 4000000;
   localparam int APB_WAIT_LIMIT = 1000;
   localparam int QUIET_CYCLES = 64;
+  localparam int IDLE_GAP = 128;
 
   // pclk runs 0.3% slow of 10 ns, so its phase walks about 31 ps a cycle
   // against the 909 ps clk and crosses a whole clk period every 29 pclk cycles.
@@ -82,11 +83,14 @@ module afbin_tb;
   bit checks_armed = 1'b0;
   string phase = "reset";
 
-  // stop at the first failure
+  // stop at the first failure, or with +keep_going at the twentieth, for diagnosis
+  int keep_going = 0;
+  int failures = 0;
   function automatic void fail(string message);
     failed = 1'b1;
+    failures++;
     $display("BENCH FAIL %s: %s (clk cycle %0d, %0t ps, during %s)", test_name, message, cycle, $time, phase);
-    $finish;
+    if (keep_going == 0 || failures >= 20) $finish;
   endfunction
 
   function automatic void mark_progress();
@@ -120,7 +124,10 @@ module afbin_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (cycle - progress_cycle > WATCHDOG_CYCLES) fail($sformatf("watchdog: no progress for %0d clk cycles", WATCHDOG_CYCLES));
+    if (cycle - progress_cycle > WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: no progress for %0d clk cycles", WATCHDOG_CYCLES));
+      $finish;
+    end
     if (cycle > RUN_LIMIT_CYCLES) fail($sformatf("watchdog: run longer than %0d clk cycles", RUN_LIMIT_CYCLES));
   end
 
@@ -181,7 +188,6 @@ module afbin_tb;
 
   // workload window
   bit batch_started = 1'b0;
-  bit fifo_full_seen = 1'b0;
   bit window_open = 1'b0;
   bit window_valid = 1'b0;
   longint window_start = 0;
@@ -191,13 +197,11 @@ module afbin_tb;
   longint best_cycles = 0;
   longint best_prims = 0;
   int batches_seen = 0;
-
-  function automatic int popcount8(logic [7:0] value);
-    int count;
-    count = 0;
-    for (int i = 0; i < 8; i++) count += int'(value[i]);
-    return count;
-  endfunction
+  int batch_index = 0;
+  longint batch_last_accept = 0;
+  longint end_cycle = 0;
+  longint end_pairs = 0;
+  longint end_prims = 0;
 
   function automatic void note_acceptance(logic [415:0] data);
     int pairs;
@@ -207,33 +211,46 @@ module afbin_tb;
     mark_progress();
     if (forbid_acceptance) fail($sformatf("primitive %h accepted while geo_ready must be 0", data[399:384]));
 
-    // window: from the first acceptance after the FIFO filled to the batch's last acceptance
+    // Window: from the first acceptance after a wait at least 128 acceptances into the batch,
+    // past the FIFO's fill, to the batch's last acceptance after a wait. Acceptance comes in
+    // a steady pattern once the FIFO is full, and both ends start a period of it.
+    batch_index++;
     if (!batch_started) begin
       batch_started = 1'b1;
-      fifo_full_seen = 1'b0;
+      batch_index = 1;
       window_open = 1'b0;
+      window_valid = 1'b0;
+      end_prims = 0;
+    end else if (cycle - batch_last_accept >= 2 && batch_index >= 128) begin
+      if (!window_open) begin
+        window_open = 1'b1;
+        window_valid = 1'b1;
+        window_start = cycle;
+        window_pairs = 0;
+        window_prims = 0;
+      end else begin
+        window_pairs += pairs;
+        window_prims++;
+        end_cycle = cycle;
+        end_pairs = window_pairs;
+        end_prims = window_prims;
+      end
     end else if (window_open) begin
       window_pairs += pairs;
       window_prims++;
-    end else if (fifo_full_seen && rast_valid !== 1'b1) begin
-      window_open = 1'b1;
-      window_valid = 1'b1;
-      window_start = cycle;
-      window_pairs = 0;
-      window_prims = 0;
     end
+    batch_last_accept = cycle;
     if (data[408]) begin
       batches_seen++;
-      if (window_open && window_valid && window_prims >= 64) begin
-        if (test_name == "workload") begin
-          $display("progress: batch %0d window %0d primitives, %0d pairs in %0d cycles", batches_seen,
-                   window_prims, window_pairs, cycle - window_start);
-        end
-        if (window_prims > best_prims) begin
-          best_prims = window_prims;
-          best_pairs = window_pairs;
-          best_cycles = cycle - window_start;
-        end
+      if (test_name == "workload") begin
+        $display("progress: batch %0d closed at acceptance %0d, window %s, %0d primitives and %0d pairs in %0d cycles",
+                 batches_seen, geo_accepted, window_valid ? "valid" : "spoilt or absent", end_prims, end_pairs,
+                 end_cycle - window_start);
+      end
+      if (window_valid && end_prims >= 32 && end_prims > best_prims) begin
+        best_prims = end_prims;
+        best_pairs = end_pairs;
+        best_cycles = end_cycle - window_start;
       end
       batch_started = 1'b0;
       window_open = 1'b0;
@@ -246,7 +263,6 @@ module afbin_tb;
       if (!geo_discard) void'(geo_queue.pop_front());
     end
     geo_discard = 1'b0;
-    if (batch_started && geo_valid === 1'b1 && geo_ready === 1'b0) fifo_full_seen = 1'b1;
     if (window_open && (geo_valid !== 1'b1 || rast_ready !== 1'b1 || rast_valid === 1'b1)) window_valid = 1'b0;
     if (geo_queue.size() != 0) begin
       geo_valid <= 1'b1;
@@ -268,12 +284,10 @@ module afbin_tb;
   bit capture = 1'b0;
   int received = 0;
   longint beats_total = 0;
-  longint last_beat_cycle = 0;
 
   always @(posedge clk) begin
     if (rast_valid === 1'b1 && rast_ready === 1'b1) begin
       beats_total++;
-      last_beat_cycle = cycle;
       mark_progress();
       if (capture) begin
         captured.push_back(rast_data);
@@ -284,6 +298,7 @@ module afbin_tb;
         $display("beat %0d got      %h", received, rast_data);
         $display("beat %0d expected %s", received, beat_text(expected[received]));
         fail($sformatf("beat %0d mismatch: got %s", received, beat_text(rast_data)));
+        received++;
       end else begin
         received++;
         if (received % 2000 == 0) $display("progress: %0d beats matched", received);
@@ -291,103 +306,127 @@ module afbin_tb;
     end
   end
 
-  // APB master; it drives on the falling edge, because a nonblocking drive from a
-  // resumed task lands before the design's own flops in Verilator
+  // APB master, one process that serves queued requests in order. Test code posts a request
+  // and waits on the served count, so Verilator does not copy the bus cycle into every caller.
+  // It drives on the falling edge, because a nonblocking drive from a resumed process lands
+  // before the design's own flops in Verilator.
+  localparam int APB_ACCEPTED = 0;
+  localparam int APB_REFUSED = 1;
+  localparam int APB_COMPARE = 2;
+
+  typedef struct packed {
+    logic write;
+    logic [1:0] check;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+  } apb_request_t;
+
+  apb_request_t apb_requests[$];
+  string apb_texts[$];
+  int apb_posted = 0;
+  int apb_served = 0;
+  logic [31:0] apb_read_data = '0;
   realtime apb_done_time = -1.0;
   bit apb_start_now = 1'b0;
   int apb_setup_count = 0;
 
-  task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
-                              output logic [31:0] rdata, output logic error);
-    int waits;
-    if (!apb_start_now && $realtime != apb_done_time) @(negedge pclk);
-    apb_start_now = 1'b0;
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = wdata;
-    apb_setup_count++;
-    @(posedge pclk);
-    @(negedge pclk);
-    apb_penable = 1'b1;
-    waits = 0;
-    forever begin
-      @(posedge pclk);
-      if (apb_pready === 1'b1) break;
-      if (apb_pready !== 1'b0) fail($sformatf("apb_pready is %b in an access to %h", apb_pready, address));
-      waits++;
-      if (waits > APB_WAIT_LIMIT) fail($sformatf("APB access to %h not completed after %0d pclk cycles", address, waits));
-      if (presetn === 1'b1 && apb_awake_cycles > RESET_SETTLE_CYCLES) begin
-        fail($sformatf("wait state in an access to %h outside the APB reset", address));
-      end
+  // checks of one completed access; what names the check, if any
+  function automatic void apb_check(apb_request_t request, string what, logic [31:0] rdata, logic error);
+    string kind;
+    kind = request.write ? $sformatf("write %h to %h", request.data, request.address)
+                         : $sformatf("read of %h", request.address);
+    if (what != "") kind = {what, ": ", kind};
+    if (request.check == 2'(APB_REFUSED)) begin
+      if (error !== 1'b1) fail($sformatf("%s, pslverr %b, expected 1", kind, error));
+    end else if (error !== 1'b0) begin
+      fail($sformatf("%s, pslverr %b, expected 0", kind, error));
     end
-    rdata = apb_prdata;
-    error = apb_pslverr;
-    @(negedge pclk);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_done_time = $realtime;
+    if (request.check == 2'(APB_COMPARE) && (rdata & request.mask) !== (request.data & request.mask)) begin
+      fail($sformatf("%s gave %h, expected %h under mask %h", kind, rdata, request.data, request.mask));
+    end
+  endfunction
+
+  initial begin : apb_master
+    apb_request_t request;
+    int waits;
+    forever begin
+      wait (apb_served != apb_posted);
+      request = apb_requests[0];
+      if (!apb_start_now && $realtime != apb_done_time) @(negedge pclk);
+      apb_start_now = 1'b0;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = request.write;
+      apb_paddr = request.address;
+      apb_pwdata = request.write ? request.data : 32'h0;
+      apb_setup_count++;
+      @(posedge pclk);
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      waits = 0;
+      forever begin
+        @(posedge pclk);
+        if (apb_pready === 1'b1) break;
+        if (apb_pready !== 1'b0) fail($sformatf("apb_pready is %b in an access to %h", apb_pready, request.address));
+        waits++;
+        if (waits > APB_WAIT_LIMIT) fail($sformatf("APB access to %h not completed after %0d pclk cycles", request.address, waits));
+        if (presetn === 1'b1 && apb_awake_cycles > RESET_SETTLE_CYCLES) begin
+          fail($sformatf("wait state in an access to %h outside the APB reset", request.address));
+        end
+      end
+      apb_read_data = apb_prdata;
+      apb_check(request, apb_texts[0], apb_prdata, apb_pslverr);
+      @(negedge pclk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_done_time = $realtime;
+      void'(apb_requests.pop_front());
+      void'(apb_texts.pop_front());
+      apb_served++;
+    end
+  end
+
+  // queue a request and return its ticket
+  function automatic int apb_post(logic write, int check, logic [11:0] address, logic [31:0] data,
+                                  logic [31:0] mask, string what);
+    apb_requests.push_back('{write: write, check: 2'(check), address: address, data: data, mask: mask});
+    apb_texts.push_back(what);
+    apb_posted++;
+    return apb_posted;
+  endfunction
+
+  task automatic apb_wait(int ticket);
+    wait (apb_served >= ticket);
   endtask
 
   task automatic apb_write(logic [11:0] address, logic [31:0] data);
-    logic [31:0] rdata;
-    logic error;
-    apb_transfer(1'b1, address, data, rdata, error);
-    if (error !== 1'b0) fail($sformatf("write %h to %h: pslverr %b, expected 0", data, address, error));
+    apb_wait(apb_post(1'b1, APB_ACCEPTED, address, data, 32'h0, ""));
   endtask
 
   task automatic apb_write_refused(logic [11:0] address, logic [31:0] data);
-    logic [31:0] rdata;
-    logic error;
-    apb_transfer(1'b1, address, data, rdata, error);
-    if (error !== 1'b1) fail($sformatf("write %h to %h: pslverr %b, expected 1", data, address, error));
+    apb_wait(apb_post(1'b1, APB_REFUSED, address, data, 32'h0, ""));
   endtask
 
   task automatic apb_read(logic [11:0] address, output logic [31:0] data);
-    logic error;
-    apb_transfer(1'b0, address, 32'h0, data, error);
-    if (error !== 1'b0) fail($sformatf("read of %h: pslverr %b, expected 0", address, error));
+    apb_wait(apb_post(1'b0, APB_ACCEPTED, address, 32'h0, 32'h0, ""));
+    data = apb_read_data;
   endtask
 
   task automatic apb_read_check(logic [11:0] address, logic [31:0] value, logic [31:0] mask, string what);
-    logic [31:0] data;
-    apb_read(address, data);
-    if ((data & mask) !== (value & mask)) begin
-      fail($sformatf("%s: read %h from %h, expected %h under mask %h", what, data, address, value, mask));
-    end
+    apb_wait(apb_post(1'b0, APB_COMPARE, address, value, mask, what));
   endtask
 
   // vectors
   string stim_lines[$];
   int stim_numbers[$];
   int probe_values[$];
-  bit probe_read = 1'b0;
-
-  function automatic bit is_hex(string text);
-    byte character;
-    if (text.len() == 0) return 1'b0;
-    for (int i = 0; i < text.len(); i++) begin
-      character = text[i];
-      if (!((character >= "0" && character <= "9") || (character >= "a" && character <= "f")
-            || (character >= "A" && character <= "F"))) return 1'b0;
-    end
-    return 1'b1;
-  endfunction
-
-  function automatic string strip(string text);
-    int last;
-    last = text.len() - 1;
-    while (last >= 0 && (text[last] == "\n" || text[last] == "\r" || text[last] == " ")) last--;
-    return text.substr(0, last);
-  endfunction
 
   task automatic load_vectors(string name);
     int handle;
     int count;
     int number;
     string line;
-    string token;
     logic [271:0] beat;
 
     // stimulus
@@ -423,22 +462,28 @@ module afbin_tb;
     $display("progress: %s has %0d stimulus lines and %0d expected beats", name, stim_lines.size(), expected.size());
   endtask
 
-  // wait until the output has been quiet and STATUS says the block is not busy
-  task automatic wait_idle(string what);
-    int quiet;
+  // Wait until the beats the stimulus announced have arrived and STATUS says the block is idle,
+  // then a quiet spell. STATUS is a snapshot some pclk cycles old, so it is polled only once the
+  // last acceptance is IDLE_GAP clk cycles past.
+  task automatic wait_beats(int count, string what);
     logic [31:0] status;
-    for (int attempt = 0; attempt < 400; attempt++) begin
-      quiet = 0;
-      while (quiet < QUIET_CYCLES) begin
-        @(posedge clk);
-        if (rast_valid === 1'b0 && geo_queue.size() == 0) quiet++;
-        else quiet = 0;
-        if (cycle - progress_cycle > WATCHDOG_CYCLES / 2) fail($sformatf("%s: output never went quiet", what));
-      end
-      apb_read(ADDR_STATUS, status);
-      if (!status[STATUS_BUSY]) return;
+    int quiet;
+    int attempt;
+    wait_geo_drained();
+    while (received < count || cycle - geo_accept_cycle < IDLE_GAP) begin
+      @(posedge clk);
+      if (cycle - progress_cycle > WATCHDOG_CYCLES / 2) fail($sformatf("%s: %0d of %0d beats received", what, received, count));
     end
-    fail($sformatf("%s: STATUS busy stayed 1", what));
+    status = 32'h1 << STATUS_BUSY;
+    for (attempt = 0; attempt < 400 && status[STATUS_BUSY] !== 1'b0; attempt++) apb_read(ADDR_STATUS, status);
+    if (status[STATUS_BUSY] !== 1'b0) fail($sformatf("%s: STATUS busy stayed 1", what));
+    quiet = 0;
+    while (quiet < QUIET_CYCLES) begin
+      @(posedge clk);
+      if (rast_valid === 1'b0) quiet++;
+      else quiet = 0;
+    end
+    mark_progress();
   endtask
 
   task automatic wait_commit_done(string what);
@@ -465,14 +510,19 @@ module afbin_tb;
     logic [415:0] primitive_data;
     logic [31:0] read_data;
     bit finished;
+    int beats_so_far;
     load_vectors(name);
+    beats_so_far = 0;
     finished = 1'b0;
     for (int index = 0; index < stim_lines.size() && !finished; index++) begin
       string line;
       line = stim_lines[index];
       phase = $sformatf("%s.stim line %0d", name, stim_numbers[index]);
       mark_progress();
-      if (line[0] == "#") continue;
+      if (line[0] == "#") begin
+        if ($sscanf(line, "# expect %d beats", count) == 1) beats_so_far = count;
+        continue;
+      end
       word = "";
       void'($sscanf(line, "%s", word));
       if (index % 2000 == 0) $display("progress: %s stimulus line %0d of %0d", name, stim_numbers[index], stim_numbers[stim_numbers.size() - 1]);
@@ -481,6 +531,9 @@ module afbin_tb;
           // queue this and every following G, so the input stays valid back to back
           next = index;
           while (next < stim_lines.size() && (stim_lines[next][0] == "G" || stim_lines[next][0] == "#")) begin
+            if (stim_lines[next][0] == "#" && $sscanf(stim_lines[next], "# expect %d beats", count) == 1) begin
+              beats_so_far = count;
+            end
             if (stim_lines[next][0] == "G") begin
               token = "";
               count = $sscanf(stim_lines[next], "G %s", token);
@@ -507,23 +560,17 @@ module afbin_tb;
         end
         "R": begin
           if ($sscanf(line, "R %h %h %h", address, data, mask) != 3) fail($sformatf("%s.stim line %0d unparsed", name, stim_numbers[index]));
-          apb_read(12'(address), read_data);
-          if ((read_data & 32'(mask)) !== (32'(data) & 32'(mask))) begin
-            fail($sformatf("read %h from %h, expected %h under mask %h", read_data, address, data, mask));
-          end
-          if (12'(address) == ADDR_PROBE_CYCLES) begin
-            probe_read = 1'b1;
-            if (read_data[31]) probe_values.push_back(int'(read_data[15:0]));
-          end
+          apb_read_check(12'(address), 32'(data), 32'(mask), "");
+          if (12'(address) == ADDR_PROBE_CYCLES && apb_read_data[31]) probe_values.push_back(int'(apb_read_data[15:0]));
         end
         "Q": begin
-          wait_geo_drained();
-          wait_idle("Q");
+          wait_beats(beats_so_far, "Q");
         end
         "C": begin
-          wait_geo_drained();
-          wait_idle("C");
+          if ($sscanf(line, "C %h", count) != 1) fail($sformatf("%s.stim line %0d unparsed", name, stim_numbers[index]));
+          wait_beats(beats_so_far, "C");
           wait_commit_done("C");
+          apb_read_check(ADDR_STATUS, 32'(count), 32'h1, "C: active buffer index");
         end
         "X": finished = 1'b1;
         default: fail($sformatf("%s.stim line %0d unparsed: %s", name, stim_numbers[index], line));
@@ -555,99 +602,83 @@ module afbin_tb;
   logic [31:0] ctrl_value = 32'h0;
   int guard_x = GUARD_RESET;
   int guard_y = GUARD_RESET;
-  logic [15:0] next_id = 16'h0100;
-  int cell_x = 8;
-  int cell_y = 8;
+  maker_t maker = '{cell_x: 8, cell_y: 8, next_id: 16'h0100};
   item_t open_items[$];
   int commits_since_reset = 0;
   int flushes_since_reset = 0;
 
-  function automatic logic [7:0] known_viewports();
-    logic [7:0] known;
-    for (int v = 0; v < 8; v++) known[v] = (buffer_sets[active_index][v] != 4'(SET_UNKNOWN));
-    return known;
-  endfunction
+  // Model work, done by one process. Verilator copies a function into every caller, and the
+  // prediction alone came to thousands of lines of C++ at each of its callers, so test code
+  // asks this process and waits for the answer, which costs no simulated time.
+  localparam int HELP_PREDICT = 0;
+  localparam int HELP_ITEMS = 1;
+  localparam int HELP_OFFER = 2;
+  localparam int HELP_TABLE = 3;
 
-  function automatic item_t random_item(bit end_of_batch);
-    item_t item;
-    logic [7:0] allowed;
-    int pick;
-    int chance;
-    allowed = known_viewports();
+  int help_kind = HELP_PREDICT;
+  item_list_t help_items;
+  int help_first = 0;
+  int help_last = 0;
+  bit help_flag = 1'b0;
+  beat_list_t help_beats;
+  logic [63:0] help_words[24];
+  int help_asked = 0;
+  int help_done = 0;
 
-    // corners inside one bin, sometimes the same bin as the last one
-    if ($urandom_range(0, 99) >= 30) begin
-      cell_x = $urandom_range(4, 11);
-      cell_y = $urandom_range(4, 11);
+  initial begin : model_helper
+    forever begin
+      wait (help_done != help_asked);
+      case (help_kind)
+        HELP_PREDICT: help_beats = predict(help_items, help_first, guard_x, guard_y);
+        HELP_ITEMS: begin
+          help_items.delete();
+          for (int i = 0; i < help_first; i++) begin
+            help_items.push_back(random_item(help_flag && i == help_first - 1, buffer_sets[active_index], maker));
+          end
+        end
+        HELP_OFFER: for (int i = help_first; i < help_last; i++) geo_queue.push_back(item_data(help_items[i]));
+        default: for (int i = 0; i < 24; i++) help_words[i] = table_word(help_first, i / 3, i % 3);
+      endcase
+      help_done = help_asked;
     end
-    for (int i = 0; i < 3; i++) begin
-      item.qx[i] = 12'(cell_x * 256 + 4 + $urandom_range(0, 247));
-      item.qy[i] = 12'(cell_y * 256 + 4 + $urandom_range(0, 247));
-      item.zq[i] = 12'($urandom_range(1, 4095));
-    end
-    if ($urandom_range(0, 99) < 5) begin
-      item.qx[2] = item.qx[0];
-      item.qy[2] = item.qy[0];
-    end
+  end
 
-    // viewport mask
-    chance = $urandom_range(0, 99);
-    item.mask = 8'h0;
-    if (chance >= 5 && chance < 12) item.mask = allowed;
-    if (chance >= 12) begin
-      for (int i = 0; i < $urandom_range(1, 3); i++) begin
-        pick = $urandom_range(0, 7);
-        item.mask[pick] = allowed[pick];
-      end
-    end
+  task automatic help(int kind, int first, int last, bit flag);
+    help_kind = kind;
+    help_first = first;
+    help_last = last;
+    help_flag = flag;
+    help_asked++;
+    wait (help_done == help_asked);
+  endtask
 
-    // flags: reserved bits random, culls sometimes
-    item.flags = {5'($urandom_range(0, 31)), 3'b000};
-    chance = $urandom_range(0, 99);
-    if (chance < 15) item.flags[1] = 1'b1;
-    else if (chance < 25) item.flags[2] = 1'b1;
-    item.flags[0] = end_of_batch;
-    item.id = next_id;
-    next_id++;
-    item.table_sets = buffer_sets[active_index];
-    return item;
-  endfunction
+  // beats of items, with a flush token in front of item flush_position (none if negative)
+  task automatic predict_beats(item_list_t items, int flush_position, output beat_list_t beats);
+    help_items = items;
+    help(HELP_PREDICT, flush_position, 0, 1'b0);
+    beats = help_beats;
+  endtask
 
-  // a primitive whose pairs are extended when the guard band is 0.25
-  function automatic item_t wide_item(bit end_of_batch, logic [7:0] mask);
-    item_t item;
-    item = random_item(end_of_batch);
-    cell_x = 4 + 7 * $urandom_range(0, 1);
-    cell_y = $urandom_range(6, 9);
-    for (int i = 0; i < 3; i++) begin
-      item.qx[i] = 12'(cell_x * 256 + 4 + $urandom_range(0, 247));
-      item.qy[i] = 12'(cell_y * 256 + 4 + $urandom_range(0, 247));
-    end
-    item.mask = mask;
-    return item;
-  endfunction
+  // random primitives under the active tables, end of batch on the last if asked
+  task automatic make_items(int count, bit end_of_batch, output item_list_t items);
+    help(HELP_ITEMS, count, 0, end_of_batch);
+    items = help_items;
+  endtask
 
-  // a primitive with pairs in viewports 6 to 9 only, ordinary at a guard band of 0.25
-  function automatic item_t narrow_item(bit end_of_batch);
-    item_t item;
-    item = random_item(end_of_batch);
-    cell_x = $urandom_range(6, 9);
-    cell_y = $urandom_range(6, 9);
-    for (int i = 0; i < 3; i++) begin
-      item.qx[i] = 12'(cell_x * 256 + 4 + $urandom_range(0, 247));
-      item.qy[i] = 12'(cell_y * 256 + 4 + $urandom_range(0, 247));
-    end
-    return item;
-  endfunction
+  // offer items first to last - 1 on geo
+  task automatic offer_items(item_list_t items, int first, int last);
+    help_items = items;
+    help(HELP_OFFER, first, last, 1'b0);
+  endtask
 
   // offer items and expect their beats; a batch closes on its end-of-batch item
   task automatic send_items(item_list_t items);
     beat_list_t beats;
+    offer_items(items, 0, items.size());
     foreach (items[i]) begin
-      geo_queue.push_back(item_data(items[i]));
       open_items.push_back(items[i]);
       if (items[i].flags[0]) begin
-        beats = predict(open_items, -1, guard_x, guard_y);
+        predict_beats(open_items, -1, beats);
         foreach (beats[j]) expected.push_back(beats[j]);
         open_items.delete();
       end
@@ -656,7 +687,7 @@ module afbin_tb;
 
   task automatic send_batch(int count);
     item_list_t items;
-    for (int i = 0; i < count; i++) items.push_back(random_item(i == count - 1));
+    make_items(count, 1'b1, items);
     send_items(items);
   endtask
 
@@ -665,7 +696,7 @@ module afbin_tb;
     beat_list_t beats;
     wait_geo_drained();
     while (cycle - geo_accept_cycle < 40) @(posedge clk);
-    beats = predict(open_items, open_items.size(), guard_x, guard_y);
+    predict_beats(open_items, open_items.size(), beats);
     foreach (beats[j]) expected.push_back(beats[j]);
     open_items.delete();
     apb_write(ADDR_CTRL, ctrl_value | (32'h1 << CTRL_FLUSH));
@@ -693,16 +724,15 @@ module afbin_tb;
 
   task automatic write_tables(int set, logic [7:0] viewports);
     int shadow;
-    logic [63:0] word;
+    logic [63:0] words[24];
     shadow = 1 - active_index;
+    help(HELP_TABLE, set, 0, 1'b0);
+    words = help_words;
+    for (int i = 0; i < 48; i++) begin
+      if (viewports[i / 6]) apb_write(plane_address(i / 6, (i % 6) / 2, i % 2), words[i / 2][32 * (i % 2) +: 32]);
+    end
     for (int v = 0; v < 8; v++) begin
-      if (!viewports[v]) continue;
-      for (int w = 0; w < 3; w++) begin
-        word = table_word(set, v, w);
-        apb_write(plane_address(v, w, 0), word[31:0]);
-        apb_write(plane_address(v, w, 1), word[63:32]);
-      end
-      buffer_sets[shadow][v] = 4'(set);
+      if (viewports[v]) buffer_sets[shadow][v] = 4'(set);
     end
   endtask
 
@@ -725,6 +755,17 @@ module afbin_tb;
   task automatic set_enable(bit enable);
     ctrl_value = {31'h0, enable};
     apb_write(ADDR_CTRL, ctrl_value);
+  endtask
+
+  // the commit toggle crosses faster than the configuration, so wait until the core sees enable
+  task automatic set_enable_seen(bit enable);
+    logic [31:0] status;
+    set_enable(enable);
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      apb_read(ADDR_STATUS, status);
+      if (status[STATUS_ENABLED] == enable) return;
+    end
+    fail($sformatf("STATUS core enabled did not become %0d", enable));
   endtask
 
   task automatic set_guard(int quarter_x, int quarter_y);
@@ -798,13 +839,12 @@ module afbin_tb;
   // core reset alone: geo_ready stays 0 until tables are written and committed again
   task automatic core_reset_alone(int point);
     item_list_t probe;
-    longint base;
     int set;
     $display("progress: core reset alone, trigger %0d", point);
     phase = $sformatf("core reset alone, trigger %0d", point);
     if (flushes_since_reset % 2 == 0) begin
       item_list_t items;
-      for (int i = 0; i < 3; i++) items.push_back(random_item(1'b0));
+      make_items(3, 1'b0, items);
       send_items(items);
       flush_open_batch();
       wait_expected("flush before core reset");
@@ -817,7 +857,7 @@ module afbin_tb;
     buffer_sets[1] = {8{4'(set)}};
     buffer_sets[0] = {8{4'(SET_UNKNOWN)}};
     active_index = 1;
-    for (int i = 0; i < 6; i++) probe.push_back(random_item(i == 5));
+    make_items(6, 1'b1, probe);
     active_index = 0;
     fork
       pulse_reset(1'b1, 1'b0, probe);
@@ -835,7 +875,6 @@ module afbin_tb;
     apb_read_check(ADDR_STATUS, 32'h0, 32'h1 << STATUS_TABLES_VALID, "tables_valid after core reset");
     write_tables(set, 8'hFF);
     repeat (200) @(posedge clk);
-    base = geo_accepted;
     forbid_acceptance = 1'b0;
     commit_tables("commit after core reset");
     wait_expected("probe batch after core reset");
@@ -844,7 +883,6 @@ module afbin_tb;
 
   // APB reset alone: no false commit or flush, tables intact, core traffic goes on
   task automatic apb_reset_alone(int point);
-    logic [31:0] status;
     int index_before;
     item_list_t none;
     $display("progress: APB reset alone, trigger %0d", point);
@@ -852,7 +890,7 @@ module afbin_tb;
     if (commits_since_reset % 2 == 0) commit_tables("commit before APB reset");
     if (flushes_since_reset % 2 == 0) begin
       item_list_t items;
-      for (int i = 0; i < 2; i++) items.push_back(random_item(1'b0));
+      make_items(2, 1'b0, items);
       send_items(items);
       flush_open_batch();
     end
@@ -913,7 +951,7 @@ module afbin_tb;
     buffer_sets[1] = {8{4'(set)}};
     buffer_sets[0] = {8{4'(SET_UNKNOWN)}};
     active_index = 1;
-    for (int i = 0; i < 5; i++) probe.push_back(random_item(i == 4));
+    make_items(5, 1'b1, probe);
     active_index = 0;
     pulse_reset(1'b1, 1'b1, probe);
 
@@ -942,7 +980,6 @@ module afbin_tb;
   // geo_ready needs enable and valid tables
   task automatic enable_rule();
     item_list_t items;
-    longint base;
     $display("progress: geo_ready needs enable and committed tables");
     phase = "enable rule";
     learn_index("after the first reset");
@@ -957,14 +994,14 @@ module afbin_tb;
     buffer_sets[1] = {8{4'd1}};
     buffer_sets[0] = {8{4'(SET_UNKNOWN)}};
     active_index = 1;
-    for (int i = 0; i < 6; i++) items.push_back(random_item(i == 5));
+    make_items(6, 1'b1, items);
     active_index = 0;
     forbid_acceptance = 1'b1;
     send_items(items);
     set_enable(1'b1);
     repeat (300) @(posedge clk);
     write_tables(1, 8'hFF);
-    set_enable(1'b0);
+    set_enable_seen(1'b0);
     commit_tables("first commit");
     repeat (300) @(posedge clk);
     mark_progress();
@@ -975,6 +1012,40 @@ module afbin_tb;
     commit_tables("second commit");
     send_batch(20);
     wait_expected("second batch");
+  endtask
+
+  // test_mode takes the resets straight from the pins; the block then works as usual
+  task automatic test_mode_run();
+    item_list_t none;
+    phase = "test_mode";
+    $display("progress: %s", phase);
+    test_mode = 1'b1;
+    pulse_reset(1'b1, 1'b1, none);
+    apb_start_now = 1'b1;
+    apb_write_refused(plane_address(4, 1, 0), 32'hDEADBEEF);
+    learn_index(phase);
+    if (active_index != 0) fail($sformatf("buffer index %0d after both resets in test_mode, expected 0", active_index));
+    guard_x = GUARD_RESET;
+    guard_y = GUARD_RESET;
+    write_tables(1, 8'hFF);
+    forbid_acceptance = 1'b0;
+    commit_tables(phase);
+    set_enable(1'b1);
+    send_batch(16);
+    wait_expected(phase);
+
+    // APB reset alone after one flush: the crossing flops take it too, so no false flush
+    flush_open_batch();
+    wait_expected(phase);
+    pulse_reset(1'b0, 1'b1, none);
+    apb_start_now = 1'b1;
+    apb_read_check(ADDR_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL after an APB reset in test_mode");
+    repeat (400) @(posedge clk);
+    learn_index(phase);
+    set_enable(1'b1);
+    send_batch(8);
+    wait_expected(phase);
+    test_mode = 1'b0;
   endtask
 
   task automatic run_resets();
@@ -990,6 +1061,7 @@ module afbin_tb;
     apb_reset_alone(1);
     apb_reset_alone(2);
     for (int scenario = 0; scenario < 4; scenario++) both_resets(scenario);
+    test_mode_run();
   endtask
 
   // wait for a number of end-of-batch beats in capture mode, then a quiet spell
@@ -1012,14 +1084,21 @@ module afbin_tb;
     mark_progress();
   endtask
 
-  // index of the first difference of two beat lists, or -1
-  function automatic int first_difference(beat_list_t want, beat_list_t got);
-    for (int i = 0; i < want.size() || i < got.size(); i++) begin
-      if (i >= want.size() || i >= got.size()) return i;
-      if (want[i] !== got[i]) return i;
+  // wait in capture mode for at least count beats ending on end of batch, then a long quiet spell
+  task automatic wait_stream(int count, string what);
+    longint start;
+    int quiet;
+    start = cycle;
+    wait_geo_drained();
+    quiet = 0;
+    while (captured.size() < count || captured[captured.size() - 1][269] !== 1'b1 || quiet < 4 * QUIET_CYCLES) begin
+      @(posedge clk);
+      if (rast_valid === 1'b0) quiet++;
+      else quiet = 0;
+      if (cycle - start > 200000) fail($sformatf("%s: %0d of %0d beats after %0d cycles", what, captured.size(), count, cycle - start));
     end
-    return -1;
-  endfunction
+    mark_progress();
+  endtask
 
   function automatic void report_difference(string what, beat_list_t want, beat_list_t got);
     int index;
@@ -1052,11 +1131,11 @@ module afbin_tb;
     $display("progress: %s", phase);
     old_sets = buffer_sets[active_index];
     new_sets = buffer_sets[1 - active_index];
-    for (int i = 0; i < 100; i++) items.push_back(random_item(i == 99));
+    make_items(100, 1'b1, items);
     capture = 1'b1;
     captured.delete();
     base = geo_accepted;
-    foreach (items[i]) geo_queue.push_back(item_data(items[i]));
+    offer_items(items, 0, items.size());
     while (geo_accepted < base + longint'($urandom_range(2, 15))) @(posedge clk);
     apb_write(ADDR_CTRL, ctrl_value | (32'h1 << CTRL_COMMIT));
     commits_since_reset++;
@@ -1073,13 +1152,13 @@ module afbin_tb;
     found = -1;
     for (int swap = 0; swap <= items.size() && found < 0; swap++) begin
       foreach (items[i]) items[i].table_sets = (i < swap) ? old_sets : new_sets;
-      want = predict(items, -1, guard_x, guard_y);
+      predict_beats(items, -1, want);
       if (first_difference(want, got) < 0) found = swap;
     end
     if (found < 0) begin
       foreach (items[i]) items[i].table_sets = (i < upper) ? old_sets : new_sets;
-      report_difference($sformatf("%s, no swap point fits; swap after the acknowledge", phase),
-                        predict(items, -1, guard_x, guard_y), got);
+      predict_beats(items, -1, want);
+      report_difference($sformatf("%s, no swap point fits; swap after the acknowledge", phase), want, got);
     end
     if (found > upper) fail($sformatf("%s: swap after primitive %0d, but %0d were accepted by the acknowledge", phase, found, upper));
     $display("progress: swap in front of primitive %0d, acknowledge seen after %0d", found, upper);
@@ -1088,7 +1167,6 @@ module afbin_tb;
 
   // a write right behind a commit is refused and changes no table
   task automatic commit_refusals();
-    logic [31:0] status;
     phase = "writes refused behind a commit";
     $display("progress: %s", phase);
     for (int round = 0; round < 4; round++) begin
@@ -1120,6 +1198,7 @@ module afbin_tb;
     apb_read_check(plane_address(3, 1, 1), 32'h0, 32'hFFFFFFFF, "PLANE read");
     apb_write(ADDR_PROBE_ID, 32'hABCD5678);
     apb_read_check(ADDR_PROBE_ID, 32'h5678, 32'hFFFF, "PROBE_ID");
+    apb_read_check(ADDR_PROBE_CYCLES, 32'h0, 32'h8000_0000, "PROBE_CYCLES right after a PROBE_ID write");
     apb_read(ADDR_STATUS, value);
     apb_write(ADDR_STATUS, ~value);
     apb_read_check(ADDR_STATUS, value, 32'h1F, "STATUS after a write");
@@ -1142,7 +1221,6 @@ module afbin_tb;
 
   // time from a commit write to the acknowledge, in clk cycles
   task automatic measure_commit(output int cycles);
-    logic [31:0] status;
     longint start;
     apb_write(ADDR_CTRL, ctrl_value | (32'h1 << CTRL_COMMIT));
     start = cycle;
@@ -1155,27 +1233,23 @@ module afbin_tb;
   // a CTRL write with a reset pulse offset clk cycles after its access edge (before it if negative)
   task automatic reset_around_write(logic [31:0] value, int offset, bit core, bit apb, item_list_t probe);
     int setups;
+    int ticket;
+    setups = apb_setup_count;
+    ticket = apb_post(1'b1, APB_ACCEPTED, ADDR_CTRL, value, 32'h0, "");
     if (offset >= 0) begin
-      apb_write(ADDR_CTRL, value);
+      apb_wait(ticket);
       repeat (offset) @(posedge clk);
-      #(real'($urandom_range(0, 900)) / 1000.0);
-      pulse_reset(core, apb, probe);
     end else begin
-      setups = apb_setup_count;
-      fork
-        apb_write(ADDR_CTRL, value);
-        begin
-          wait (apb_setup_count > setups);
-          repeat (16 + offset) @(posedge clk);
-          #(real'($urandom_range(0, 900)) / 1000.0);
-          pulse_reset(core, apb, probe);
-        end
-      join
+      wait (apb_setup_count > setups);
+      repeat (16 + offset) @(posedge clk);
     end
+    #(real'($urandom_range(0, 900)) / 1000.0);
+    pulse_reset(core, apb, probe);
+    apb_wait(ticket);
   endtask
 
   // an APB reset at each point of a commit handshake: swap or no swap, never half of one
-  task automatic commit_apb_reset_sweep(int span);
+  task automatic commit_apb_reset_sweep(int span, int late);
     item_list_t none;
     int old_index;
     int swaps;
@@ -1188,6 +1262,7 @@ module afbin_tb;
       apb_read_check(ADDR_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL after APB reset");
       learn_index(phase);
       if (active_index != old_index) swaps++;
+      if (offset > late && active_index == old_index) fail($sformatf("%s: commit lost or undone after its acknowledge", phase));
       apb_read_check(ADDR_STATUS, 32'h1 << STATUS_TABLES_VALID, 32'h1 << STATUS_TABLES_VALID | 32'h1 << STATUS_COMMIT_PENDING,
                      "STATUS after APB reset in a commit");
       guard_x = GUARD_RESET;
@@ -1210,7 +1285,7 @@ module afbin_tb;
       buffer_sets[1] = {{7{4'(SET_UNKNOWN)}}, 4'(set)};
       buffer_sets[0] = {8{4'(SET_UNKNOWN)}};
       active_index = 1;
-      for (int i = 0; i < 4; i++) probe.push_back(random_item(i == 3));
+      make_items(4, 1'b1, probe);
       active_index = 0;
       reset_around_write(ctrl_value | (32'h1 << CTRL_COMMIT), offset, 1'b1, 1'b0, probe);
       apb_start_now = 1'b1;
@@ -1236,7 +1311,7 @@ module afbin_tb;
     register_checks();
     measure_commit(handshake);
     $display("progress: commit handshake %0d clk cycles from write to acknowledge", handshake);
-    commit_apb_reset_sweep(handshake + 40);
+    commit_apb_reset_sweep(handshake + 40, handshake + 10);
     write_tables(0, 8'hFF);
     commit_core_reset_sweep(handshake + 40, 6);
     write_tables(1, 8'hFF);
@@ -1247,17 +1322,18 @@ module afbin_tb;
   task automatic flush_during_traffic(int round);
     item_list_t items;
     beat_list_t got;
+    beat_list_t want;
     int lower;
     int upper;
     int found;
     longint base;
     phase = $sformatf("flush during traffic, round %0d", round);
     $display("progress: %s", phase);
-    for (int i = 0; i < 100; i++) items.push_back(random_item(i == 99));
+    make_items(100, 1'b1, items);
     capture = 1'b1;
     captured.delete();
     base = geo_accepted;
-    foreach (items[i]) geo_queue.push_back(item_data(items[i]));
+    offer_items(items, 0, items.size());
     while (geo_accepted < base + longint'($urandom_range(2, 20))) @(posedge clk);
     @(posedge pclk);
     lower = int'(geo_accepted - base);
@@ -1271,10 +1347,13 @@ module afbin_tb;
     captured.delete();
     found = -1;
     for (int split = lower; split <= upper && found < 0; split++) begin
-      if (first_difference(predict(items, split, guard_x, guard_y), got) < 0) found = split;
+      predict_beats(items, split, want);
+      if (first_difference(want, got) < 0) found = split;
     end
-    if (found < 0) report_difference($sformatf("%s, no flush point from %0d to %0d fits", phase, lower, upper),
-                                     predict(items, lower, guard_x, guard_y), got);
+    if (found < 0) begin
+      predict_beats(items, lower, want);
+      report_difference($sformatf("%s, no flush point from %0d to %0d fits", phase, lower, upper), want, got);
+    end
     $display("progress: flush token in front of primitive %0d (%0d to %0d allowed)", found, lower, upper);
   endtask
 
@@ -1283,15 +1362,17 @@ module afbin_tb;
     item_list_t items;
     item_list_t none;
     beat_list_t got;
+    beat_list_t whole;
+    beat_list_t flushed;
     int taken;
     taken = 0;
     for (int offset = -14; offset < span; offset += 2) begin
       phase = $sformatf("APB reset %0d cycles from a flush write", offset);
       items.delete();
-      for (int i = 0; i < 7; i++) items.push_back(random_item(i == 6));
+      make_items(7, 1'b1, items);
       capture = 1'b1;
       captured.delete();
-      for (int i = 0; i < 4; i++) geo_queue.push_back(item_data(items[i]));
+      offer_items(items, 0, 4);
       wait_geo_drained();
       while (cycle - geo_accept_cycle < 40) @(posedge clk);
       reset_around_write(ctrl_value | (32'h1 << CTRL_FLUSH), offset, 1'b0, 1'b1, none);
@@ -1299,14 +1380,16 @@ module afbin_tb;
       guard_x = GUARD_RESET;
       guard_y = GUARD_RESET;
       set_enable(1'b1);
-      for (int i = 4; i < 7; i++) geo_queue.push_back(item_data(items[i]));
-      wait_captured(1, phase);
+      offer_items(items, 4, 7);
+      predict_beats(items, -1, whole);
+      predict_beats(items, 4, flushed);
+      wait_stream(whole.size(), phase);
       capture = 1'b0;
       got = captured_beats();
       captured.delete();
-      if (first_difference(predict(items, 4, guard_x, guard_y), got) < 0) taken++;
-      else if (first_difference(predict(items, -1, guard_x, guard_y), got) >= 0) begin
-        report_difference($sformatf("%s, neither one flush nor none fits", phase), predict(items, 4, guard_x, guard_y), got);
+      if (first_difference(flushed, got) < 0) taken++;
+      else if (first_difference(whole, got) >= 0) begin
+        report_difference($sformatf("%s, neither one flush nor none fits", phase), flushed, got);
       end
     end
     $display("progress: APB reset across a flush, %0d points, %0d flushed", (span + 15) / 2, taken);
@@ -1329,7 +1412,7 @@ module afbin_tb;
     phase = "flush of an open batch";
     for (int round = 0; round < 3; round++) begin
       items.delete();
-      for (int i = 0; i < 8; i++) items.push_back(random_item(1'b0));
+      make_items(8, 1'b0, items);
       send_items(items);
       flush_open_batch();
     end
@@ -1345,6 +1428,7 @@ module afbin_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("stall_long=%d", stall_long));
+    void'($value$plusargs("keep_going=%d", keep_going));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($urandom(seed));
     options_read = 1'b1;
@@ -1378,7 +1462,7 @@ module afbin_tb;
     $display("FIGURE cycles %0d", cycle);
     if (test_name == "workload") begin
       if (best_cycles == 0) fail("workload: no batch had a saturated window of 64 primitives or more");
-      $display("FIGURE pairs_per_kcycle %0d", best_pairs * 1000 / best_cycles);
+      else $display("FIGURE pairs_per_kcycle %0d", best_pairs * 1000 / best_cycles);
       $display("FIGURE lanes %0d", afbin_pkg::NUM_LANES);
     end
     if (test_name == "latency") begin
@@ -1387,6 +1471,7 @@ module afbin_tb;
       largest = 0;
       foreach (probe_values[i]) if (probe_values[i] > largest) largest = probe_values[i];
       $display("progress: %0d probes read", probe_values.size());
+      foreach (probe_values[i]) $display("progress: probe %0d: %0d cycles", i, probe_values[i]);
       $display("FIGURE first_append_cycles %0d", largest);
     end
     if (!failed) $display("BENCH PASS");

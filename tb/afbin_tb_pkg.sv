@@ -48,6 +48,13 @@ package afbin_tb_pkg;
   } item_t;
 
   typedef item_t item_list_t[$];
+
+  // where the next random primitive goes, and its ID
+  typedef struct packed {
+    int cell_x;
+    int cell_y;
+    logic [15:0] next_id;
+  } maker_t;
   typedef logic [271:0] beat_list_t[$];
 
   // one list entry of the release order
@@ -252,6 +259,87 @@ package afbin_tb_pkg;
   function automatic string beat_text(logic [271:0] beat);
     return $sformatf("viewport %0d bin %0d flags %b id %h record %h", beat[266:264], beat[263:256],
                      beat[271:267], beat[255:240], beat[255:0]);
+  endfunction
+
+  // Random one-bin primitive under the given table sets. Viewports whose tables are unknown stay
+  // out of the mask.
+  function automatic item_t random_item(bit end_of_batch, logic [7:0][3:0] sets, inout maker_t maker);
+    item_t item;
+    logic [7:0] allowed;
+    int pick;
+    int chance;
+    for (int v = 0; v < 8; v++) allowed[v] = (sets[v] != 4'(SET_UNKNOWN));
+
+    // corners inside one bin, sometimes the same bin as the last one
+    if ($urandom_range(0, 99) >= 30) begin
+      maker.cell_x = $urandom_range(4, 11);
+      maker.cell_y = $urandom_range(4, 11);
+    end
+    for (int i = 0; i < 3; i++) begin
+      item.qx[i] = 12'(maker.cell_x * 256 + 4 + $urandom_range(0, 247));
+      item.qy[i] = 12'(maker.cell_y * 256 + 4 + $urandom_range(0, 247));
+      item.zq[i] = 12'($urandom_range(1, 4095));
+    end
+    if ($urandom_range(0, 99) < 5) begin
+      item.qx[2] = item.qx[0];
+      item.qy[2] = item.qy[0];
+    end
+
+    // viewport mask
+    chance = $urandom_range(0, 99);
+    item.mask = 8'h0;
+    if (chance >= 5 && chance < 12) item.mask = allowed;
+    if (chance >= 12) begin
+      for (int i = 0; i < $urandom_range(1, 3); i++) begin
+        pick = $urandom_range(0, 7);
+        item.mask[pick] = allowed[pick];
+      end
+    end
+
+    // flags: reserved bits random, culls sometimes
+    item.flags = {5'($urandom_range(0, 31)), 3'b000};
+    chance = $urandom_range(0, 99);
+    if (chance < 15) item.flags[1] = 1'b1;
+    else if (chance < 25) item.flags[2] = 1'b1;
+    item.flags[0] = end_of_batch;
+    item.id = maker.next_id;
+    maker.next_id++;
+    item.table_sets = sets;
+    return item;
+  endfunction
+
+  // index of the first difference of two beat lists, or -1
+  function automatic int first_difference(beat_list_t want, beat_list_t got);
+    for (int i = 0; i < want.size() || i < got.size(); i++) begin
+      if (i >= want.size() || i >= got.size()) return i;
+      if (want[i] !== got[i]) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic int popcount8(logic [7:0] value);
+    int count;
+    count = 0;
+    for (int i = 0; i < 8; i++) count += int'(value[i]);
+    return count;
+  endfunction
+
+  function automatic bit is_hex(string text);
+    byte character;
+    if (text.len() == 0) return 1'b0;
+    for (int i = 0; i < text.len(); i++) begin
+      character = text[i];
+      if (!((character >= "0" && character <= "9") || (character >= "a" && character <= "f")
+            || (character >= "A" && character <= "F"))) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string strip(string text);
+    int last;
+    last = text.len() - 1;
+    while (last >= 0 && (text[last] == "\n" || text[last] == "\r" || text[last] == " ")) last--;
+    return text.substr(0, last);
   endfunction
 
 endpackage

@@ -6,19 +6,21 @@ cd "$root"
 build=build/bench/verilator
 mkdir -p "$build"
 
-# design files: the package first, then every other module and the macro models
-design=${AFBIN_DESIGN:-$(ls rtl/afbin_pkg.sv; ls rtl/*.sv | grep -v afbin_pkg.sv; ls tb/models/*.v tb/models/*.sv 2>/dev/null)}
+# design files from design.json, the macro models and the kit's clock-gate cell, read where it lies
+design=${AFBIN_DESIGN:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tb/models/*.v}
+cells="-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 bench="tb/afbin_tb_pkg.sv tb/afbin_tb.sv"
 
-# build once
+# build once, timed
 echo "build: verilator, $(echo $design | wc -w) design files"
+built=$(date +%s.%N)
 if ! verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module afbin_tb --Mdir "$build" -o afbin_tb $design $bench > "$build/build.log" 2>&1; then
+    --top-module afbin_tb --Mdir "$build" -o afbin_tb $cells $design $bench > "$build/build.log" 2>&1; then
   tail -30 "$build/build.log"
   echo "build: FAIL"
   exit 1
 fi
-echo "build: done"
+echo "build: done in $(echo "$(date +%s.%N) - $built" | bc) s"
 
 # one run per line of runs.txt, with the clock period last as sign-off gives it
 pass=0
@@ -32,7 +34,8 @@ while read -r args; do
   "$build/afbin_tb" $args +period_ns=0.909 > "$log" 2>&1
   t1=$(date +%s.%N)
   seconds=$(echo "$t1 - $t0" | bc)
-  last=$(tail -n 1 "$log")
+  # the simulator's own report lines begin with "- "
+  last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     pass=$((pass + 1))
     echo "run $name: PASS in ${seconds} s $(grep '^FIGURE' "$log" | tr '\n' ' ')"
