@@ -42,7 +42,8 @@ Their pass on the RTL is still open (see the README).
    * - DR-06
      - The first append of a sliver comes after 35 cycles.
      - Serious
-     - Walker descent to its first hit group in 3 cycles.
+     - Walker descent that queues its first hit group 2 cycles after admission. The latency
+       run measures 27 cycles, 30 with a rejected first pair.
      - Walker unit bench, bench run latency
    * - DR-07
      - FIFO write/read alternation halves the rate.

@@ -482,10 +482,13 @@ is chosen likewise from b_k.
 With the box clipping, this test is exact for a triangle against the closed square (a
 separating-axis test over the three edge normals and the two axes). The same test applied to a
 block of bins clipped to the box is therefore exact too, so a descent over 8 x 8, 4 x 4 and
-2 x 2 blocks clipped to the box never backtracks. The walker uses this descent to find a hit
-group within 3 cycles for every pair that overlaps its viewport, emits it, then walks the rest
-of the box in 2 x 2 groups, one group per cycle. The order of the hits within one pair is free,
-because each bin receives at most one entry per pair. Every walk ends with an end-of-pair
+2 x 2 blocks clipped to the box never backtracks. The walker tests the four 8 x 8 blocks in the
+cycle that admission takes the pair and the 4 x 4 blocks in the next cycle. In the second cycle
+after admission it tests the 2 x 2 blocks and, beside them, all 16 bins of the 4 x 4 block, so
+it queues the hits of the first hit group in that cycle. It then walks the rest of the box in
+2 x 2 groups, one group per cycle, in the same order as before. A pair whose box is one bin,
+or that passes no 8 x 8 block, is decided in the admission cycle. The order of the hits within
+one pair is free, because each bin receives at most one entry per pair. Every walk ends with an end-of-pair
 marker, with or without hits.
 
 Batches
@@ -925,31 +928,62 @@ unit is stalled.
 
 .. list-table:: Latency budget, acceptance to the first append of the first issued pair
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 20 20
 
    * - Step
-     - Cycles
+     - Budget (cycles)
+     - RTL (cycles)
    * - Input flops and FIFO bypass
+     - 2
      - 2
    * - Replicator and table read address
      - 1
+     - 0
    * - Table read
      - 1
-   * - Vertex pipeline (w' 6, reciprocal 4, projection and fixed point 3)
-     - 13
+     - 1
+   * - Vertex pipeline: w'
+     - 6
+     - 6
+   * - Vertex pipeline: reciprocal
+     - 4
+     - 4
+   * - Vertex pipeline: projection and fixed point
+     - 3
+     - 5
    * - Third vertex
+     - 2
      - 2
    * - Edges, cull and box
      - 3
-   * - First-hit search (admission and crossbar overlap it)
+     - 2
+   * - First-hit search (admission overlaps it)
      - 3
+     - 3
+   * - Crossbar
+     - 0
+     - 0
    * - Writer read and write
+     - 2
      - 2
    * - Total
      - 27
+     - 27
+
+The RTL column counts the cycles of a pair that never waits. The replicator passes the pair
+from the FIFO's output register into the lane, which addresses the plane table in the same
+cycle. Vertex 0 meets A and B at the table's output, so the first w' multiply overlaps the
+table read. Projection and fixed point take 5 cycles (multiply 2, offset add 2, conversion 1).
+One edge-product unit gives c'(0,1) and then A', and two more give c'(1,2) and c'(0,2), all by
+the cycle after the third vertex arrives. The area, the verdict, the box and both orientations
+of the edges are formed in that cycle, and the facing only chooses between them. The lane offers its result 20 cycles after it accepts the pair. The walker queues
+the first hit group 2 cycles after admission, and the hit leaves the queue in the third. The
+crossbar passes the hit to the writer without a register. A one-bin pair queues its hit in the
+admission cycle, so its first append comes 2 cycles earlier (25 cycles).
 
 The 3 cycles between the budget and the goal cover one rejected pair of the same primitive
-ahead on the same lane (a lane takes 3 cycles per pair). Each further rejected pair of that
+ahead on the same lane (a lane takes 3 cycles per pair), so such a primitive reaches its first
+append after 30 cycles. Each further rejected pair of that
 primitive ahead on the same lane adds 3 cycles. That is contention of the lane by the
 primitive's own pairs, and the latency goal does not cover it. A unit that needs more cycles
 takes them from another unit's line in this table.
@@ -1217,8 +1251,9 @@ faulty behaviour.
      - The first append of a sliver whose first walked group misses comes after 35 cycles, and
        up to 91 for a vertex-less overlap.
      - Serious
-     - Exact block test and 8 x 8, 4 x 4, 2 x 2 descent that finds a hit group in 3 cycles.
-       Budget of 27 cycles.
+     - Exact block test and 8 x 8, 4 x 4, 2 x 2 descent with 16 bin testers that queues the
+       first hit group 2 cycles after admission. Budget of 27 cycles. The latency run measures
+       27 cycles for ordinary pairs and 30 with a rejected first pair.
      - ``test_dr06_latency_cases_append``, ``DescentTest``, run ``latency``, RTL assertion
      - Model passes. Run not yet on RTL.
    * - DR-07

@@ -96,7 +96,7 @@ module afbin
   logic [255:0]                 rec_write_data;
   logic                         order_push;
   logic [2:0]                   order_viewport;
-  logic [$clog2(NUM_LANES)-1:0] order_lane;
+  logic [LANE_BITS-1:0]         order_lane;
   logic                         release_start;
   logic                         release_empty;
   logic                         release_done;
@@ -434,6 +434,55 @@ module afbin
     .beat_sent      (beat_sent),
     .batch_done     (release_done)
   );
+
+  // Latency check: while nothing of another primitive is ahead and no result, hit or append waits, the
+  // probed primitive's first append comes at most FIRST_APPEND_CYCLES after acceptance, counted like
+  // PROBE_CYCLES. Each own pair that waited for its lane moves the bound to that pair's lane acceptance
+  // (3 cycles for one rejected pair ahead on the lane, 30 in all). These registers feed only the check.
+  localparam int FIRST_APPEND_CYCLES = 27;
+
+  logic       latency_running;
+  logic [5:0] latency_cycles;
+  logic [5:0] latency_allowance;
+  logic       latency_stalled;
+  logic       latency_stall_now;
+  logic       latency_own_issue;
+
+  assign latency_stall_now = (prim_valid & ~prim_probe)
+                           | (prim_valid & ~(|pair_valid))
+                           | ((|(pair_valid & ~pair_ready)) & ~pair.probe)
+                           | (|(setup_valid & ~setup_take))
+                           | (|(hit_valid & ~hit_ready))
+                           | (|(append_valid & ~append_ready));
+  assign latency_own_issue = (|(pair_valid & pair_ready)) & pair.probe;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      latency_running <= 1'b0;
+      latency_cycles <= '0;
+      latency_allowance <= '0;
+      latency_stalled <= 1'b0;
+    end else if (latency_running) begin
+      latency_cycles <= (latency_cycles == '1) ? latency_cycles : latency_cycles + 6'd1;
+      latency_stalled <= latency_stalled | latency_stall_now;
+      if (latency_own_issue)
+        latency_allowance <= latency_cycles - 6'd1;
+      if (|probe_append)
+        latency_running <= 1'b0;
+    end else if (probe_start) begin
+      latency_running <= 1'b1;
+      latency_cycles <= 6'd1;
+      latency_allowance <= '0;
+      latency_stalled <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(latency_running & (|probe_append) & ~latency_stalled & ~latency_stall_now
+                & ({1'b0, latency_cycles} + 7'd1 > 7'(FIRST_APPEND_CYCLES) + {1'b0, latency_allowance})));
+    end
+  end
 
   // scan chains are stitched on the netlist
   assign scan_out = '0;

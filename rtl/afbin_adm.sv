@@ -51,12 +51,23 @@ module afbin_adm
   logic                 batch_has_pair;
   logic [255:0]         record_high;
 
-  // Lane whose turn it is
+  // Lane whose turn it is, chosen by comparison so that no index passes a one-lane array
   logic   offered;
   setup_t offer;
+  logic   lane_walk_ready;
 
-  assign offered = setup_valid[lane];
-  assign offer = setup[lane];
+  always_comb begin
+    offered = 1'b0;
+    offer = setup[0];
+    lane_walk_ready = 1'b0;
+    for (int i = 0; i < NUM_LANES; i++) begin
+      if (lane == LANE_BITS'(i)) begin
+        offered = setup_valid[i];
+        offer = setup[i];
+        lane_walk_ready = walk_ready[i];
+      end
+    end
+  end
 
   // Admission rule
   // Records are never returned within a batch, so a record shortfall closes the batch at once. A chunk
@@ -88,17 +99,17 @@ module afbin_adm
   assign viewport_idle = outstanding[offer.viewport] == '0;
 
   assign take_null = listening & offer.null_pair;
-  assign admit = listening & ~offer.null_pair & ids_fit & chunks_fit & walk_ready[lane];
+  assign admit = listening & ~offer.null_pair & ids_fit & chunks_fit & lane_walk_ready;
   assign close_in_front = listening & ~offer.null_pair & (~ids_fit | (~chunks_fit & viewport_idle));
   assign close_after = (take_null | admit) & offer.eob;
   assign lane_moves = take_null | admit;
 
   // Handshakes of this cycle
   always_comb begin
-    setup_take = '0;
-    walk_load = '0;
-    setup_take[lane] = lane_moves;
-    walk_load[lane] = admit;
+    for (int i = 0; i < NUM_LANES; i++) begin
+      setup_take[i] = lane_moves & (lane == LANE_BITS'(i));
+      walk_load[i] = admit & (lane == LANE_BITS'(i));
+    end
   end
 
   assign walk_entry.extended = offer.extended;
@@ -198,7 +209,7 @@ module afbin_adm
   // Checks
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(admit & ~walk_ready[lane]));
+      assert (!(admit & ~lane_walk_ready));
       assert (!((state == RESETTING) & (in_flight != '0)));
       for (int v = 0; v < NUM_VIEWPORTS; v++)
         assert (!((state == RESETTING) & (outstanding[v] != '0)));

@@ -27,9 +27,9 @@ module afbin_lane
 );
 
   // Vertex stage numbers count cycles after injection: a vertex enters stage 0 in the cycle after
-  // its pair is accepted and reaches stage 16 in fixed point. A and B are registered from the
-  // macro and meet the vertex in stage 1. Stage 16 holds vertex 2 in cycle U; the pair's record
-  // is written in U+1 and its edges in U+2.
+  // its pair is accepted and reaches stage 15 in fixed point. Vertex 0 meets A and B at the macro
+  // output in stage 0; vertices 1 and 2 take them from registers. Stage 15 holds vertex 2 in
+  // cycle U; the pair's result registers are written in U+1.
 
   // The whole pipeline holds while a finished result waits and the next pair is ready to write
   // its record. Its clock is gated by a condition from registers only, so the gate does not
@@ -37,7 +37,6 @@ module afbin_lane
   logic advance;
   logic output_valid;
   logic record_step;
-  logic final_step;
   logic pipe_clk;
 
   assign advance = ~(output_valid & record_step);
@@ -130,9 +129,15 @@ module afbin_lane
   fp32_t scale_y_q;
   fp32_t offset_x_q;
   fp32_t offset_y_q;
+  fp32_t lens_a;
+  fp32_t lens_b;
   logic  load_words;
 
   assign load_words = inject_valid & ~pair_q.null_pair;
+
+  // The macro holds word 0 only in the cycle after its read, so vertex 0 takes A and B from it there.
+  assign lens_a = (inject_index == 2'd0) ? read_data[31:0] : lens_a_q;
+  assign lens_b = (inject_index == 2'd0) ? read_data[63:32] : lens_b_q;
 
   always_ff @(posedge pipe_clk) begin
     if (load_words & (inject_index == 2'd0)) begin
@@ -174,21 +179,21 @@ module afbin_lane
   end
 
   // vertex control: valid, vertex number and a third of the pair's fields
-  logic [16:1]      valid_at;
-  logic [16:1][1:0] index_at;
-  logic [16:1][7:0] meta_at;
+  logic [15:1]      valid_at;
+  logic [15:1][1:0] index_at;
+  logic [15:1][7:0] meta_at;
 
   always_ff @(posedge pipe_clk) begin
     if (rst) begin
       valid_at <= '0;
     end else begin
-      valid_at <= {valid_at[15:1], inject_valid};
+      valid_at <= {valid_at[14:1], inject_valid};
     end
   end
 
   always_ff @(posedge pipe_clk) begin
-    index_at <= {index_at[15:1], inject_index};
-    meta_at <= {meta_at[15:1], meta_slice};
+    index_at <= {index_at[14:1], inject_index};
+    meta_at <= {meta_at[14:1], meta_slice};
   end
 
   // guard-band factors, registered here because they come from the far end of the block
@@ -201,45 +206,45 @@ module afbin_lane
   end
 
   // carried operands
-  fp32_t x_at [1:9];
-  fp32_t y_at [1:9];
-  fp32_t z_at [1:16];
-  fp32_t w_at [1:3];
-  fp32_t by_at [4:5];
-  fp32_t xs_at [5:13];
-  fp32_t ys_at [5:13];
-  fp32_t ox_at [4:13];
-  fp32_t oy_at [4:13];
-  fp32_t wp_at [8:16];
-  logic [5:0] codes_at [8:16];
-  logic  guard_at [10:16];
-  fp32_t xh_at [16:16];
-  fp32_t yh_at [16:16];
-  fp32_t zs_at [14:16];
+  fp32_t x_at [1:8];
+  fp32_t y_at [1:8];
+  fp32_t z_at [1:15];
+  fp32_t w_at [1:2];
+  fp32_t by_at [3:4];
+  fp32_t xs_at [5:12];
+  fp32_t ys_at [5:12];
+  fp32_t ox_at [4:12];
+  fp32_t oy_at [4:12];
+  fp32_t wp_at [7:15];
+  logic [5:0] codes_at [7:15];
+  logic  guard_at [9:15];
+  fp32_t xh_at [15:15];
+  fp32_t yh_at [15:15];
+  fp32_t zs_at [13:15];
 
   // unit results, named by the stage that reads them
-  fp32_t ax_3;
-  fp32_t by_3;
+  fp32_t ax_2;
+  fp32_t by_2;
   fp32_t xs_4;
   fp32_t ys_4;
-  fp32_t t_5;
-  fp32_t wp_7;
-  fp32_t gx_9;
-  fp32_t gy_9;
-  fp32_t r_11;
-  fp32_t xr_13;
-  fp32_t yr_13;
-  fp32_t zs_13;
-  fp32_t ox_13;
-  fp32_t oy_13;
-  fp32_t xf_15;
-  fp32_t yf_15;
-  fp32_t xh_15;
-  fp32_t yh_15;
-  fix_t  x_16;
-  fix_t  y_16;
+  fp32_t t_4;
+  fp32_t wp_6;
+  fp32_t gx_8;
+  fp32_t gy_8;
+  fp32_t r_10;
+  fp32_t xr_12;
+  fp32_t yr_12;
+  fp32_t zs_12;
+  fp32_t ox_12;
+  fp32_t oy_12;
+  fp32_t xf_14;
+  fp32_t yf_14;
+  fp32_t xh_14;
+  fp32_t yh_14;
+  fix_t  x_15;
+  fix_t  y_15;
 
-  // outcodes in stage 7: L R D U N F in bits 0 to 5
+  // outcodes in stage 6: L R D U N F in bits 0 to 5
   logic [5:0] codes;
   logic       left_less;
   logic       right_greater;
@@ -254,58 +259,58 @@ module afbin_lane
   logic       far_greater;
   logic       unused_compare;
 
-  afbin_fp_cmp u_left (.a(x_at[7]), .b({~wp_7[31], wp_7[30:0]}), .less(left_less), .greater(), .equal());
-  afbin_fp_cmp u_right (.a(x_at[7]), .b(wp_7), .less(), .greater(right_greater), .equal());
-  afbin_fp_cmp u_down (.a(y_at[7]), .b({~wp_7[31], wp_7[30:0]}), .less(down_less), .greater(), .equal());
-  afbin_fp_cmp u_up (.a(y_at[7]), .b(wp_7), .less(), .greater(up_greater), .equal());
-  afbin_fp_cmp u_near_z (.a(z_at[7]), .b(32'd0), .less(z_less), .greater(z_greater), .equal(z_equal));
-  afbin_fp_cmp u_near_w (.a(wp_7), .b(32'd0), .less(w_less), .greater(w_greater), .equal(w_equal));
-  afbin_fp_cmp u_far (.a(z_at[7]), .b(wp_7), .less(), .greater(far_greater), .equal());
+  afbin_fp_cmp u_left (.a(x_at[6]), .b({~wp_6[31], wp_6[30:0]}), .less(left_less), .greater(), .equal());
+  afbin_fp_cmp u_right (.a(x_at[6]), .b(wp_6), .less(), .greater(right_greater), .equal());
+  afbin_fp_cmp u_down (.a(y_at[6]), .b({~wp_6[31], wp_6[30:0]}), .less(down_less), .greater(), .equal());
+  afbin_fp_cmp u_up (.a(y_at[6]), .b(wp_6), .less(), .greater(up_greater), .equal());
+  afbin_fp_cmp u_near_z (.a(z_at[6]), .b(32'd0), .less(z_less), .greater(z_greater), .equal(z_equal));
+  afbin_fp_cmp u_near_w (.a(wp_6), .b(32'd0), .less(w_less), .greater(w_greater), .equal(w_equal));
+  afbin_fp_cmp u_far (.a(z_at[6]), .b(wp_6), .less(), .greater(far_greater), .equal());
 
   assign codes = {far_greater, ~((z_greater | z_equal) & w_greater), up_greater, down_less, right_greater, left_less};
   assign unused_compare = z_less | w_less | w_equal;
 
-  // guard band in stage 9
+  // guard band in stage 8
   logic guard;
   logic guard_x_greater;
   logic guard_y_greater;
 
-  afbin_fp_cmp u_guard_x (.a({1'b0, x_at[9][30:0]}), .b(gx_9), .less(), .greater(guard_x_greater), .equal());
-  afbin_fp_cmp u_guard_y (.a({1'b0, y_at[9][30:0]}), .b(gy_9), .less(), .greater(guard_y_greater), .equal());
+  afbin_fp_cmp u_guard_x (.a({1'b0, x_at[8][30:0]}), .b(gx_8), .less(), .greater(guard_x_greater), .equal());
+  afbin_fp_cmp u_guard_y (.a({1'b0, y_at[8][30:0]}), .b(gy_8), .less(), .greater(guard_y_greater), .equal());
 
   assign guard = guard_x_greater | guard_y_greater;
 
   // lens w' = (w + A x) + B y
-  afbin_fp_mul u_ax (.clk(pipe_clk), .a(lens_a_q), .b(x_at[1]), .product(ax_3));
-  afbin_fp_mul u_by (.clk(pipe_clk), .a(lens_b_q), .b(y_at[1]), .product(by_3));
-  afbin_fp_add u_t (.clk(pipe_clk), .a(w_at[3]), .b(ax_3), .total(t_5));
-  afbin_fp_add u_wp (.clk(pipe_clk), .a(t_5), .b(by_at[5]), .total(wp_7));
+  afbin_fp_mul u_ax (.clk(pipe_clk), .a(lens_a), .b(vertex_in.x), .product(ax_2));
+  afbin_fp_mul u_by (.clk(pipe_clk), .a(lens_b), .b(vertex_in.y), .product(by_2));
+  afbin_fp_add u_t (.clk(pipe_clk), .a(w_at[2]), .b(ax_2), .total(t_4));
+  afbin_fp_add u_wp (.clk(pipe_clk), .a(t_4), .b(by_at[4]), .total(wp_6));
 
   // viewport scale before the reciprocal
   afbin_fp_mul u_xs (.clk(pipe_clk), .a(scale_x_q), .b(x_at[2]), .product(xs_4));
   afbin_fp_mul u_ys (.clk(pipe_clk), .a(scale_y_q), .b(y_at[2]), .product(ys_4));
 
   // guard-band limits
-  afbin_fp_mul u_gx (.clk(pipe_clk), .a(guard_x_q), .b(wp_7), .product(gx_9));
-  afbin_fp_mul u_gy (.clk(pipe_clk), .a(guard_y_q), .b(wp_7), .product(gy_9));
+  afbin_fp_mul u_gx (.clk(pipe_clk), .a(guard_x_q), .b(wp_6), .product(gx_8));
+  afbin_fp_mul u_gy (.clk(pipe_clk), .a(guard_y_q), .b(wp_6), .product(gy_8));
 
   // reciprocal
-  afbin_fp_rcp u_r (.clk(pipe_clk), .a(wp_7), .reciprocal(r_11));
+  afbin_fp_rcp u_r (.clk(pipe_clk), .a(wp_6), .reciprocal(r_10));
 
   // projection; r is the multiplier operand, whose bits reach fewer cells than a multiplicand's
-  afbin_fp_mul u_xr (.clk(pipe_clk), .a(xs_at[11]), .b(r_11), .product(xr_13));
-  afbin_fp_mul u_yr (.clk(pipe_clk), .a(ys_at[11]), .b(r_11), .product(yr_13));
-  afbin_fp_mul u_zr (.clk(pipe_clk), .a(z_at[11]), .b(r_11), .product(zs_13));
-  afbin_fp_add u_xf (.clk(pipe_clk), .a(xr_13), .b(ox_at[13]), .total(xf_15));
-  afbin_fp_add u_yf (.clk(pipe_clk), .a(yr_13), .b(oy_at[13]), .total(yf_15));
-  afbin_fp_fix u_x (.clk(pipe_clk), .a(xf_15), .fixed(x_16));
-  afbin_fp_fix u_y (.clk(pipe_clk), .a(yf_15), .fixed(y_16));
+  afbin_fp_mul u_xr (.clk(pipe_clk), .a(xs_at[10]), .b(r_10), .product(xr_12));
+  afbin_fp_mul u_yr (.clk(pipe_clk), .a(ys_at[10]), .b(r_10), .product(yr_12));
+  afbin_fp_mul u_zr (.clk(pipe_clk), .a(z_at[10]), .b(r_10), .product(zs_12));
+  afbin_fp_add u_xf (.clk(pipe_clk), .a(xr_12), .b(ox_at[12]), .total(xf_14));
+  afbin_fp_add u_yf (.clk(pipe_clk), .a(yr_12), .b(oy_at[12]), .total(yf_14));
+  afbin_fp_fix u_x (.clk(pipe_clk), .a(xf_14), .fixed(x_15));
+  afbin_fp_fix u_y (.clk(pipe_clk), .a(yf_14), .fixed(y_15));
 
   // homogeneous Xh, Yh, late so that fewer results are carried
-  afbin_fp_mul u_ox (.clk(pipe_clk), .a(ox_at[11]), .b(wp_at[11]), .product(ox_13));
-  afbin_fp_mul u_oy (.clk(pipe_clk), .a(oy_at[11]), .b(wp_at[11]), .product(oy_13));
-  afbin_fp_add u_xh (.clk(pipe_clk), .a(xs_at[13]), .b(ox_13), .total(xh_15));
-  afbin_fp_add u_yh (.clk(pipe_clk), .a(ys_at[13]), .b(oy_13), .total(yh_15));
+  afbin_fp_mul u_ox (.clk(pipe_clk), .a(ox_at[10]), .b(wp_at[10]), .product(ox_12));
+  afbin_fp_mul u_oy (.clk(pipe_clk), .a(oy_at[10]), .b(wp_at[10]), .product(oy_12));
+  afbin_fp_add u_xh (.clk(pipe_clk), .a(xs_at[12]), .b(ox_12), .total(xh_14));
+  afbin_fp_add u_yh (.clk(pipe_clk), .a(ys_at[12]), .b(oy_12), .total(yh_14));
 
   // carry registers
   always_ff @(posedge pipe_clk) begin
@@ -313,44 +318,42 @@ module afbin_lane
     y_at[1] <= vertex_in.y;
     z_at[1] <= vertex_in.z;
     w_at[1] <= vertex_in.w;
-    for (int stage = 2; stage <= 9; stage++) begin
+    for (int stage = 2; stage <= 8; stage++) begin
       x_at[stage] <= x_at[stage-1];
       y_at[stage] <= y_at[stage-1];
     end
-    for (int stage = 2; stage <= 16; stage++) begin
+    for (int stage = 2; stage <= 15; stage++) begin
       z_at[stage] <= z_at[stage-1];
     end
-    for (int stage = 2; stage <= 3; stage++) begin
-      w_at[stage] <= w_at[stage-1];
-    end
-    by_at[4] <= by_3;
-    by_at[5] <= by_at[4];
+    w_at[2] <= w_at[1];
+    by_at[3] <= by_2;
+    by_at[4] <= by_at[3];
     xs_at[5] <= xs_4;
     ys_at[5] <= ys_4;
-    for (int stage = 6; stage <= 13; stage++) begin
+    for (int stage = 6; stage <= 12; stage++) begin
       xs_at[stage] <= xs_at[stage-1];
       ys_at[stage] <= ys_at[stage-1];
     end
     ox_at[4] <= offset_x_q;
     oy_at[4] <= offset_y_q;
-    for (int stage = 5; stage <= 13; stage++) begin
+    for (int stage = 5; stage <= 12; stage++) begin
       ox_at[stage] <= ox_at[stage-1];
       oy_at[stage] <= oy_at[stage-1];
     end
-    wp_at[8] <= wp_7;
-    codes_at[8] <= codes;
-    for (int stage = 9; stage <= 16; stage++) begin
+    wp_at[7] <= wp_6;
+    codes_at[7] <= codes;
+    for (int stage = 8; stage <= 15; stage++) begin
       wp_at[stage] <= wp_at[stage-1];
       codes_at[stage] <= codes_at[stage-1];
     end
-    guard_at[10] <= guard;
-    for (int stage = 11; stage <= 16; stage++) begin
+    guard_at[9] <= guard;
+    for (int stage = 10; stage <= 15; stage++) begin
       guard_at[stage] <= guard_at[stage-1];
     end
-    xh_at[16] <= xh_15;
-    yh_at[16] <= yh_15;
-    zs_at[14] <= zs_13;
-    for (int stage = 15; stage <= 16; stage++) begin
+    xh_at[15] <= xh_14;
+    yh_at[15] <= yh_14;
+    zs_at[13] <= zs_12;
+    for (int stage = 14; stage <= 15; stage++) begin
       zs_at[stage] <= zs_at[stage-1];
     end
   end
@@ -372,15 +375,15 @@ module afbin_lane
   collected_t arriving;
   collected_t collected [3];
 
-  assign arriving = '{x: x_16, y: y_16, zs: zs_at[16], xh: xh_at[16], yh: yh_at[16], z: z_at[16],
-                      wp: wp_at[16], codes: codes_at[16], guard: guard_at[16], meta: meta_at[16]};
+  assign arriving = '{x: x_15, y: y_15, zs: zs_at[15], xh: xh_at[15], yh: yh_at[15], z: z_at[15],
+                      wp: wp_at[15], codes: codes_at[15], guard: guard_at[15], meta: meta_at[15]};
 
   for (genvar vertex = 0; vertex < 3; vertex++) begin : g_collect
     logic collect_clk;
 
     afbin_icg u_collect_gate (
       .clk(clk),
-      .enable((advance & valid_at[16] & (index_at[16] == 2'(vertex))) | rst),
+      .enable((advance & valid_at[15] & (index_at[15] == 2'(vertex))) | rst),
       .scan_en(scan_en),
       .gated_clk(collect_clk)
     );
@@ -394,10 +397,10 @@ module afbin_lane
     assign collected[vertex] = held;
   end
 
-  // Edge cross products c'(i, j) = Xj Yi - Xi Yj share one unit over three cycles:
-  // U-1: c'(0,1); U: A' = (X1 - X0) Y2 - X2 (Y1 - Y0); U+1: c'(0,2).
-  // Then area2 = A' - c'(0,1) is known in U+1, and c'(1,2) = c'(0,2) - A' in U+2, so the facing
-  // chooses the final values from a register.
+  // Edge cross products c'(i, j) = Xj Yi - Xi Yj. The shared unit takes c'(0,1) in U-1 and
+  // A' = (X1 - X0) Y2 - X2 (Y1 - Y0) in U. Two more units take c'(1,2) and c'(0,2) in U. In U+1 the
+  // area A' - c'(0,1), both orientations of the edge constants, the box and the verdict are formed,
+  // and the facing only chooses before the result registers.
   logic               product_first;
   logic               product_second;
   logic signed [24:0] hold_x_q;
@@ -407,9 +410,10 @@ module afbin_lane
   logic signed [24:0] edge_xj;
   logic signed [24:0] edge_yj;
   logic [5:0][50:0]   edge_terms;
+  logic [5:0][50:0]   second_terms;
+  logic [5:0][50:0]   third_terms;
   logic [50:0]        cross_now;
   logic [50:0]        cross_first_q;
-  logic [50:0]        area_term_q;
 
   // The operand choice is registered one cycle early, so it drives the multipliers from flops.
   always_ff @(posedge pipe_clk) begin
@@ -417,27 +421,25 @@ module afbin_lane
       product_first <= 1'b0;
       product_second <= 1'b0;
     end else begin
-      product_first <= valid_at[15] & (index_at[15] == 2'd1);
-      product_second <= valid_at[15] & (index_at[15] == 2'd2);
+      product_first <= valid_at[14] & (index_at[14] == 2'd1);
+      product_second <= valid_at[14] & (index_at[14] == 2'd2);
     end
   end
 
-  // The j operand comes from a register that holds vertex 1 minus vertex 0 in U and vertex 2
-  // in U+1, so each operand chooses between two sources.
+  // The differences of A' are vertex 1 minus vertex 0, held from U-1. The newest vertex, fresh from
+  // the fixed-point register, is always the sliced operand (yi, yj), so it loads only the multiplier
+  // encoders: c'(0,1) = Y0 X1 - X0 Y1 and A' = (X1 - X0) Y2 - (Y1 - Y0) X2.
   always_ff @(posedge pipe_clk) begin
     if (product_first) begin
-      hold_x_q <= 25'(x_16) - 25'(collected[0].x);
-      hold_y_q <= 25'(y_16) - 25'(collected[0].y);
-    end else if (product_second) begin
-      hold_x_q <= 25'(x_16);
-      hold_y_q <= 25'(y_16);
+      hold_x_q <= 25'(x_15) - 25'(collected[0].x);
+      hold_y_q <= 25'(y_15) - 25'(collected[0].y);
     end
   end
 
-  assign edge_xi = product_second ? 25'(x_16) : 25'(collected[0].x);
-  assign edge_yi = product_second ? 25'(y_16) : 25'(collected[0].y);
-  assign edge_xj = product_first ? 25'(x_16) : hold_x_q;
-  assign edge_yj = product_first ? 25'(y_16) : hold_y_q;
+  assign edge_xi = product_second ? hold_y_q : 25'(collected[0].x);
+  assign edge_yi = product_second ? 25'(y_15) : 25'(x_15);
+  assign edge_xj = product_second ? hold_x_q : 25'(collected[0].y);
+  assign edge_yj = product_second ? 25'(x_15) : 25'(y_15);
 
   afbin_edge_product u_edge_product (
     .clk(pipe_clk),
@@ -448,7 +450,27 @@ module afbin_lane
     .terms(edge_terms)
   );
 
-  // The three complemented terms each lack a one.
+  // c'(1,2) = Y1 X2 - X1 Y2
+  afbin_edge_product u_second_product (
+    .clk(pipe_clk),
+    .xi(25'(collected[1].x)),
+    .yi(25'(x_15)),
+    .xj(25'(collected[1].y)),
+    .yj(25'(y_15)),
+    .terms(second_terms)
+  );
+
+  // c'(0,2) = Y0 X2 - X0 Y2
+  afbin_edge_product u_third_product (
+    .clk(pipe_clk),
+    .xi(25'(collected[0].x)),
+    .yi(25'(x_15)),
+    .xj(25'(collected[0].y)),
+    .yj(25'(y_15)),
+    .terms(third_terms)
+  );
+
+  // c'(0,1) in U, where the three complemented terms each lack a one
   assign cross_now = edge_terms[0] + edge_terms[1] + edge_terms[2] + edge_terms[3] + edge_terms[4] + edge_terms[5]
                    + 51'd3;
 
@@ -456,18 +478,13 @@ module afbin_lane
     if (product_second) begin
       cross_first_q <= cross_now;
     end
-    if (record_step) begin
-      area_term_q <= cross_now;
-    end
   end
 
   always_ff @(posedge pipe_clk) begin
     if (rst) begin
       record_step <= 1'b0;
-      final_step <= 1'b0;
     end else begin
       record_step <= product_second;
-      final_step <= record_step;
     end
   end
 
@@ -579,32 +596,134 @@ module afbin_lane
                             collected[0].wp, collected[0].z, collected[0].yh, collected[0].xh};
 
   // area in U+1
-  logic [50:0] area;
-  logic        zero_area;
-  logic        front;
+  // The rows of A' - c'(0,1) are compressed to two, S and C, in the RTL, so that the zero test needs
+  // no carries: S + C = 0 exactly when S ^ C = (S | C) << 1. Only the sign waits for the carry chain.
+  // Minus c'(0,1) is its complement plus one, and the complemented terms add three more.
+  function automatic logic [1:0][50:0] compress(logic [50:0] first, logic [50:0] second, logic [50:0] third);
+    compress[0] = first ^ second ^ third;
+    compress[1] = ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
 
-  // One sum, so the subtraction joins the compressor of the terms: minus c'(0,1) is its
-  // complement plus one, and the complemented terms add three more.
-  assign area = edge_terms[0] + edge_terms[1] + edge_terms[2] + edge_terms[3] + edge_terms[4] + edge_terms[5]
-              + ~cross_first_q + 51'd4;
-  assign zero_area = area == 51'd0;
-  assign front = ~area[50] & ~zero_area;
+  logic [1:0][50:0] area_level1 [2];
+  logic [1:0][50:0] area_level2 [2];
+  logic [1:0][50:0] area_level3;
+  logic [1:0][50:0] area_rows;
+  logic [50:0]      area;
+  logic             zero_area;
+  logic             area_negative;
 
-  // result registers: record and box in U+1, verdict, edges and reserve in U+2
-  logic [511:0] record_q;
-  logic         extended_q;
-  logic         probe_q;
-  logic [2:0]   viewport_q;
-  logic         eob_q;
-  logic [3:0]   bx0_q;
-  logic [3:0]   bx1_q;
-  logic [3:0]   by0_q;
-  logic [3:0]   by1_q;
-  logic   front_q;
-  logic   zero_area_q;
-  logic   null_pending_q;
-  logic   cull_back_q;
-  logic   cull_front_q;
+  assign area_level1[0] = compress(edge_terms[0], edge_terms[1], edge_terms[2]);
+  assign area_level1[1] = compress(edge_terms[3], edge_terms[4], edge_terms[5]);
+  assign area_level2[0] = compress(area_level1[0][0], area_level1[0][1], area_level1[1][0]);
+  assign area_level2[1] = compress(area_level1[1][1], ~cross_first_q, 51'd4);
+  assign area_level3 = compress(area_level2[0][0], area_level2[0][1], area_level2[1][0]);
+  assign area_rows = compress(area_level3[0], area_level3[1], area_level2[1][1]);
+  assign area = area_rows[0] + area_rows[1];
+  assign zero_area = (area_rows[0] ^ area_rows[1]) == ((area_rows[0] | area_rows[1]) << 1);
+  assign area_negative = area[50];
+
+  // verdict
+  // An ordinary pair keeps its edges front-facing when the area is positive and front-facing pairs
+  // are not culled, and back-facing when it is negative and back-facing pairs are not culled. The
+  // conditions before the area are formed beside it, so the area's sign and zero test meet only two
+  // gates before the edge multiplexers.
+  logic ordinary_live;
+  logic keep_front;
+  logic keep_back;
+  logic verdict_null;
+
+  assign ordinary_live = ~pair_null & ~reject & ~near_or_guard & ~outside;
+  assign keep_front = ordinary_live & ~pair_flags[FLAG_CULL_FRONT] & ~area_negative & ~zero_area;
+  assign keep_back = ordinary_live & ~pair_flags[FLAG_CULL_BACK] & area_negative;
+  assign verdict_null = ~extended & ~keep_front & ~keep_back;
+
+  // Edge constants for both facings, chosen by the facing last. Front-facing (s = +1):
+  // -c'(0,1), -c'(1,2) and c'(0,2). Back-facing: c'(0,1), c'(1,2) and -c'(0,2). Each is one sum of a
+  // unit's terms, and a negation adds the complements of all six terms.
+  logic [50:0] second_front;
+  logic [50:0] second_back;
+  logic [50:0] third_front;
+  logic [50:0] third_back;
+  logic [2:0][50:0] front_c;
+  logic [2:0][50:0] back_c;
+
+  assign second_front = ~second_terms[0] + ~second_terms[1] + ~second_terms[2] + ~second_terms[3] + ~second_terms[4]
+                      + ~second_terms[5] + 51'd3;
+  assign second_back = second_terms[0] + second_terms[1] + second_terms[2] + second_terms[3] + second_terms[4]
+                     + second_terms[5] + 51'd3;
+  assign third_front = third_terms[0] + third_terms[1] + third_terms[2] + third_terms[3] + third_terms[4]
+                     + third_terms[5] + 51'd3;
+  assign third_back = ~third_terms[0] + ~third_terms[1] + ~third_terms[2] + ~third_terms[3] + ~third_terms[4]
+                    + ~third_terms[5] + 51'd3;
+
+  assign front_c[0] = ~cross_first_q + 51'd1;
+  assign front_c[1] = second_front;
+  assign front_c[2] = third_front;
+  assign back_c[0] = cross_first_q;
+  assign back_c[1] = second_back;
+  assign back_c[2] = third_back;
+
+  // edges oriented so that the inside is >= 0
+  logic signed [2:0][24:0]  edge_a;
+  logic signed [2:0][24:0]  edge_b;
+  logic signed [2:0][50:0]  edge_c;
+
+  for (genvar edge_index = 0; edge_index < 3; edge_index++) begin : g_edge
+    localparam int From = edge_index;
+    localparam int To = (edge_index + 1) % 3;
+
+    logic signed [24:0] rise;
+    logic signed [24:0] fall;
+    logic signed [24:0] run;
+    logic signed [24:0] run_back;
+
+    // Both orientations are subtracted beside the area, so the facing only chooses. Synthesis would
+    // share x - y with y - x and put the choice before the carries; the reversed difference is
+    // written as ~(x + ~y) = y - x.
+    assign rise = 25'(collected[From].y) - 25'(collected[To].y);
+    assign fall = ~(25'(collected[From].y) + ~25'(collected[To].y));
+    assign run = 25'(collected[To].x) - 25'(collected[From].x);
+    assign run_back = ~(25'(collected[To].x) + ~25'(collected[From].x));
+
+    assign edge_a[edge_index] = ({25{keep_front}} & rise) | ({25{keep_back}} & fall);
+    assign edge_b[edge_index] = ({25{keep_front}} & run) | ({25{keep_back}} & run_back);
+    assign edge_c[edge_index] = ({51{keep_front}} & front_c[edge_index]) | ({51{keep_back}} & back_c[edge_index]);
+  end
+
+  // box and reserve
+  logic [3:0] box_x0;
+  logic [3:0] box_x1;
+  logic [3:0] box_y0;
+  logic [3:0] box_y1;
+  logic [4:0] bins_x;
+  logic [4:0] bins_y;
+  logic [8:0] reserve;
+
+  assign box_x0 = extended ? 4'd0 : bin_x_low;
+  assign box_x1 = extended ? 4'd15 : bin_x_high;
+  assign box_y0 = extended ? 4'd0 : bin_y_low;
+  assign box_y1 = extended ? 4'd15 : bin_y_high;
+  // The reserve does not wait for the extended flag, which drives the whole record multiplexer: a
+  // pair that is not null is extended exactly when a vertex is near or outside the guard band.
+  assign bins_x = {1'b0, bin_x_high} - {1'b0, bin_x_low} + 5'd1;
+  assign bins_y = {1'b0, bin_y_high} - {1'b0, bin_y_low} + 5'd1;
+  assign reserve = verdict_null ? 9'd0 : near_or_guard ? 9'd256 : 9'(bins_x * bins_y);
+
+  // result registers, all loaded in U+1
+  logic [511:0]            record_q;
+  logic                    extended_q;
+  logic                    probe_q;
+  logic [2:0]              viewport_q;
+  logic                    eob_q;
+  logic [3:0]              bx0_q;
+  logic [3:0]              bx1_q;
+  logic [3:0]              by0_q;
+  logic [3:0]              by1_q;
+  logic                    null_q;
+  logic signed [2:0][24:0] edge_a_q;
+  logic signed [2:0][24:0] edge_b_q;
+  logic signed [2:0][50:0] edge_c_q;
+  logic [8:0]              reserve_q;
 
   logic record_clk;
 
@@ -618,103 +737,13 @@ module afbin_lane
   always_ff @(posedge record_clk) begin
     record_q <= extended ? extended_record : ordinary_record;
     extended_q <= extended;
-    null_pending_q <= pair_null | reject | (~extended & outside);
-    cull_back_q <= pair_flags[FLAG_CULL_BACK];
-    cull_front_q <= pair_flags[FLAG_CULL_FRONT];
-    zero_area_q <= zero_area;
     probe_q <= pair_meta[22];
     viewport_q <= pair_meta[21:19];
     eob_q <= pair_flags[FLAG_EOB];
-    bx0_q <= extended ? 4'd0 : bin_x_low;
-    bx1_q <= extended ? 4'd15 : bin_x_high;
-    by0_q <= extended ? 4'd0 : bin_y_low;
-    by1_q <= extended ? 4'd15 : bin_y_high;
-    front_q <= front;
-  end
-
-  // final step: verdict and edge values from the registered facing
-  logic        cull;
-  logic        verdict_null;
-  logic [50:0] mask;
-  logic [50:0] third_value;
-  logic [50:0] second_value;
-  logic [50:0] first_value;
-  logic        no_edges;
-
-  assign cull = (cull_back_q & ~front_q & ~zero_area_q) | (cull_front_q & front_q);
-  assign verdict_null = null_pending_q | (~extended_q & (zero_area_q | cull));
-  assign mask = {51{~front_q}};
-  assign no_edges = verdict_null | extended_q;
-
-  // s c'(0,2), s (A' - c'(0,2)) and -s c'(0,1), the negations as complements plus one
-  // With the three ones the complemented terms lack, both facings of the third value add three.
-  assign third_value = (edge_terms[0] ^ mask) + (edge_terms[1] ^ mask) + (edge_terms[2] ^ mask)
-                     + (edge_terms[3] ^ mask) + (edge_terms[4] ^ mask) + (edge_terms[5] ^ mask)
-                     + 51'd3;
-  assign second_value = (area_term_q ^ mask) + (edge_terms[0] ^ ~mask) + (edge_terms[1] ^ ~mask)
-                      + (edge_terms[2] ^ ~mask) + (edge_terms[3] ^ ~mask) + (edge_terms[4] ^ ~mask)
-                      + (edge_terms[5] ^ ~mask) + (front_q ? 51'd3 : 51'd4);
-  assign first_value = (cross_first_q ^ ~mask) + (front_q ? 51'd1 : 51'd0);
-
-  // edges oriented so that the inside is >= 0
-  logic signed [2:0][24:0]  edge_a;
-  logic signed [2:0][24:0]  edge_b;
-  logic signed [2:0][50:0]  edge_c;
-  logic [2:0][50:0]         oriented_c;
-
-  assign oriented_c[0] = first_value;
-  assign oriented_c[1] = second_value;
-  assign oriented_c[2] = third_value;
-
-  for (genvar edge_index = 0; edge_index < 3; edge_index++) begin : g_edge
-    localparam int From = edge_index;
-    localparam int To = (edge_index + 1) % 3;
-
-    logic signed [24:0] rise_q;
-    logic signed [24:0] fall_q;
-    logic signed [24:0] run_q;
-    logic signed [24:0] run_back_q;
-
-    // Both orientations are subtracted in the record step, from the vertices before the record
-    // register, so the final step only chooses. Synthesis would share x - y with y - x and put
-    // the choice before the carries; the reversed difference is written as ~(x + ~y) = y - x.
-    always_ff @(posedge record_clk) begin
-      rise_q <= 25'(collected[From].y) - 25'(collected[To].y);
-      fall_q <= ~(25'(collected[From].y) + ~25'(collected[To].y));
-      run_q <= 25'(collected[To].x) - 25'(collected[From].x);
-      run_back_q <= ~(25'(collected[To].x) + ~25'(collected[From].x));
-    end
-
-    assign edge_a[edge_index] = no_edges ? 25'sd0 : (front_q ? rise_q : fall_q);
-    assign edge_b[edge_index] = no_edges ? 25'sd0 : (front_q ? run_q : run_back_q);
-    assign edge_c[edge_index] = no_edges ? 51'sd0 : oriented_c[edge_index];
-  end
-
-  // reserve
-  logic [4:0] bins_x;
-  logic [4:0] bins_y;
-  logic [8:0] reserve;
-
-  assign bins_x = {1'b0, bx1_q} - {1'b0, bx0_q} + 5'd1;
-  assign bins_y = {1'b0, by1_q} - {1'b0, by0_q} + 5'd1;
-  assign reserve = verdict_null ? 9'd0 : 9'(bins_x * bins_y);
-
-  logic final_clk;
-
-  afbin_icg u_final_gate (
-    .clk(clk),
-    .enable((advance & final_step) | rst),
-    .scan_en(scan_en),
-    .gated_clk(final_clk)
-  );
-
-  logic                    null_q;
-  logic signed [2:0][24:0] edge_a_q;
-  logic signed [2:0][24:0] edge_b_q;
-  logic signed [2:0][50:0] edge_c_q;
-  logic [8:0]              reserve_q;
-
-  always_ff @(posedge final_clk) begin
+    bx0_q <= box_x0;
+    bx1_q <= box_x1;
+    by0_q <= box_y0;
+    by1_q <= box_y1;
     null_q <= verdict_null;
     edge_a_q <= edge_a;
     edge_b_q <= edge_b;
@@ -727,7 +756,7 @@ module afbin_lane
     if (rst) begin
       output_valid <= 1'b0;
     end else begin
-      output_valid <= (output_valid & ~setup_take) | final_step;
+      output_valid <= (output_valid & ~setup_take) | (advance & record_step);
     end
   end
 
@@ -735,5 +764,31 @@ module afbin_lane
   assign setup = '{null_pair: null_q, probe: probe_q, extended: extended_q, eob: eob_q, viewport: viewport_q,
                    bx0: bx0_q, bx1: bx1_q, by0: by0_q, by1: by1_q, edge_a: edge_a_q, edge_b: edge_b_q,
                    edge_c: edge_c_q, reserve: reserve_q, record: record_q};
+
+  // Latency check: while the pipeline does not hold, a pair's result is offered exactly RESULT_CYCLES
+  // after its acceptance, the lane's line of the latency budget. These registers feed only the check.
+  localparam int RESULT_CYCLES = 20;
+
+  logic [RESULT_CYCLES:1] accepted_ago;
+  logic [4:0]             steady_cycles;
+  logic                   result_new;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accepted_ago <= '0;
+      steady_cycles <= '0;
+      result_new <= 1'b0;
+    end else begin
+      accepted_ago <= {accepted_ago[RESULT_CYCLES-1:1], pair_accept};
+      steady_cycles <= ~advance ? 5'd0 : (steady_cycles == 5'(RESULT_CYCLES)) ? steady_cycles : steady_cycles + 5'd1;
+      result_new <= record_step & advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!((steady_cycles == 5'(RESULT_CYCLES)) & (accepted_ago[RESULT_CYCLES] != result_new)));
+    end
+  end
 
 endmodule

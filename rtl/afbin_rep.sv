@@ -36,18 +36,9 @@ module afbin_rep
   logic                 last;
   logic                 null_prim;
 
-  // output register
-  logic                 out_valid;
-  logic [LANE_BITS-1:0] out_lane;
+  // lane whose turn it is
   logic [LANE_BITS-1:0] next_lane;
-  logic                 out_free;
-  logic                 out_null;
-  logic                 out_probe;
-  logic                 out_buf;
-  logic [2:0]           out_viewport;
-  logic [2:0]           out_flags;
-  logic [15:0]          out_id;
-  vertex_t [2:0]        out_vertices;
+  logic                 lane_ready;
   logic                 issue;
 
   // commit
@@ -73,62 +64,47 @@ module afbin_rep
     end
   end
 
-  // issue one pair a cycle, to the lane whose turn it is
-  assign out_free = ~out_valid | pair_ready[out_lane];
+  // Pairs go from the FIFO's output register straight into the lane's intake register, so the
+  // lane reads plane word 0 in the cycle the pair is issued. The lane's ready comes from its flops.
   assign swap_now = commit_state == COMMIT_SWAP && issued == 8'd0;
-  assign issue = prim_valid & out_free & ~swap_now;
+
+  always_comb begin
+    lane_ready = 1'b0;
+    for (int i = 0; i < NUM_LANES; i++) begin
+      pair_valid[i] = prim_valid & ~swap_now & (next_lane == LANE_BITS'(i));
+      if (next_lane == LANE_BITS'(i)) begin
+        lane_ready = pair_ready[i];
+      end
+    end
+  end
+
+  assign issue = prim_valid & lane_ready & ~swap_now;
   assign prim_ready = issue & last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       issued <= '0;
-      out_valid <= 1'b0;
-      out_lane <= '0;
       next_lane <= '0;
-    end else begin
-      if (issue) begin
-        issued <= last ? 8'd0 : issued | lowest;
-        out_valid <= 1'b1;
-        out_lane <= next_lane;
-        next_lane <= next_lane == LANE_BITS'(NUM_LANES - 1) ? '0 : next_lane + 1'b1;
-      end else if (out_free) begin
-        out_valid <= 1'b0;
-      end
+    end else if (issue) begin
+      issued <= last ? 8'd0 : issued | lowest;
+      next_lane <= next_lane == LANE_BITS'(NUM_LANES - 1) ? '0 : next_lane + 1'b1;
     end
   end
 
   // pair fields; end of batch stays on the last pair only, reserved flags are not carried
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      out_null <= null_prim;
-      out_probe <= prim_probe;
-      out_buf <= active_buf;
-      out_viewport <= viewport;
-      out_flags <= {prim.flags[FLAG_CULL_FRONT], prim.flags[FLAG_CULL_BACK], prim.flags[FLAG_EOB] & last};
-      out_id <= prim.id;
-      out_vertices <= prim.v;
-    end
-  end
+  assign pair.null_pair = null_prim;
+  assign pair.probe = prim_probe;
+  assign pair.table_buf = active_buf;
+  assign pair.viewport = viewport;
+  assign pair.flags = {5'b0, prim.flags[FLAG_CULL_FRONT], prim.flags[FLAG_CULL_BACK], prim.flags[FLAG_EOB] & last};
+  assign pair.id = prim.id;
+  assign pair.v = prim.v;
 
-  assign pair.null_pair = out_null;
-  assign pair.probe = out_probe;
-  assign pair.table_buf = out_buf;
-  assign pair.viewport = out_viewport;
-  assign pair.flags = {5'b0, out_flags};
-  assign pair.id = out_id;
-  assign pair.v = out_vertices;
-
-  always_comb begin
-    for (int i = 0; i < NUM_LANES; i++) begin
-      pair_valid[i] = out_valid && out_lane == LANE_BITS'(i);
-    end
-  end
-
-  // old buffer still read by a lane or waiting in the output register
+  // old buffer still read by a lane
   assign old_buf = ~active_buf;
 
   always_comb begin
-    old_busy = out_valid & (out_buf == old_buf);
+    old_busy = 1'b0;
     for (int i = 0; i < NUM_LANES; i++) begin
       old_busy = old_busy | table_busy[i][old_buf];
     end

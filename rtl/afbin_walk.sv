@@ -67,12 +67,13 @@ module afbin_walk
   ch_value_t          load_ch [EDGES];
   logic               load_always [EDGES];
   logic               load_never [EDGES];
-  y_value_t           load_row_8 [EDGES];
-  y_value_t           load_row_16 [EDGES];
+  x_value_t           load_column [EDGES][5];
+  y_value_t           load_row [EDGES][5];
 
   // The corner of a block is its high side where the coefficient is positive, else its low side. A zero
-  // coefficient counts as positive here, as either corner then gives the same term. The root's row terms
-  // are summed for both signs, so the sign selects after the adders.
+  // coefficient counts as positive here, as either corner then gives the same term. Terms m are those
+  // of the corners 4m bins from the origin (a * 4m, ch + b * 4m), m = 0 to 4, for the root's children
+  // (even m) and their children; the sign and the choice select after the adders.
   always_comb begin
     for (int e = 0; e < EDGES; e++) begin
       load_a[e] = setup.edge_a[e];
@@ -83,8 +84,76 @@ module afbin_walk
       load_ch[e] = load_ch_full[e][CH_WIDTH-1:0];
       load_always[e] = ~load_ch_full[e][36] & (load_ch_full[e][35:30] != '0);
       load_never[e] = load_ch_full[e][36] & (load_ch_full[e][35:30] != '1);
-      load_row_8[e] = y_value_t'(load_ch[e]) + (y_value_t'(load_b[e]) <<< 3);
-      load_row_16[e] = y_value_t'(load_ch[e]) + (y_value_t'(load_b[e]) <<< 4);
+      load_column[e][0] = '0;
+      load_column[e][1] = x_value_t'(load_a[e]) <<< 2;
+      load_column[e][2] = x_value_t'(load_a[e]) <<< 3;
+      load_column[e][3] = (x_value_t'(load_a[e]) <<< 3) + (x_value_t'(load_a[e]) <<< 2);
+      load_column[e][4] = x_value_t'(load_a[e]) <<< 4;
+      load_row[e][0] = y_value_t'(load_ch[e]);
+      load_row[e][1] = y_value_t'(load_ch[e]) + (y_value_t'(load_b[e]) <<< 2);
+      load_row[e][2] = y_value_t'(load_ch[e]) + (y_value_t'(load_b[e]) <<< 3);
+      load_row[e][3] = y_value_t'(load_ch[e]) + (y_value_t'(load_b[e]) <<< 3) + (y_value_t'(load_b[e]) <<< 2);
+      load_row[e][4] = y_value_t'(load_ch[e]) + (y_value_t'(load_b[e]) <<< 4);
+    end
+  end
+
+  // Root level, tested in the cycle admission offers the pair, before it admits it: the four 8x8
+  // children of the viewport. Each test is one sum of three terms (a * kx, b * ky, ch), so it does not
+  // wait for the row adders.
+  logic [1:0] root_column_valid;
+  logic [1:0] root_row_valid;
+  x_value_t   root_column [EDGES][2];
+  y_value_t   root_row_step [EDGES][2];
+  logic [3:0] root_edges_pass;
+  logic [3:0] root_pass;
+  logic [1:0] root_chosen;
+  logic       root_done;
+
+  assign root_column_valid = child_valid(4'd0, 4'd8, load_x0, load_x1);
+  assign root_row_valid = child_valid(4'd0, 4'd8, load_y0, load_y1);
+
+  always_comb begin
+    for (int e = 0; e < EDGES; e++) begin
+      root_column[e][0] = load_a_positive[e] ? load_column[e][2] : load_column[e][0];
+      root_column[e][1] = load_a_positive[e] ? load_column[e][4] : load_column[e][2];
+      root_row_step[e][0] = load_b_positive[e] ? y_value_t'(load_b[e]) <<< 3 : '0;
+      root_row_step[e][1] = y_value_t'(load_b[e]) <<< (load_b_positive[e] ? 4 : 3);
+    end
+    for (int t = 0; t < 4; t++) begin
+      root_edges_pass[t] = 1'b1;
+      for (int e = 0; e < EDGES; e++) begin
+        if (load_never[e] | (~load_always[e] & (y_value_t'(root_column[e][t % 2]) + root_row_step[e][t / 2]
+                                                + y_value_t'(load_ch[e]) < 0)))
+          root_edges_pass[t] = 1'b0;
+      end
+      root_pass[t] = root_column_valid[t % 2] & root_row_valid[t / 2] & (setup.extended | root_edges_pass[t]);
+    end
+  end
+
+  // first passing child; a pair ends here when none passes or when its box is one bin (the test of the
+  // child that holds the bin then decides the bin)
+  always_comb begin
+    root_chosen = 2'd3;
+    for (int t = 3; t >= 0; t--) begin
+      if (root_pass[t])
+        root_chosen = 2'(t);
+    end
+  end
+
+  assign root_done = (root_pass == '0) | ((load_x0 == load_x1) & (load_y0 == load_y1));
+
+  // Terms of the children of either root child, c = 0 or 1, ready before the choice
+  x_value_t child_column [EDGES][2][2];
+  y_value_t child_row [EDGES][2][2];
+
+  always_comb begin
+    for (int e = 0; e < EDGES; e++) begin
+      for (int c = 0; c < 2; c++) begin
+        for (int h = 0; h < 2; h++) begin
+          child_column[e][c][h] = load_a_positive[e] ? load_column[e][2 * c + h + 1] : load_column[e][2 * c + h];
+          child_row[e][c][h] = load_b_positive[e] ? load_row[e][2 * c + h + 1] : load_row[e][2 * c + h];
+        end
+      end
     end
   end
 
@@ -113,6 +182,16 @@ module afbin_walk
   y_value_t           row [EDGES][2];
   y_value_t           row_keep [EDGES];
 
+  // Steps of one and three bins from a corner into its block (-|a|, -3|a|, likewise for b), and the
+  // terms of the bins between the child corners at the last descent level. With the child terms they
+  // give the corner terms of all four bin columns and rows of the block, for sixteen bin testers.
+  x_value_t           column_one [EDGES];
+  x_value_t           column_three [EDGES];
+  y_value_t           row_one [EDGES];
+  y_value_t           row_three [EDGES];
+  x_value_t           column_between [EDGES][2];
+  y_value_t           row_between [EDGES][2];
+
   // Position: the block under descent (base in bins, child size), or the group walked (base = 2 * group)
   logic [3:0] base_x;
   logic [3:0] base_y;
@@ -122,7 +201,8 @@ module afbin_walk
   logic       at_star;
   logic       second_part;
   logic       rightward;
-  logic       single_bin;
+  logic [3:0] far_x;
+  logic [3:0] far_y;
 
   // Child h covers [base + h * size, base + (h + 1) * size - 1] in bins and is valid when it meets the
   // box. Its corners need no clipping to the box. The triangle's part on the grid lies inside its bin
@@ -173,6 +253,42 @@ module afbin_walk
 
   assign chosen_x = chosen[0];
   assign chosen_y = chosen[1];
+
+  // Sixteen bin testers at the last descent level (2x2 children of a 4x4 block), so the chosen child's
+  // bins are queued in the cycle that chooses it. Bin j of the block has its corner term in the child
+  // terms (j = 1, 3 where the coefficient is positive, else j = 0, 2) or in the terms between them.
+  x_value_t   bin_column [EDGES][4];
+  y_value_t   bin_row [EDGES][4];
+  logic [3:0] bin_column_valid;
+  logic [3:0] bin_row_valid;
+  logic [3:0] bin_pass [4];
+  logic [3:0] star_mask;
+
+  assign bin_column_valid = {child_valid(base_x + 4'd2, 4'd1, box_x0, box_x1), child_valid(base_x, 4'd1, box_x0, box_x1)};
+  assign bin_row_valid = {child_valid(base_y + 4'd2, 4'd1, box_y0, box_y1), child_valid(base_y, 4'd1, box_y0, box_y1)};
+
+  always_comb begin
+    for (int e = 0; e < EDGES; e++) begin
+      for (int h = 0; h < 2; h++) begin
+        bin_column[e][2 * h] = a_positive[e] ? column_between[e][h] : column[e][h];
+        bin_column[e][2 * h + 1] = a_positive[e] ? column[e][h] : column_between[e][h];
+        bin_row[e][2 * h] = b_positive[e] ? row_between[e][h] : row[e][h];
+        bin_row[e][2 * h + 1] = b_positive[e] ? row[e][h] : row_between[e][h];
+      end
+    end
+    for (int y = 0; y < 4; y++) begin
+      for (int x = 0; x < 4; x++) begin
+        bin_pass[y][x] = bin_column_valid[x] & bin_row_valid[y];
+        for (int e = 0; e < EDGES; e++) begin
+          if (!pair_extended & (edge_never[e] | (~edge_always[e] & (y_value_t'(bin_column[e][x]) + bin_row[e][y] < 0))))
+            bin_pass[y][x] = 1'b0;
+        end
+      end
+    end
+    for (int t = 0; t < 4; t++) begin
+      star_mask[t] = bin_pass[{chosen_y, t[1]}][{chosen_x, t[0]}];
+    end
+  end
 
   // Walk order around the first hit group (star): its row rightward and the rows below in a serpentine
   // (first part), then its row leftward of it and the rows above (second part). Every group of the box
@@ -260,37 +376,54 @@ module afbin_walk
   logic        push;
   group_hits_t push_entry;
   logic        pop;
-  logic        descend_done;
+  logic        root_push;
+  logic        star_found;
+  logic        star_final;
+  logic        walk_space;
   logic        advance;
 
   assign queue_space = queue_count != 2'd2;
-
-  // A pair ends in its first level when no child passes, or when its box is one bin (the test of the
-  // child that holds the bin then decides the bin).
-  assign descend_done = (state == DESCEND) & (child_size == 4'd8) & ((pass == '0) | single_bin);
+  assign root_push = load & root_done;
 
   always_comb begin
-    push_entry.probe = pair_probe;
-    push_entry.viewport = pair_viewport;
-    push_entry.entry = pair_entry;
-    push_entry.reserve = pair_reserve;
+    push_entry.probe = setup.probe;
+    push_entry.viewport = setup.viewport;
+    push_entry.entry = entry;
+    push_entry.reserve = setup.reserve;
     push_entry.last = 1'b1;
     push_entry.mask = '0;
-    push_entry.mask[{box_y0[0], box_x0[0]}] = pass != '0;
-    push_entry.group_x = box_x0[3:1];
-    push_entry.group_y = box_y0[3:1];
-    push = descend_done;
+    push_entry.mask[{load_y0[0], load_x0[0]}] = root_pass != '0;
+    push_entry.group_x = load_x0[3:1];
+    push_entry.group_y = load_y0[3:1];
+    push = root_push;
+    if (star_found) begin
+      push_entry.probe = pair_probe;
+      push_entry.viewport = pair_viewport;
+      push_entry.entry = pair_entry;
+      push_entry.reserve = pair_reserve;
+      push_entry.last = star_final;
+      push_entry.mask = star_mask;
+      push_entry.group_x = chosen_x ? far_x[3:1] : base_x[3:1];
+      push_entry.group_y = chosen_y ? far_y[3:1] : base_y[3:1];
+      push = 1'b1;
+    end
     if (state == WALK) begin
+      push_entry.probe = pair_probe;
+      push_entry.viewport = pair_viewport;
+      push_entry.entry = pair_entry;
+      push_entry.reserve = pair_reserve;
       push_entry.last = walk_final;
       push_entry.mask = pass;
       push_entry.group_x = group_x;
       push_entry.group_y = group_y;
-      push = queue_space & ((pass != '0) | walk_final);
+      push = queue_space & ~at_star & ((pass != '0) | walk_final);
     end
   end
 
-  // The walk holds while the queue is full.
-  assign advance = ((state == DESCEND) & ~descend_done) | ((state == WALK) & queue_space);
+  // The walk holds while the queue is full. The star group was queued by the descent, so the walk
+  // leaves it without a queue entry.
+  assign walk_space = queue_space | at_star;
+  assign advance = (state == DESCEND) | ((state == WALK) & walk_space);
 
   // Walk control
   always_ff @(posedge clk) begin
@@ -299,14 +432,12 @@ module afbin_walk
     end else begin
       case (state)
         IDLE: begin
-          if (load)
+          if (load & ~root_done)
             state <= DESCEND;
         end
         DESCEND: begin
-          if (push)
-            state <= IDLE;
-          else if (advance & (child_size == 4'd2))
-            state <= WALK;
+          if (star_found)
+            state <= star_final ? IDLE : WALK;
         end
         default: begin
           if (advance & walk_final)
@@ -316,8 +447,7 @@ module afbin_walk
     end
   end
 
-  // A pair is loaded only with a free queue entry, which stays free until its first level (only this
-  // walker pushes), so the pushes of the first level never wait.
+  // A pair is loaded only with a free queue entry, so a pair that ends at the root level pushes at once.
   assign ready = (state == IDLE) & queue_space;
 
   // Position, valid flags and walk move of the next children: the root's at load, the chosen child's in
@@ -326,11 +456,9 @@ module afbin_walk
   logic       descending;
   logic       walking;
   logic [3:0] half_size;
-  logic [3:0] far_x;
-  logic [3:0] far_y;
 
   assign descending = state == DESCEND;
-  assign walking = (state == WALK) & queue_space;
+  assign walking = (state == WALK) & walk_space;
   assign half_size = child_size >> 1;
   assign far_x = base_x + child_size;
   assign far_y = base_y + child_size;
@@ -352,17 +480,27 @@ module afbin_walk
     end
   end
 
+  // The pair registers follow the offered setup in every idle cycle, whether admission admits it or
+  // not, so the admission decision reaches only the state and the queue.
+  logic idle;
+
+  assign idle = state == IDLE;
+
+  // The last descent level finds the star group and queues it. A star that is the box's only group
+  // ends the pair there.
+  assign star_found = descending & (child_size == 4'd2);
+  assign star_final = star_move[chosen].final_group;
+
   always_ff @(posedge clk) begin
-    if (load) begin
-      child_size <= 4'd8;
-      base_x <= '0;
-      base_y <= '0;
-      single_bin <= (load_x0 == load_x1) & (load_y0 == load_y1);
+    if (idle) begin
+      child_size <= 4'd4;
+      base_x <= {root_chosen[0], 3'd0};
+      base_y <= {root_chosen[1], 3'd0};
       second_part <= 1'b0;
       rightward <= 1'b1;
       at_star <= 1'b0;
-      column_valid <= child_valid(4'd0, 4'd8, load_x0, load_x1);
-      row_valid <= child_valid(4'd0, 4'd8, load_y0, load_y1);
+      column_valid <= child_valid({root_chosen[0], 3'd0}, 4'd4, load_x0, load_x1);
+      row_valid <= child_valid({root_chosen[1], 3'd0}, 4'd4, load_y0, load_y1);
     end else if (descending) begin
       child_size <= half_size;
       base_x <= chosen_x ? far_x : base_x;
@@ -405,13 +543,26 @@ module afbin_walk
 
   assign jump = jump_left | jump_up;
 
+  // Terms one and three bins in from the corner of either 4x4 child
+  x_value_t column_one_sum [EDGES][2];
+  x_value_t column_three_sum [EDGES][2];
+  y_value_t row_one_sum [EDGES][2];
+  y_value_t row_three_sum [EDGES][2];
+
+  always_comb begin
+    for (int e = 0; e < EDGES; e++) begin
+      for (int h = 0; h < 2; h++) begin
+        column_one_sum[e][h] = column[e][h] + column_one[e];
+        column_three_sum[e][h] = column[e][h] + column_three[e];
+        row_one_sum[e][h] = row[e][h] + row_one[e];
+        row_three_sum[e][h] = row[e][h] + row_three[e];
+      end
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < EDGES; e++) begin
       case (child_size)
-        4'd8: begin
-          column_half[e] = x_value_t'(a[e]) <<< 2;
-          row_half[e] = y_value_t'(b[e]) <<< 2;
-        end
         4'd4: begin
           column_half[e] = x_value_t'(a[e]) <<< 1;
           row_half[e] = y_value_t'(b[e]) <<< 1;
@@ -457,17 +608,23 @@ module afbin_walk
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < EDGES; e++) begin
-      if (load) begin
+      if (idle) begin
         edge_always[e] <= load_always[e];
         edge_never[e] <= load_never[e];
         a[e] <= load_a[e];
         b[e] <= load_b[e];
         a_positive[e] <= load_a_positive[e];
         b_positive[e] <= load_b_positive[e];
-        column[e][0] <= load_a_positive[e] ? x_value_t'(load_a[e]) <<< 3 : '0;
-        column[e][1] <= x_value_t'(load_a[e]) <<< (load_a_positive[e] ? 4 : 3);
-        row[e][0] <= load_b_positive[e] ? load_row_8[e] : y_value_t'(load_ch[e]);
-        row[e][1] <= load_b_positive[e] ? load_row_16[e] : load_row_8[e];
+        column_one[e] <= load_a_positive[e] ? -x_value_t'(load_a[e]) : x_value_t'(load_a[e]);
+        column_three[e] <= load_a_positive[e] ? -x_value_t'(load_a[e]) - (x_value_t'(load_a[e]) <<< 1)
+                                              : x_value_t'(load_a[e]) + (x_value_t'(load_a[e]) <<< 1);
+        row_one[e] <= load_b_positive[e] ? -y_value_t'(load_b[e]) : y_value_t'(load_b[e]);
+        row_three[e] <= load_b_positive[e] ? -y_value_t'(load_b[e]) - (y_value_t'(load_b[e]) <<< 1)
+                                           : y_value_t'(load_b[e]) + (y_value_t'(load_b[e]) <<< 1);
+        for (int h = 0; h < 2; h++) begin
+          column[e][h] <= root_chosen[0] ? child_column[e][1][h] : child_column[e][0][h];
+          row[e][h] <= root_chosen[1] ? child_row[e][1][h] : child_row[e][0][h];
+        end
       end else if (descending) begin
         column[e][0] <= column_chosen[e][chosen_x][0];
         column[e][1] <= column_chosen[e][chosen_x][1];
@@ -476,6 +633,12 @@ module afbin_walk
         if (child_size == 4'd2) begin
           column_keep[e] <= column_chosen[e][chosen_x][0];
           row_keep[e] <= row_chosen[e][chosen_y][0];
+        end
+        if (child_size == 4'd4) begin
+          column_between[e][0] <= a_positive[e] ? column_three_sum[e][chosen_x] : column_one_sum[e][chosen_x];
+          column_between[e][1] <= a_positive[e] ? column_one_sum[e][chosen_x] : column_three_sum[e][chosen_x];
+          row_between[e][0] <= b_positive[e] ? row_three_sum[e][chosen_y] : row_one_sum[e][chosen_y];
+          row_between[e][1] <= b_positive[e] ? row_one_sum[e][chosen_y] : row_three_sum[e][chosen_y];
         end
       end else if (walking) begin
         if (step_across | jump) begin
@@ -491,7 +654,7 @@ module afbin_walk
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (idle) begin
       pair_extended <= setup.extended;
       box_x0 <= load_x0;
       box_x1 <= load_x1;
@@ -558,14 +721,25 @@ module afbin_walk
   end
 
   // Checks
+  // The star's bins were tested twice, by the sixteen testers and again by the four in its walk cycle.
+  logic [3:0] star_queued;
+
+  always_ff @(posedge clk) begin
+    if (star_found)
+      star_queued <= star_mask;
+  end
+
   // A passing block holds a hit bin (the block test is exact), so the descent below its first level
   // and the star group always find a passing child.
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(load & ~ready));
-      assert (!(descend_done & ~queue_space));
-      assert (!((state == DESCEND) & (child_size != 4'd8) & (pass == '0)));
-      assert (!((state == WALK) & at_star & (pass == '0)));
+      assert (!(root_push & ~queue_space));
+      assert (!((state == DESCEND) & (pass == '0)));
+      assert (!((state == WALK) & at_star & (pass != star_queued)));
+      // latency: the first group goes into the queue 2 cycles after the load, into a free entry
+      assert (!(star_found & ((star_mask == '0) | ~queue_space)));
+      assert (!((state == DESCEND) & (child_size != 4'd4) & (child_size != 4'd2)));
     end
   end
 

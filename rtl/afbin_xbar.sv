@@ -41,27 +41,43 @@ module afbin_xbar
   logic [LANE_BITS-1:0]     head_lane [NUM_VIEWPORTS];
   logic [NUM_VIEWPORTS-1:0] offered;
   hit_t                     offer [NUM_VIEWPORTS];
-  logic [NUM_VIEWPORTS-1:0] spare_valid;
-  hit_t                     spare [NUM_VIEWPORTS];
   logic [NUM_VIEWPORTS-1:0] taken;
-  logic [NUM_VIEWPORTS-1:0] out_free;
+
+  // The head lane's hit is chosen by comparison, so that no index passes a one-lane array.
+  logic [NUM_VIEWPORTS-1:0] head_valid;
 
   always_comb begin
     for (int v = 0; v < NUM_VIEWPORTS; v++) begin
       head_lane[v] = order[v][0];
-      offer[v] = hit[head_lane[v]];
-      offered[v] = (order_count[v] != '0) & hit_valid[head_lane[v]] & (offer[v].viewport == 3'(v));
-      taken[v] = offered[v] & ~spare_valid[v];
+      offer[v] = hit[0];
+      head_valid[v] = 1'b0;
+      for (int i = 0; i < NUM_LANES; i++) begin
+        if (head_lane[v] == LANE_BITS'(i)) begin
+          offer[v] = hit[i];
+          head_valid[v] = hit_valid[i];
+        end
+      end
+      offered[v] = (order_count[v] != '0) & head_valid[v] & (offer[v].viewport == 3'(v));
+      taken[v] = offered[v] & append_ready[v];
       order_pop[v] = taken[v] & offer[v].marker;
-      out_free[v] = ~append_valid[v] | append_ready[v];
     end
+  end
+
+  // The writer's lookup stage registers the append, so the crossbar adds no cycle to the first append.
+  assign append_valid = offered;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VIEWPORTS; v++)
+      append[v] = offer[v];
   end
 
   always_comb begin
     hit_ready = '0;
     for (int v = 0; v < NUM_VIEWPORTS; v++) begin
-      if (taken[v])
-        hit_ready[head_lane[v]] = 1'b1;
+      for (int i = 0; i < NUM_LANES; i++) begin
+        if (taken[v] & (head_lane[v] == LANE_BITS'(i)))
+          hit_ready[i] = 1'b1;
+      end
     end
   end
 
@@ -90,36 +106,6 @@ module afbin_xbar
           if (~order_pop[v] & (32'(order_count[v]) == s))
             order[v][s] <= LANE_BITS'(order_lane);
         end
-      end
-    end
-  end
-
-  // Output register with one spare entry per viewport, so hit_ready comes from flops alone
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      append_valid <= '0;
-      spare_valid <= '0;
-    end else begin
-      for (int v = 0; v < NUM_VIEWPORTS; v++) begin
-        if (out_free[v]) begin
-          append_valid[v] <= spare_valid[v] | taken[v];
-          spare_valid[v] <= 1'b0;
-        end else if (taken[v]) begin
-          spare_valid[v] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int v = 0; v < NUM_VIEWPORTS; v++) begin
-      if (out_free[v]) begin
-        if (spare_valid[v])
-          append[v] <= spare[v];
-        else if (taken[v])
-          append[v] <= offer[v];
-      end else if (taken[v]) begin
-        spare[v] <= offer[v];
       end
     end
   end

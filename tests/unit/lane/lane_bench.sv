@@ -372,6 +372,10 @@ module lane_bench;
     end
     $display("lane_bench: %0d pairs sent, %0d results checked, latency %0d to %0d cycles, %0d cycles from first to last acceptance",
              sent, received, latency_least, latency_most, accept_cycle[accept_cycle.size()-1] - accept_cycle[0]);
+    // a result that never waited comes 20 cycles after acceptance, the lane's latency line
+    if (latency_least != 20) begin
+      fail($sformatf("least latency %0d cycles, expected 20", latency_least));
+    end
     if (errors != 0 || received != expected.size()) begin
       $display("lane_bench: FAIL, %0d errors", errors);
       $fatal(1, "lane_bench: errors");

@@ -31,7 +31,7 @@ echo "lane unit: running the FP32 bench"
 
 # whole lane against the model, with back-pressure and gaps
 echo "lane unit: building the lane bench"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 --top-module lane_bench -Mdir "$out/lane_build" \
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 8 --top-module lane_bench -Mdir "$out/lane_build" \
   -o lane_bench $rtl "$root/rtl/afbin_edge_product.sv" "$root/rtl/afbin_ram_table.sv" "$root/rtl/afbin_icg.sv" \
   "$root/rtl/afbin_lane.sv" "$root/tb/models/fakeregfile_64x64.v" "$here/icg_model.sv" "$here/lane_bench.sv" > "$out/lane_build.log"
 

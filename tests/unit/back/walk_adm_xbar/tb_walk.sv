@@ -281,10 +281,10 @@ module tb_walk;
   // Cycle count and output checks
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    // the first hit group is chosen at the edge before the walker tests it (its star state)
-    if (!rst && dut.state == dut.WALK && dut.at_star && expected.size() != 0 && expected[$].timed
-        && cycle - 1 - expected[$].load_cycle > longint'(worst_group_found))
-      worst_group_found = int'(cycle - 1 - expected[$].load_cycle);
+    // the first hit group is queued by the last descent level
+    if (!rst && dut.star_found && dut.push && expected.size() != 0 && expected[$].timed
+        && cycle - expected[$].load_cycle > longint'(worst_group_found))
+      worst_group_found = int'(cycle - expected[$].load_cycle);
     if (!rst && hit_valid && hit_ready) begin
       if (expected.size() == 0) begin
         $display("ERROR cycle %0d: output with no pair loaded", cycle);
@@ -382,7 +382,7 @@ module tb_walk;
     end
     $display("walk: latency phase done, %0d timed pairs, worst first hit %0d cycles after load", timed_pairs, worst_first_hit);
     $display("walk: worst marker of a one-bin pair %0d, of a pair without hits %0d cycles after load", worst_one_bin_marker, worst_empty_marker);
-    $display("walk: worst first hit group found %0d cycles after load", worst_group_found);
+    $display("walk: worst first hit group queued %0d cycles after load", worst_group_found);
 
     // Throughput: one-bin pairs back to back
     throughput_pairs = 300;
@@ -397,16 +397,16 @@ module tb_walk;
     $display("walk: %0d one-bin pairs in %0d cycles", throughput_pairs, throughput_cycles);
 
     // Verdict
-    if (worst_first_hit > 5) begin
-      $display("ERROR first hit %0d cycles after load, bound 5", worst_first_hit);
+    if (worst_first_hit > 3) begin
+      $display("ERROR first hit %0d cycles after load, bound 3", worst_first_hit);
       errors++;
     end
-    if (worst_group_found > 3) begin
-      $display("ERROR first hit group found %0d cycles after load, bound 3", worst_group_found);
+    if (worst_group_found > 2) begin
+      $display("ERROR first hit group queued %0d cycles after load, bound 2", worst_group_found);
       errors++;
     end
-    if (worst_one_bin_marker > 3) begin
-      $display("ERROR one-bin marker %0d cycles after load, bound 3", worst_one_bin_marker);
+    if (worst_one_bin_marker > 2) begin
+      $display("ERROR one-bin marker %0d cycles after load, bound 2", worst_one_bin_marker);
       errors++;
     end
     if (throughput_cycles > 3 * throughput_pairs + 8) begin
