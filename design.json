@@ -68,7 +68,7 @@
     "data": [
       "tb/vectors"
     ],
-    "seconds": 11,
+    "seconds": 16,
     "plusargs": [
       "+test=workload",
       "+test=latency",

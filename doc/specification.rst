@@ -676,7 +676,8 @@ ignored without an error.
      - PROBE_CYCLES
      - RO
      - 0
-     - [15:0] cycles from acceptance to the first append of the probed primitive, [31] valid.
+     - [15:0] cycles from acceptance to the first append of the probed primitive, saturating
+       at 0xFFFF, [31] valid.
    * - 0x020
      - PRIMS
      - RO
@@ -788,7 +789,8 @@ Latency probe
 A write to PROBE_ID arms the probe and clears PROBE_CYCLES. The first primitive accepted after
 that whose ID matches is timed. PROBE_CYCLES[15:0] then holds the number of ``clk`` cycles from
 its ``geo_*`` handshake to the first append of any of its pairs by a writer, and [31] is set.
-Later primitives with the same ID are not timed until PROBE_ID is written again. A timed
+The count saturates at 0xFFFF: a first append 65,535 cycles or more after the handshake
+reads 0x8000FFFF. Later primitives with the same ID are not timed until PROBE_ID is written again. A timed
 primitive without any hit leaves [31] clear.
 
 Clocks, resets and crossings

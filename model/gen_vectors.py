@@ -5,11 +5,12 @@ import math
 import os
 import random
 import sys
+from fractions import Fraction
 
 import afbin_model as am
 import lane
 from afbin_model import AfbinModel, Primitive
-from fp32 import fadd, fmul, frcp, from_float, to_float
+from fp32 import f2fix, fadd, fmul, frcp, from_float, to_float
 
 COMMAND = "python3 model/gen_vectors.py"
 NUM_LANES = 2
@@ -651,16 +652,56 @@ def underflow_vertex(plane):
     raise AssertionError("no underflowing vertex found")
 
 
-def rounding_limit_vertex(plane):
-    """w' is exactly 1 and x * sx + ox is 0x46FFFFFF, which rounds up to 2^23 in 16.8."""
-    x = from_float((to_float(0x46FFFFFF) - to_float(plane.ox)) / to_float(plane.sx))
-    w = fadd(from_float(1.0), fmul(plane.a, x) ^ 0x80000000)
+def on_axis(u, w, vertical):
+    """Vertex at x = u, or y = u if vertical, with z = 0.5."""
+    return (0, u, from_float(0.5), w) if vertical else (u, 0, from_float(0.5), w)
+
+
+def rounding_limit_vertex(plane, vertical=False):
+    """w' is exactly 1 and x * sx + ox (y * sy + oy if vertical) is 0x46FFFFFF, which rounds up
+    to 2^23 in 16.8."""
+    if vertical:
+        lens, scale, offset = plane.b, plane.sy, plane.oy
+    else:
+        lens, scale, offset = plane.a, plane.sx, plane.ox
+    u = from_float((to_float(0x46FFFFFF) - to_float(offset)) / to_float(scale))
+    w = fadd(from_float(1.0), fmul(lens, u) ^ 0x80000000)
     for step in range(-8, 9):
         candidate = w + step
-        wp = fadd(candidate, fmul(plane.a, x))
-        if wp == from_float(1.0) and fadd(fmul(fmul(x, plane.sx), frcp(wp)), plane.ox) == 0x46FFFFFF:
-            return (x, 0, from_float(0.5), candidate)
+        wp = fadd(candidate, fmul(lens, u))
+        if wp == from_float(1.0) and fadd(fmul(fmul(u, scale), frcp(wp)), offset) == 0x46FFFFFF:
+            return on_axis(u, candidate, vertical)
     raise AssertionError("no vertex at the rounding limit found")
+
+
+def guard_tie_vertex(plane, vertical=False):
+    """x (y if vertical) is exactly 4 w', the guard band at reset, with a clear last bit, so the
+    vertex lies on the band and one unit more would leave it."""
+    lens = plane.b if vertical else plane.a
+    four = from_float(4.0)
+    for step in range(-4096, 4096, 2):
+        u = four + step
+        w = fadd(from_float(1.0), fmul(lens, u) ^ 0x80000000)
+        for nudge in range(-4, 5):
+            if fmul(four, fadd(w + nudge, fmul(lens, u))) == u:
+                return on_axis(u, w + nudge, vertical)
+    raise AssertionError("no vertex on the guard band found")
+
+
+def projection_tie_vertex(plane):
+    """x * sx * (1/w') is an exact tie between two FP32 values, and 1/w' has no set bit below
+    bit 19 of its fraction, so only the trailing zeros of both mantissas make the sticky bit.
+    Rounding the tie up would move X by one unit. Found by search for viewport 0."""
+    x, w = 0x40AAC0F0, 0x40288444
+    wp = fadd(fadd(w, fmul(plane.a, x)), fmul(plane.b, 0))
+    scaled = fmul(x, plane.sx)
+    reciprocal = frcp(wp)
+    product = fmul(scaled, reciprocal)
+    exact = Fraction(to_float(scaled)) * Fraction(to_float(reciprocal))
+    assert reciprocal & 0xFFFFF == 0x80000
+    assert exact - Fraction(to_float(product)) == Fraction(to_float(product + 1)) - exact > 0
+    assert f2fix(fadd(product, plane.ox)) != f2fix(fadd(product + 1, plane.ox))
+    return on_axis(x, w, False)
 
 
 def special_primitives(planes, first_id):
@@ -696,6 +737,17 @@ def saturating_primitives(planes, first_id):
             for index, (viewport, points) in enumerate(cases)]
 
 
+def rounding_primitives(planes, first_id):
+    """Ordinary pairs in viewport 0 with a vertex at the 16.8 rounding limit in x or y, or at a
+    rounding tie of the projection, inside a guard band of 128."""
+    plane = planes[0]
+    inside = [clip_vertex(plane, 500, 500), clip_vertex(plane, 600, 700)]
+    vertices = [rounding_limit_vertex(plane), rounding_limit_vertex(plane, vertical=True),
+                projection_tie_vertex(plane)]
+    return [Primitive(tuple([vertex] + inside), first_id + index, 0x01, EOB)
+            for index, vertex in enumerate(vertices)]
+
+
 def rejected_primitives(planes, first_id):
     """All three vertices beyond one plane, one of them outside the guard band of 4, so only
     the trivial reject keeps the pair from being extended: L, R, D, U, F, then N. Each goes
@@ -723,13 +775,23 @@ def run_random():
         run.primitive(Primitive(((0, 0, 0, 0),) * 3, primitive.primitive_id, 0, EOB))
     run.quiesce()
 
-    run.comment("guard band at 128, 16.8 saturation in ordinary records")
+    run.comment("x and y exactly on the guard band of 4, so the pair stays ordinary")
+    plane = run.planes[0]
+    vertices = (guard_tie_vertex(plane), guard_tie_vertex(plane, vertical=True),
+                clip_vertex(plane, 500, 500))
+    tie = Primitive(vertices, 0x8010, 0x01, EOB)
+    run.primitive(tie, expect=["ordinary"])
+    run.quiesce()
+
+    run.comment("guard band at 128, 16.8 saturation and rounding in ordinary records")
     run.accepted_write(am.GUARD_X, from_float(128.0))
     run.accepted_write(am.GUARD_Y, from_float(128.0))
     run.delay(0x80)
     for viewport, primitive in saturating_primitives(run.planes, 0x8100):
         assert classify(run.model, primitive, viewport).kind == "ordinary"
         run.primitive(primitive)
+    for primitive in rounding_primitives(run.planes, 0x8110):
+        run.primitive(primitive, expect=["ordinary"])
     run.quiesce()
     run.accepted_write(am.GUARD_X, 0x40800000)
     run.accepted_write(am.GUARD_Y, 0x40800000)

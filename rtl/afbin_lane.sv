@@ -157,7 +157,7 @@ module afbin_lane
   // stage 0 inputs
   vertex_t    vertex_in;
   logic [23:0] meta_word;
-  logic [7:0] meta_slice;
+  logic [8:0] meta_slice;
 
   assign meta_word = {pair_q.null_pair, pair_q.probe, pair_q.viewport, pair_q.flags[2:0], pair_q.id};
 
@@ -165,23 +165,23 @@ module afbin_lane
     case (inject_index)
       2'd0: begin
         vertex_in = pair_q.v[0];
-        meta_slice = meta_word[7:0];
+        meta_slice = {pair_q.last, meta_word[7:0]};
       end
       2'd1: begin
         vertex_in = pair_q.v[1];
-        meta_slice = meta_word[15:8];
+        meta_slice = {pair_q.last, meta_word[15:8]};
       end
       default: begin
         vertex_in = pair_q.v[2];
-        meta_slice = meta_word[23:16];
+        meta_slice = {pair_q.last, meta_word[23:16]};
       end
     endcase
   end
 
-  // vertex control: valid, vertex number and a third of the pair's fields
+  // vertex control: valid, vertex number, a third of the pair's fields and the last-pair mark
   logic [15:1]      valid_at;
   logic [15:1][1:0] index_at;
-  logic [15:1][7:0] meta_at;
+  logic [15:1][8:0] meta_at;
 
   always_ff @(posedge pipe_clk) begin
     if (rst) begin
@@ -369,7 +369,7 @@ module afbin_lane
     fp32_t      wp;
     logic [5:0] codes;
     logic       guard;
-    logic [7:0] meta;
+    logic [8:0] meta;
   } collected_t;
 
   collected_t arriving;
@@ -491,11 +491,13 @@ module afbin_lane
   // record step: pair fields
   logic [23:0] pair_meta;
   logic        pair_null;
+  logic        pair_last;
   logic [2:0]  pair_flags;
   logic [15:0] pair_id;
 
-  assign pair_meta = {collected[2].meta, collected[1].meta, collected[0].meta};
+  assign pair_meta = {collected[2].meta[7:0], collected[1].meta[7:0], collected[0].meta[7:0]};
   assign pair_null = pair_meta[23];
+  assign pair_last = collected[2].meta[8];
   assign pair_flags = pair_meta[18:16];
   assign pair_id = pair_meta[15:0];
 
@@ -739,7 +741,7 @@ module afbin_lane
     extended_q <= extended;
     probe_q <= pair_meta[22];
     viewport_q <= pair_meta[21:19];
-    eob_q <= pair_flags[FLAG_EOB];
+    eob_q <= pair_flags[FLAG_EOB] & pair_last;
     bx0_q <= box_x0;
     bx1_q <= box_x1;
     by0_q <= box_y0;

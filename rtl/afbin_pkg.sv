@@ -46,6 +46,7 @@ package afbin_pkg;
   typedef struct packed {
     logic null_pair;
     logic probe;
+    logic last;
     logic table_buf;
     logic [2:0] viewport;
     logic [7:0] flags;

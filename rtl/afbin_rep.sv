@@ -91,12 +91,14 @@ module afbin_rep
     end
   end
 
-  // pair fields; end of batch stays on the last pair only, reserved flags are not carried
+  // Pair fields. The flags go as received, because an extended record carries them on every pair;
+  // the lane closes the batch only after the pair marked last. Reserved flags are not carried.
   assign pair.null_pair = null_prim;
   assign pair.probe = prim_probe;
+  assign pair.last = last;
   assign pair.table_buf = active_buf;
   assign pair.viewport = viewport;
-  assign pair.flags = {5'b0, prim.flags[FLAG_CULL_FRONT], prim.flags[FLAG_CULL_BACK], prim.flags[FLAG_EOB] & last};
+  assign pair.flags = {5'b0, prim.flags[FLAG_CULL_FRONT], prim.flags[FLAG_CULL_BACK], prim.flags[FLAG_EOB]};
   assign pair.id = prim.id;
   assign pair.v = prim.v;
 

@@ -131,14 +131,17 @@ module afbin_tb;
     if (cycle > RUN_LIMIT_CYCLES) fail($sformatf("watchdog: run longer than %0d clk cycles", RUN_LIMIT_CYCLES));
   end
 
-  // rast_ready back-pressure
+  // rast_ready back-pressure; hold_rast holds it low for a directed step
   int long_stall_left = 0;
+  bit hold_rast = 1'b0;
   initial begin
     wait (options_read);
     void'($urandom(seed * 7 + 1));
     forever begin
       @(negedge clk);
-      if (long_stall_left > 0) begin
+      if (hold_rast) begin
+        rast_ready = 1'b0;
+      end else if (long_stall_left > 0) begin
         long_stall_left--;
         rast_ready = 1'b0;
       end else if (stall_long != 0 && $urandom_range(0, 299) == 0) begin
@@ -602,7 +605,7 @@ module afbin_tb;
   logic [31:0] ctrl_value = 32'h0;
   int guard_x = GUARD_RESET;
   int guard_y = GUARD_RESET;
-  maker_t maker = '{cell_x: 8, cell_y: 8, next_id: 16'h0100};
+  maker_t maker;
   item_t open_items[$];
   int commits_since_reset = 0;
   int flushes_since_reset = 0;
@@ -625,7 +628,10 @@ module afbin_tb;
   int help_asked = 0;
   int help_done = 0;
 
+  // In Verilator 5.046 a variable that only one process uses moves into that process and loses
+  // its declared initial value, so the maker is set here.
   initial begin : model_helper
+    maker = '{cell_x: 8, cell_y: 8, next_id: 16'h0100};
     forever begin
       wait (help_done != help_asked);
       case (help_kind)
@@ -1219,6 +1225,71 @@ module afbin_tb;
     apb_read_check(ADDR_BATCHES, batches + 32'd2, 32'hFFFFFFFF, "BATCHES");
   endtask
 
+  // one primitive with end of batch that hits viewport 0 under any table set
+  task automatic make_hit_item(output item_list_t items);
+    make_items(1, 1'b1, items);
+    items[0].mask = 8'h01;
+    items[0].flags[2:1] = 2'b00;
+    items[0].qx[0] = 12'd2100;
+    items[0].qy[0] = 12'd2100;
+    items[0].qx[1] = 12'd2300;
+    items[0].qy[1] = 12'd2100;
+    items[0].qx[2] = 12'd2100;
+    items[0].qy[2] = 12'd2300;
+  endtask
+
+  // arm the probe, then leave time for the configuration crossing before the primitive comes
+  task automatic arm_probe(logic [15:0] id);
+    apb_write(ADDR_PROBE_ID, 32'(id));
+    repeat (10) @(posedge pclk);
+  endtask
+
+  // PROBE_CYCLES polled while its primitive is binned: once [31] is set, the count is final
+  task automatic probe_polling();
+    item_list_t items;
+    logic [31:0] first;
+    logic [31:0] again;
+    phase = "PROBE_CYCLES polled while binning";
+    $display("progress: %s", phase);
+    for (int round = 0; round < 8; round++) begin
+      make_hit_item(items);
+      arm_probe(items[0].id);
+      send_items(items);
+      first = 32'h0;
+      for (int attempt = 0; attempt < 64 && first[31] !== 1'b1; attempt++) apb_read(ADDR_PROBE_CYCLES, first);
+      if (first[31] !== 1'b1) fail($sformatf("%s: PROBE_CYCLES not valid after 64 reads", phase));
+      repeat (3) begin
+        apb_read(ADDR_PROBE_CYCLES, again);
+        if (again !== first) fail($sformatf("%s: PROBE_CYCLES read %h after %h", phase, again, first));
+      end
+      wait_expected(phase);
+    end
+  endtask
+
+  // A primitive accepted while the release of the batch before it is stalled makes no append until
+  // the release ends, so its count passes 16 bits and PROBE_CYCLES holds at 0xFFFF.
+  task automatic probe_saturation();
+    item_list_t first;
+    item_list_t probed;
+    phase = "probe count past 16 bits";
+    $display("progress: %s", phase);
+    make_items(3, 1'b1, first);
+    make_hit_item(probed);
+    arm_probe(probed[0].id);
+    hold_rast = 1'b1;
+    send_items(first);
+    send_items(probed);
+    wait_geo_drained();
+    repeat (66) begin
+      repeat (1000) @(posedge clk);
+      mark_progress();
+    end
+    hold_rast = 1'b0;
+    wait_expected(phase);
+    repeat (20) @(posedge pclk);
+    apb_read_check(ADDR_PROBE_CYCLES, 32'h8000FFFF, 32'h8000FFFF, "PROBE_CYCLES of a primitive held 66,000 cycles");
+  endtask
+
   // time from a commit write to the acknowledge, in clk cycles
   task automatic measure_commit(output int cycles);
     longint start;
@@ -1309,6 +1380,8 @@ module afbin_tb;
     commit_refusals();
     for (int round = 0; round < 3; round++) commit_during_traffic(round);
     register_checks();
+    probe_polling();
+    probe_saturation();
     measure_commit(handshake);
     $display("progress: commit handshake %0d clk cycles from write to acknowledge", handshake);
     commit_apb_reset_sweep(handshake + 40, handshake + 10);

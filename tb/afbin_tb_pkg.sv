@@ -172,7 +172,7 @@ package afbin_tb_pkg;
         else entry.second_record[127:0] = record[127:0];
       end
       entry.second_record[143:128] = item.id;
-      entry.second_record[151:144] = item.flags;
+      entry.second_record[151:144] = {5'b0, item.flags[2:0]};
       for (int bin = 0; bin < 256; bin++) begin
         entry.key = 32'(((viewport * 256 + bin) << 16) + order);
         entries.push_back(entry);

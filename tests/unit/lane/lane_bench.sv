@@ -109,6 +109,8 @@ module lane_bench;
         next.table_buf = 1'(buffer);
         next.viewport = 3'(viewport);
         next.flags = 8'(flags);
+        // each pair is the last of its primitive; the top-level bench covers primitives of several pairs
+        next.last = 1'b1;
         next.id = 16'(primitive_id);
         for (int vertex = 0; vertex < 3; vertex++) begin
           next.v[vertex].x = value[4*vertex];
