@@ -68,7 +68,7 @@
     "data": [
       "tb/vectors"
     ],
-    "seconds": 16,
+    "seconds": 18,
     "plusargs": [
       "+test=workload",
       "+test=latency",

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed by reading the requirements and the plan, and a second round of
 cases was raised later. The table keeps each finding, its fix and the test that covers it.
 "Model" means a unit test of the reference model that passes. Bench runs are listed by name.
-Their pass on the RTL is still open (see the README).
+Each bench run named here passes on the RTL in the two-state and the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,8 @@ Their pass on the RTL is still open (see the README).
      - A reset of one domain alone makes a false commit or flush.
      - Serious
      - Crossing flops reset by either reset; index in the core only.
-     - Bench run resets
+     - Bench run resets, reset sweeps across the commit and flush handshakes in bench runs commit
+       and flush
    * - DR-05
      - A reset misses registers behind a closed clock gate.
      - Serious
@@ -49,12 +50,12 @@ Their pass on the RTL is still open (see the README).
      - FIFO write/read alternation halves the rate.
      - Serious
      - Reads first, writes in free cycles, bypass when empty.
-     - FIFO unit bench, bench run workload
+     - FIFO unit bench, bench runs workload and append_same_bin
    * - DR-08
      - Chunk reservation closes a batch too early.
      - Serious
      - Unused reservations return on the end-of-pair marker.
-     - Model test, admission unit bench, bench run dr08
+     - Model test, admission unit bench, bench runs dr08 and pool_short
    * - DR-09
      - East macro rows cannot face their pins inward and do not fit.
      - Serious
@@ -69,7 +70,7 @@ Their pass on the RTL is still open (see the README).
      - Under a mirrored viewport, det[x y w'] gives the wrong facing for extended pairs.
      - Serious
      - Extended pairs are not culled on facing.
-     - Model test
+     - Model test, bench run dr02_dr03
    * - SR-2
      - After a core reset alone the block may bin with an unwritten table buffer.
      - Serious
@@ -84,4 +85,4 @@ Their pass on the RTL is still open (see the README).
      - Extended records need a viewport transform that a commit can change.
      - Serious
      - Extended records carry Xh and Yh in homogeneous screen coordinates.
-     - Model test, lane unit bench
+     - Model test, lane unit bench, bench run commit

@@ -1199,7 +1199,8 @@ Design review
 
 The architecture plan was reviewed before design work. A second review of the fixes found four
 more cases. Each row names the model test (in ``model/tests``) and the bench run that fail on the
-faulty behaviour.
+faulty behaviour. A run that the state column says passes does so on the RTL in the two-state and
+the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -1218,7 +1219,7 @@ faulty behaviour.
      - Null tokens from the replicator and lanes keep their slot and carry end of batch. Every
        walk ends with an end-of-pair marker.
      - ``test_dr01_null_tokens``, run ``dr01``
-     - Model passes. Run not yet on RTL.
+     - Model and run pass.
    * - DR-02
      - The near-plane pair v0 (-1, -1, w' = 1), v1 (1, -1, 1), v2 (0, 1, -0.5) is front-facing
        in clip space but has negative projected area, so it is culled.
@@ -1226,29 +1227,30 @@ faulty behaviour.
      - Extended pairs skip the facing, area and screen tests and are rejected only on a shared
        outcode.
      - ``test_dr02_near_plane_kept``, run ``dr02_dr03``
-     - Model passes. Run not yet on RTL.
+     - Model and run pass.
    * - DR-03
      - A pair with no valid projection does not fit a 256-bit record.
      - Serious
      - Extended record of two IDs and two beats, the first flagged continued. The 512-ID limit
        counts it as two.
      - ``test_dr03_record_limit_counts_two``, run ``dr02_dr03``
-     - Model passes. Run not yet on RTL.
+     - Model and run pass.
    * - DR-04
      - A reset of one domain alone makes a false commit (``presetn``) or a false flush
        (``rst_n``).
      - Serious
      - Crossing flops reset by either reset, index held in the core, table writes refused until
        the index is read.
-     - ``test_dr04_presetn_alone``, ``test_dr04_rst_n_alone``, bench reset runs
-     - Model passes. Bench reset runs not yet written.
+     - ``test_dr04_presetn_alone``, ``test_dr04_rst_n_alone``, run ``resets``, reset sweeps
+       across the commit and flush handshakes in runs ``commit`` and ``flush``
+     - Model and runs pass.
    * - DR-05
      - A reset does not reach touched bits behind a closed clock gate, so two lists share a
        chunk.
      - Serious
      - Clock-gate enable ORed with the synchronised reset.
-     - ``test_dr05_reset_mid_batch``, bench reset mid-batch, gate-level random start
-     - Model passes. Bench and gate-level runs not yet written.
+     - ``test_dr05_reset_mid_batch``, run ``resets``, writer unit bench, gate-level random start
+     - Model, run and writer unit bench pass. Gate-level run open.
    * - DR-06
      - The first append of a sliver whose first walked group misses comes after 35 cycles, and
        up to 91 for a vertex-less overlap.
@@ -1257,21 +1259,21 @@ faulty behaviour.
        first hit group 2 cycles after admission. Budget of 27 cycles. The latency run measures
        27 cycles for ordinary pairs and 30 with a rejected first pair.
      - ``test_dr06_latency_cases_append``, ``DescentTest``, run ``latency``, RTL assertion
-     - Model passes. Run not yet on RTL.
+     - Model and run pass.
    * - DR-07
      - Alternating FIFO writes and reads limit single-viewport primitives to 500 pairs per
        kcycle against 667.
      - Serious
      - Reads first, writes in free cycles, bypass when empty.
      - ``test_dr07_workload_premise``, runs ``workload`` and ``append_same_bin``
-     - Model passes. Runs not yet on RTL.
+     - Model and runs pass.
    * - DR-08
      - Two whole-viewport pairs reserve 512 chunks, so the third closes the batch with 256 used.
      - Serious
      - Unused reservations return on the end-of-pair marker. A pair waits for older pairs and
        closes the batch only on a true shortfall.
      - ``test_dr08_true_shortfall``, runs ``dr08`` and ``pool_short``
-     - Model passes. Runs not yet on RTL.
+     - Model and runs pass.
    * - DR-09
      - East macro rows cannot face their pins to the centre and do not fit the core height.
      - Serious
@@ -1291,25 +1293,26 @@ faulty behaviour.
      - Serious
      - Extended pairs are not culled on facing. The rasterizer culls them.
      - ``test_sr1_mirrored_extended_not_culled``, run ``dr02_dr03``
-     - Model passes. Run not yet on RTL.
+     - Model and run pass.
    * - SR-2
      - After ``rst_n`` alone the APB side keeps enable = 1 and the core returns to buffer 0,
        which may be unwritten, so the block would bin against stale tables.
      - Serious
      - tables_valid is cleared by the core reset. ``geo_ready`` stays low until software writes
        and commits again.
-     - ``test_sr2_core_reset_needs_commit``, bench ``rst_n`` run
-     - Model passes. Bench reset run not yet written.
+     - ``test_sr2_core_reset_needs_commit``, run ``resets``, core reset sweep across the commit
+       handshake in run ``commit``
+     - Model and runs pass.
    * - SR-3
      - A flush that closes the batch directly strands the primitives still queued in the FIFO.
      - Serious
      - The flush becomes an in-order token behind every primitive accepted before it.
      - ``test_sr3_flush_is_in_order``, run ``flush``
-     - Model passes. Run not yet on RTL.
+     - Model and run pass.
    * - SR-4
      - An extended record with clip-space x and y needs the viewport transform at the
        rasterizer, and a commit before release changes it.
      - Serious
      - Extended records carry Xh and Yh.
-     - ``test_sr4_extended_record_survives_commit``, run ``commit``
-     - Model passes. Run not yet on RTL.
+     - ``test_sr4_extended_record_survives_commit``, run ``commit``, lane unit bench
+     - Model, run and lane unit bench pass.

@@ -435,6 +435,21 @@ def run_dr02_dr03():
     run.quiesce()
     run.delay(0x80)
 
+    # A zero gy must give a zero gy * w', not 2^-127 * w' from the mantissa's hidden bit. The
+    # smallest normal y lies between the two when w' is 4, so only a zero product makes it extended.
+    run.comment("guard band at 0 in y: the smallest normal y is outside it")
+    run.accepted_write(am.GUARD_Y, 0x00000000)
+    run.delay(0x80)
+    tiny = Primitive(((from_float(0.0), 0x00800000, from_float(0.5), from_float(4.0)),
+                      (from_float(1.0), from_float(0.0), from_float(0.5), from_float(4.0)),
+                      (from_float(0.0), from_float(0.0), from_float(0.5), from_float(4.0))),
+                     8, 0x01, EOB)
+    assert pair_result(plane, tiny, 0).kind == "null"
+    run.primitive(tiny, expect=["extended"])
+    run.accepted_write(am.GUARD_Y, 0x40800000)
+    run.quiesce()
+    run.delay(0x80)
+
     run.comment("511 records, then an extended pair closes the batch in front of itself")
     record_limit_fill(run, generator, 63, 0xFF, 0x100)
     record_limit_fill(run, generator, 1, 0x7F, 0x200)
@@ -445,8 +460,9 @@ def run_dr02_dr03():
     run.primitive(one_bin_primitive(generator, plane, 9, 9, 0x401, 0x01, EOB))
     run.epilogue()
     released = run.model.released
-    assert run.causes() == ["eob", "eob", "record_full", "record_full", "eob"], run.causes()
-    assert [batch.ids_used for batch in released[2:]] == [511, 512, 1]
+    assert run.causes() == ["eob", "eob", "eob", "record_full", "record_full", "eob"], run.causes()
+    assert released[2].ids_used == 2
+    assert [batch.ids_used for batch in released[3:]] == [511, 512, 1]
     return run
 
 

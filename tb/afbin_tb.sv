@@ -1372,6 +1372,55 @@ module afbin_tb;
     $display("progress: core reset across a commit, %0d points", (span + 15 + step - 1) / step);
   endtask
 
+  // A commit while the lane is held by a stalled release. A pair issued before the swap may still
+  // have table reads to do, so the acknowledge must wait for them. Both buffers hold the same set,
+  // so the swap point does not matter, and a table write right behind the acknowledge must change
+  // no beat. Each round delays the third primitive by one more cycle, to move the pair that the
+  // hold catches in the lane's intake through its three table reads.
+  task automatic commit_behind_held_lane(int round);
+    item_list_t items;
+    beat_list_t beats;
+    logic [31:0] status;
+    int set;
+    phase = $sformatf("commit behind a held lane, round %0d", round);
+    $display("progress: %s", phase);
+    set = 4 + round % 2;
+
+    // the same set in both buffers
+    write_tables(set, 8'hFF);
+    commit_tables(phase);
+    write_tables(set, 8'hFF);
+
+    // one batch to release, then a second one that stalls in the lane
+    hold_rast = 1'b1;
+    send_batch(6);
+    make_items(12, 1'b1, items);
+    offer_items(items, 0, 2);
+    wait_geo_drained();
+    repeat (round) @(posedge clk);
+    offer_items(items, 2, 12);
+    foreach (items[i]) open_items.push_back(items[i]);
+    predict_beats(open_items, -1, beats);
+    foreach (beats[j]) expected.push_back(beats[j]);
+    open_items.delete();
+    repeat (300) @(posedge clk);
+    mark_progress();
+
+    // commit, then overwrite the old buffer as soon as the acknowledge is seen
+    apb_write(ADDR_CTRL, ctrl_value | (32'h1 << CTRL_COMMIT));
+    commits_since_reset++;
+    status = 32'h1 << STATUS_COMMIT_PENDING;
+    for (int attempt = 0; attempt < 24 && status[STATUS_COMMIT_PENDING]; attempt++) apb_read(ADDR_STATUS, status);
+
+    // still pending: let the held pairs finish their reads
+    if (status[STATUS_COMMIT_PENDING]) hold_rast = 1'b0;
+    wait_commit_done(phase);
+    active_index = 1 - active_index;
+    write_tables(9 - set, 8'hFF);
+    hold_rast = 1'b0;
+    wait_expected(phase);
+  endtask
+
   task automatic run_commit_directed();
     int handshake;
     phase = "commit setup";
@@ -1389,6 +1438,7 @@ module afbin_tb;
     commit_core_reset_sweep(handshake + 40, 6);
     write_tables(1, 8'hFF);
     commit_tables("end of commit tests");
+    for (int round = 0; round < 3; round++) commit_behind_held_lane(round);
   endtask
 
   // flush while primitives flow: the token stands behind every primitive accepted before the write
