@@ -11,7 +11,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all synth floorplan place cts route final bench model-test lint signoff-bench signoff-early test clean FORCE
+.PHONY: all synth floorplan place cts route eco final bench model-test lint signoff-bench signoff-early test clean FORCE
 
 all: final
 
@@ -51,23 +51,35 @@ synth: $(BUILD)/1_synth.v
 
 # Layout stages
 # Each stage script reads the database in IN and writes OUT, with DEF (and GDS at the end)
-# beside it. Shared flow scripts and the constraints are inputs of every stage.
-STAGES := floorplan place cts route final
+# beside it. A stage's inputs are the database before it, its own script, the shared steps,
+# the settings, the constraints and the helper scripts that it sources, so a new script for
+# a later stage leaves the earlier stages as they are.
+STAGES := floorplan place cts route eco final
 floorplan_in := $(BUILD)/1_synth.v
 floorplan_out := $(BUILD)/2_floorplan
+floorplan_helpers := flow/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/picture.tcl
 place_in := $(BUILD)/2_floorplan.odb
 place_out := $(BUILD)/3_place
+place_helpers := flow/scan_stitch.tcl flow/picture.tcl
 cts_in := $(BUILD)/3_place.odb
 cts_out := $(BUILD)/4_cts
+cts_helpers := flow/corners.tcl flow/picture.tcl tools/layout.tcl
 route_in := $(BUILD)/4_cts.odb
 route_out := $(BUILD)/5_route
-final_in := $(BUILD)/5_route.odb
+route_helpers := flow/corners.tcl flow/picture.tcl flow/clock_picture.tcl tools/layout.tcl
+eco_in := $(BUILD)/5_route.odb
+eco_out := $(BUILD)/5_eco
+eco_helpers := flow/corners.tcl tools/layout.tcl
+final_in := $(BUILD)/5_eco.odb
 final_out := $(BUILD)/6_final
-FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl)) $(wildcard flow/*.sdc)
+final_helpers := flow/corners.tcl flow/picture.tcl flow/clock_picture.tcl flow/merge_gds.py tools/layout.tcl
+FLOW_BASE := flow/common.tcl flow/config.tcl $(SDC)
 
 define stage_rules
-$(BUILD)/$(1).sum: $($(1)_in) flow/$(1).tcl $(FLOW_SHARED) FORCE
-	$$(call stamp,$($(1)_in) flow/$(1).tcl $(FLOW_SHARED),$(PNR_VERSION) $$(call PNR_RUN,flow/$(1).tcl,$($(1)_out).log))
+$(1)_inputs := $($(1)_in) flow/$(1).tcl $(FLOW_BASE) $($(1)_helpers)
+
+$(BUILD)/$(1).sum: $$($(1)_inputs) FORCE
+	$$(call stamp,$$($(1)_inputs),$(PNR_VERSION) $$(call PNR_RUN,flow/$(1).tcl,$($(1)_out).log))
 
 $($(1)_out).odb: $(BUILD)/$(1).sum
 	@echo "$(1): $($(1)_in) to $$@"

@@ -378,6 +378,83 @@ foreach chain $chains {
     lappend sinks [$inst findITerm SE]
   }
 }
+
+# A net that buffers and an even number of inverters lead back to scan_en
+proc reaches_scan_enable {net scan_enable_net} {
+  set path {}
+  set inversions 0
+  for {set depth 0} {$depth < 16} {incr depth} {
+    lappend path [$net getName]
+    if {[$net getName] eq [$scan_enable_net getName]} {
+      return [expr {$inversions % 2 == 0}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match INV* $master] || [string match CKINV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master] && ![string match HB* $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Clock gates that synthesis inferred
+# Their test enable is tied low, so in shift their flops would get no clock. Each
+# goes to scan enable, and a tie cell left with no load goes away.
+set ties {}
+set gates 0
+foreach inst [[block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL" || $net eq $scan_enable_net} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [reaches_scan_enable $net $scan_enable_net]} {
+    continue
+  }
+  if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    set what [expr {$driver eq "NULL" ? "no driver" : "[[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"}]
+    error "scan: clock gate [$inst getName] has test enable on [$net getName] from $what, neither scan_en nor a tie cell"
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable_net
+  lappend sinks $test_enable
+  lappend ties [$driver getInst]
+  incr gates
+}
+set removed 0
+foreach tie [lsort -unique $ties] {
+  set loads 0
+  foreach iterm [$tie getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal]} {
+      set loads [expr {$loads + [llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    }
+  }
+  if {$loads == 0} {
+    foreach iterm [$tie getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal]} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $tie
+    incr removed
+  }
+}
+puts "SCAN $gates inferred clock gates moved to scan_en, $removed tie cells removed"
 set sinks [lsort -unique $sinks]
 
 proc snake_order {iterms band} {
@@ -398,7 +475,8 @@ proc add_buffer {name driver_net sinks} {
     set xs [expr {$xs + $x}]
     set ys [expr {$ys + $y}]
   }
-  set buffer [odb::dbInst_create [block] $::buffer_master $name]
+  # The instance and its output net need distinct names in a Verilog netlist.
+  set buffer [odb::dbInst_create [block] $::buffer_master ${name}_buffer]
   set net [odb::dbNet_create [block] $name]
   [$buffer findITerm A] connect $driver_net
   [$buffer findITerm Y] connect $net

@@ -1,0 +1,153 @@
+# Timing ECO on the routed design
+
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+source [file join $project_root flow corners.tcl]
+source [file join $project_root tools layout.tcl]
+
+# Read the routed design with its extracted wires
+# The SPEF comes from the routing stage. Extracting here would drop the router's patches
+# from a database that may be written unchanged.
+set ::clock_tree_built 1
+set routed [stage_env IN]
+load_stage_corners $routed
+set_layers
+set spef [file rootname $routed].spef
+if {![file exists $spef]} {
+  error "no extracted wires $spef beside $routed"
+}
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_clock_tree eco_before clk
+report_stage eco_before
+report_hold eco_before
+
+# Time the scan shift mode
+# The flow's own mode holds test_mode at 0. In scan shift the reset pins reach the
+# registers through the test-mode bypass, bounded at 909 ps, and only this mode times it.
+proc shift_mode_slack {} {
+  set ::SIGNOFF_MODE shift
+  load_constraints
+  set slack [sta::worst_slack -max]
+  unset ::SIGNOFF_MODE
+  unset_case_analysis [get_ports scan_en]
+  load_constraints
+  return $slack
+}
+set shift_before [shift_mode_slack]
+
+# Decide whether the routed design needs repair
+# The hold margin covers the difference between this timer's corners and sign-off's.
+set setup_margin 0
+set hold_margin 3
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "ECO routed design: WNS %.1f ps at SS, hold WNS %.1f ps at FF, shift mode WNS %.1f ps" \
+  $setup_before $hold_before $shift_before]
+set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "ECO $limit_violations slew and capacitance violations"
+set needs_repair [expr {$setup_before < $setup_margin || $hold_before < $hold_margin \
+  || $shift_before < $setup_margin || $limit_violations > 0}]
+if {!$needs_repair} {
+  puts "ECO no repair needed"
+  save_stage
+}
+
+if {$needs_repair} {
+
+  # Note every cell's master and place
+  set before [dict create]
+  foreach inst [[block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  # Repair on the extracted wires
+  global_route -start_incremental
+  if {$setup_before < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  repair_timing -hold -hold_margin $hold_margin
+
+  # Repair slews and loads
+  # Hold cells are weak (HB, 0.67x drive), and some drive wires that extraction reads longer
+  # than the estimates did.
+  repair_design
+
+  # Repair the scan shift mode
+  if {$shift_before < $setup_margin} {
+    set ::SIGNOFF_MODE shift
+    load_constraints
+    repair_timing -setup -setup_margin $setup_margin
+    unset ::SIGNOFF_MODE
+    unset_case_analysis [get_ports scan_en]
+    load_constraints
+  }
+
+  # Legalise the new and resized cells alone
+  # Cells that did not change are locked, so they keep their wires.
+  set changed [dict create]
+  set locked {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      dict set changed $name 1
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Drop the wires of every net at a changed or moved cell
+  set touched [dict create]
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    set moved [expr {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [$inst getLocation]}]
+    if {!$moved && ![dict exists $changed $name]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO [dict size $changed] cells changed, [dict size $touched] nets to route again"
+  global_route -end_incremental
+  global_connect
+
+  # Route the changed nets
+  set drc_report [file join [stage_dir] reports eco_drc.rpt]
+  detailed_route -output_drc $drc_report \
+    -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer \
+    -verbose 1
+  if {![file exists $drc_report]} {
+    error "the router wrote no violation report $drc_report"
+  }
+  set stream [open $drc_report r]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  puts "ECO detailed route: $drc_count DRC violations"
+  save_stage
+
+  # Time on extracted wires
+  set spef [file rootname [stage_env OUT]].spef
+  extract_wires [file join $platform_dir rcx_patterns.rules]
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  report_clock_tree eco clk
+  report_stage eco
+  report_hold eco
+  puts [format "ECO shift mode WNS %.1f ps" [shift_mode_slack]]
+}

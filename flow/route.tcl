@@ -1,0 +1,119 @@
+# Routing
+
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+source [file join $project_root flow corners.tcl]
+source [file join $project_root tools layout.tcl]
+
+# Read the clock tree at SS and FF
+set ::clock_tree_built 1
+load_stage_corners [stage_env IN]
+set_layers
+
+# Give the clock trunk a double spacing rule
+# Trunk nets reach no register or macro clock pin. On M5 to M7 they keep twice the spacing,
+# for less coupling. A double width was tried: the router kept none of it on M5 to M7,
+# where the kit's cuts and width tables allow no wider wire, and wrote 19,442 um as taper.
+create_ndr -name clock_trunk -spacing "$trunk_min_layer:$max_routing_layer *2"
+set trunk_nets 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set reaches_sink 0
+  foreach iterm [$net getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] eq "INPUT" && ([$mterm getSigType] eq "CLOCK" || [[[$iterm getInst] getMaster] isBlock])} {
+      if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set reaches_sink 1
+        break
+      }
+    }
+  }
+  if {!$reaches_sink} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "ROUTE $trunk_nets clock trunk nets on $trunk_min_layer to $max_routing_layer at double spacing"
+
+# Route globally
+# Placement reserved a quarter of each layer's tracks; routing keeps 10 % in hand.
+set route_layer_adjustment 0.10
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
+set congestion_report [file join [stage_dir] reports route_congestion.rpt]
+global_route -allow_congestion -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+report_clock_tree route_global clk
+report_stage route_global
+
+# Judge timing on placement estimates
+# Global-route estimates read the clock far late: 325 to 440 ps, and 320 to 545 ps on a
+# second placement, where the extracted trees gave 306 to 355 ps. Setup repair on them
+# resized 22,248 cells, 15,109 of them to another threshold, for a miss that extraction
+# does not show. Repair
+# waits for extracted wires, and the placement estimates, which the tree was built on,
+# judge whether to route.
+estimate_parasitics -placement
+report_stage route_placed
+
+# Count global route overflow
+# The congestion report lists each gcell edge whose usage exceeds its adjusted capacity.
+# An edge overflows when its usage also exceeds the tracks that it has before adjustment,
+# at least the adjusted capacity over 0.9, rounded up.
+set stream [open $congestion_report r]
+set overflow 0
+foreach {line capacity usage} [regexp -all -inline -line {capacity:([0-9]+) usage:([0-9]+)} [read $stream]] {
+  if {$usage > ceil($capacity / (1.0 - $route_layer_adjustment))} {
+    incr overflow
+  }
+}
+close $stream
+set worst_setup [sta::worst_slack -max]
+puts [format "ROUTE global route: %d overflowing gcell edges, WNS %.1f ps at SS on placement estimates" $overflow $worst_setup]
+
+# Stop before detailed routing on overflow or a far setup miss
+set setup_floor -60
+if {$overflow > 0 || $worst_setup < $setup_floor} {
+  error [format "global route not ready for detailed routing: %d overflowing edges, WNS %.1f ps (floor %d ps)" \
+    $overflow $worst_setup $setup_floor]
+}
+
+# Check antennas
+# The kit's technology LEF carries no antenna rules, so a count above zero means a new LEF.
+set antenna_report [file join [stage_dir] reports route_antenna.rpt]
+set antenna_violations [check_antennas -report_file $antenna_report]
+if {$antenna_violations > 0} {
+  repair_antennas -jumper_only
+  set antenna_violations [check_antennas -report_file $antenna_report]
+}
+puts "ROUTE antenna violations after global route: $antenna_violations"
+
+# Route in detail
+set drc_report [file join [stage_dir] reports route_drc.rpt]
+detailed_route -output_drc $drc_report \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer \
+  -verbose 1
+if {![file exists $drc_report]} {
+  error "the router wrote no violation report $drc_report"
+}
+set stream [open $drc_report r]
+set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
+close $stream
+puts "ROUTE detailed route: $drc_count DRC violations"
+set def [save_stage]
+
+# Time on extracted wires
+# The database is written first: extraction drops the router's patches.
+set spef [file rootname [stage_env OUT]].spef
+extract_wires [file join $platform_dir rcx_patterns.rules]
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_clock_tree route clk
+report_clock_tree route pclk
+report_stage route
+report_hold route
+
+draw_picture $def route placement
+draw_clock_picture $def route_clock
