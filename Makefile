@@ -11,7 +11,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all synth floorplan place cts route eco final bench model-test lint signoff-bench signoff-early test clean FORCE
+.PHONY: all synth floorplan place cts route eco final bench model-test unit-test lint signoff-sources signoff-early test clean FORCE
 
 all: final
 
@@ -136,29 +136,50 @@ model-test:
 lint:
 	$(call LINT_RUN,$(DESIGN),$(CELL_MODELS) $(wildcard tb/models/*.v),$(RTL_FILES))
 
+# Unit benches
+UNIT_BENCHES := tests/unit/lane/run.sh tests/unit/front/run.sh tests/unit/back/walk_adm_xbar/run.sh tests/unit/back/blw_rel/run.sh
+unit-test:
+	@failed=""; for bench in $(UNIT_BENCHES); do \
+	  echo "unit: $$bench"; bash $$bench || failed="$$failed $$bench"; done; \
+	[ -z "$$failed" ] || { echo "unit: failed:$$failed"; exit 1; }
+
 # Sign-off on the sources
-signoff-bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+# Four cores keep the mutant runs within the machine's memory beside other work.
+signoff-sources:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,goals -j 4 --out build/signoff/sources
 
 # Sign-off of the constraints before routing
-# It judges the synthesised netlist until CI places the block; give EARLY_INPUT a placed DEF then.
 EARLY_INPUT ?= $(BUILD)/1_synth.v
 signoff-early: $(EARLY_INPUT)
-	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT) --out build/signoff/early
+
+# Project checks on the final layout
+include flow/checks/checks.mk
 
 # Continuous integration
-# Every step runs, a failed one too, and the closing line counts them.
-TEST_STEPS := model-test bench signoff-bench synth signoff-early
+# Every step runs, a failed one too. tests/known_misses.txt names each step that fails
+# today, with its reason: such a step must still fail, and every other step must pass,
+# so a miss is never hidden and a mended one must leave the list.
+TEST_STEPS := model-test unit-test bench signoff-sources synth signoff-early final \
+  hold-buffers slvt-share outline clock-report scan-test layout-test
+KNOWN_MISSES := $(shell sed -n 's/^\([a-z-]*\) .*/\1/p' tests/known_misses.txt 2>/dev/null)
 test:
-	@passed=0; failed=0; missed=""; \
+	@passed=0; failed=0; missed=""; listed=""; mended=""; \
 	for step in $(TEST_STEPS); do \
 	  echo "test: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); missed="$$missed $$step"; echo "test: $$step FAILED"; fi; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    case " $(KNOWN_MISSES) " in *" $$step "*) mended="$$mended $$step"; echo "test: $$step passed but is listed as a miss";; \
+	      *) passed=$$((passed + 1));; esac; \
+	  else \
+	    case " $(KNOWN_MISSES) " in *" $$step "*) listed="$$listed $$step"; echo "test: $$step FAILED, a listed miss";; \
+	      *) failed=$$((failed + 1)); missed="$$missed $$step"; echo "test: $$step FAILED";; esac; \
+	  fi; \
 	done; \
+	[ -z "$$listed" ] || echo "test: listed misses:$$listed (see tests/known_misses.txt)"; \
+	[ -z "$$mended" ] || echo "test: passed but listed:$$mended; take them off tests/known_misses.txt"; \
 	[ -z "$$missed" ] || echo "test: missed:$$missed"; \
-	echo "test: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	echo "test: $$passed passed, $$failed failed, $$(echo $$listed | wc -w) listed misses"; \
+	[ $$failed -eq 0 ] && [ -z "$$mended" ]
 
 clean:
 	rm -rf $(BUILD)

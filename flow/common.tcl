@@ -111,6 +111,7 @@ proc report_stage {name} {
   set cell_area 0.0
   set macro_area 0.0
   set physical_area 0.0
+  set fill_area 0.0
   set cells 0
   set slvt 0
   foreach inst [[block] getInsts] {
@@ -118,7 +119,9 @@ proc report_stage {name} {
     set area [master_area $master]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      set fill_area [expr {$fill_area + $area}]
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
       set physical_area [expr {$physical_area + $area}]
     } else {
       set cell_area [expr {$cell_area + $area}]
@@ -128,6 +131,7 @@ proc report_stage {name} {
       }
     }
   }
+  # Fill cells only take the space left over, so they count in no utilisation
   set utilisation [expr {($cell_area + $macro_area + $physical_area) / $core_area}]
   set density [expr {($cell_area + $physical_area) / ($core_area - $macro_area)}]
   set report [file join [stage_dir] reports $name.rpt]
@@ -137,6 +141,7 @@ proc report_stage {name} {
   lappend lines [format "utilisation %.1f %% of a %.0f um2 core (cells %.0f um2, macros %.0f um2, taps %.0f um2)" \
     [expr {100 * $utilisation}] $core_area $cell_area $macro_area $physical_area]
   lappend lines [format "cell density outside macros %.1f %%" [expr {100 * $density}]]
+  lappend lines [format "fill %.0f um2" $fill_area]
   lappend lines [format "standard cells %d, SLVT %d (%.1f %%)" $cells $slvt [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
   if {[llength [all_clocks]] > 0} {
     lappend lines [format "WNS %.1f ps, TNS %.1f ps at SS" [sta::worst_slack -max] [sta::total_negative_slack -max]]

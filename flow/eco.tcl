@@ -37,7 +37,9 @@ set shift_before [shift_mode_slack]
 
 # Decide whether the routed design needs repair
 # The hold margin covers the difference between this timer's corners and sign-off's.
-set setup_margin 0
+# The setup margin covers routing the changed nets again: with none, a repair to 0 ps
+# ended at -4.8 ps after the ECO's own detailed route.
+set setup_margin 10
 set hold_margin 3
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]

@@ -40,7 +40,8 @@ add_pdn_stripe -grid macros -layer M5 -width [dict get $macro_strap_m5 width] \
   -offset [dict get $macro_strap_m5 offset]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $via_cut_pitch_m6_m7
+# The core grid already joins M6 to M7 over the macros. A second via array here put
+# 1,964 cut pairs 8 nm apart (V6 cut spacing, 3,928 router violations).
 
 pdngen
 

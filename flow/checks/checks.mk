@@ -1,0 +1,58 @@
+# Project checks on the final layout
+
+.PHONY: checks hold-buffers slvt-share outline clock-report scan-test layout-test eqcheck-synth eqcheck-final
+CHECKS := $(BUILD)/checks
+FINAL_SPEF ?= $(BUILD)/6_final.spef
+CHECK_READERS := flow/checks/read_layout.tcl flow/common.tcl flow/config.tcl
+
+# Inventories of the final and floorplan layouts
+$(CHECKS)/inventory.txt: $(BUILD)/6_final.odb flow/checks/inventory.tcl $(CHECK_READERS)
+	@mkdir -p $(@D)
+	LAYOUT=$< REPORT=$@ THREADS=$(THREADS) $(call PNR_RUN,flow/checks/inventory.tcl,$(CHECKS)/inventory.log)
+
+$(CHECKS)/floorplan_inventory.txt: $(BUILD)/2_floorplan.odb flow/checks/inventory.tcl $(CHECK_READERS)
+	@mkdir -p $(@D)
+	LAYOUT=$< REPORT=$@ THREADS=$(THREADS) $(call PNR_RUN,flow/checks/inventory.tcl,$(CHECKS)/floorplan_inventory.log)
+
+# Hold buffers under 7 % of cell area, SLVT at most 25 % of cells
+hold-buffers: $(CHECKS)/inventory.txt
+	$(PYTHON) flow/checks/hold_buffers.py $<
+
+slvt-share: $(CHECKS)/inventory.txt
+	$(PYTHON) flow/checks/slvt_share.py $<
+
+# Outline: 63 % at the floorplan, 2.2:1
+outline: $(CHECKS)/inventory.txt $(CHECKS)/floorplan_inventory.txt
+	$(PYTHON) flow/checks/outline.py --starting $(CHECKS)/floorplan_inventory.txt
+	$(PYTHON) flow/checks/outline.py $(CHECKS)/inventory.txt
+
+# Clock report: one session a corner, on the final stage's parasitics
+$(CHECKS)/clock_%.txt: $(BUILD)/6_final.odb $(FINAL_SPEF) flow/checks/clock_report.tcl $(CHECK_READERS) $(SDC)
+	@mkdir -p $(@D)
+	LAYOUT=$< CORNER=$* REPORT=$@ SPEF=$(FINAL_SPEF) THREADS=$(THREADS) $(call PNR_RUN,flow/checks/clock_report.tcl,$(CHECKS)/clock_$*.log)
+
+clock-report: $(CHECKS)/clock_SS.txt $(CHECKS)/clock_FF.txt $(CHECKS)/clock_TT.txt
+	$(PYTHON) flow/checks/clock_judge.py $^ --output $(CHECKS)/clock_report.rst
+
+# Scan flush of every chain, and the judges' own tests on bad inputs
+scan-test: $(BUILD)/6_final.def
+	THREADS=4 SCAN_BUILD=$(CHECKS)/scan bash tests/scan/run.sh $< $(BUILD)/reports/scan_chains.txt
+
+layout-test: $(BUILD)/6_final.def
+	THREADS=4 LAYOUT_TEST_BUILD=$(CHECKS)/layout_test bash tests/layout/run.sh $< $(FINAL_SPEF)
+
+# Equivalence with the RTL
+eqcheck-synth: $(BUILD)/1_synth.v
+	bash tools/eqcheck/run.sh $< $(BUILD)/1_synth.f synth
+
+$(CHECKS)/6_final.v: $(BUILD)/6_final.odb flow/checks/write_netlist.tcl
+	@mkdir -p $(@D)
+	LAYOUT=$< NETLIST=$@ THREADS=$(THREADS) $(call PNR_RUN,flow/checks/write_netlist.tcl,$(CHECKS)/write_netlist.log)
+
+eqcheck-final: $(CHECKS)/6_final.v
+	bash tools/eqcheck/run.sh $< $(BUILD)/1_synth.f final
+
+checks:
+	@failed=""; for check in hold-buffers slvt-share outline clock-report scan-test layout-test; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	[ -z "$$failed" ] || { echo "checks: missed:$$failed"; exit 1; }
