@@ -3,25 +3,24 @@ Floorplan
 =========
 
 Archerfish-BIN is placed as one flat block in which data flows from west to east. Primitives
-enter on the west edge, pass the input FIFO and the replicator, and are set up in two lane
-stripes. The bin-list writers and their 36 list and record macros fill the east part of the
-core in full-height columns, and the output buffer sends beats out on the east edge. The APB
-block sits in the north-west corner next to its pins.
+enter on the west edge, pass the input FIFO and the replicator, and are set up in the lane
+in the west part of the core. The bin-list writers and their 36 list and record macros fill
+the east part of the core in full-height columns, and the output buffer sends beats out on
+the east edge. The APB block sits in the north-west corner next to its pins.
 
 The layout is built by two stage scripts, ``flow/floorplan.tcl`` and ``flow/place.tcl``. Each
 reads the database named in ``IN`` and writes ``OUT`` with a DEF beside it. The floorplan
 stage sources ``flow/macros.tcl``, ``flow/scan_swap.tcl``, ``flow/pins.tcl`` and
-``flow/pdn.tcl``; the placement stage sources ``flow/scan_stitch.tcl``. Their settings are in
+``flow/pdn.tcl``. The placement stage sources ``flow/scan_stitch.tcl``. Their settings are in
 ``flow/config.tcl``. Each stage writes a short report and its pictures into ``reports/`` and
-``pictures/`` beside its database. Each picture takes a session of OpenROAD's viewer; set
+``pictures/`` beside its database. Each picture takes a session of OpenROAD's viewer. Set
 ``PICTURES=0`` to leave them out.
 
-All figures in this document come from one pair of runs, called the reference run below. It
-took the netlist that the current RTL gave on 24 December 2026 (159,250 cells, 25,121
-flops, all 40 macros, worst estimated slack -298 ps at synthesis) through both stages, and
-its databases, reports and pictures are in ``build/fp/final``.
-That netlist is larger than the planned 85,000 cells, so the outline will change as the RTL
-changes.
+All figures in this document come from run r05 (RTL of commit 3d739fd, flow of commit
+37da201), except those under the heading for the trials on the two-lane netlist. Run r05
+took the one-lane netlist of that RTL through both stages. The netlist has 105,969 cells,
+17,349 flops and 39 macros, with a worst slack of -384.0 ps at synthesis (ideal clocks,
+wires by fan-out). Its databases, reports and pictures are in ``build/afbin``.
 
 Outline
 =======
@@ -41,44 +40,48 @@ frozen. You get the figures as follows.
    to whole rows of 0.27 um.
 
 While the netlist is partial and its cell area lies below the plan's first estimate of
-13,000 um2, that estimate sizes the die instead.
+13,000 um2, that estimate sizes the die instead. In run r05 the netlist's own area of
+15,899 um2 sized it.
 
-.. list-table:: Outline of the reference run
+.. list-table:: Outline of run r05
    :header-rows: 1
    :widths: 50 25 25
 
    * - Quantity
      - Value
      - Unit
+   * - Cells in the netlist
+     - 105,969
+     -
    * - Flops
-     - 25,121
+     - 17,349
      -
    * - Cell area in the netlist
-     - 21,852
+     - 14,634
      - um2
    * - Cell area after the scan swap
-     - 23,684
+     - 15,899
      - um2
-   * - Macro area (40 macros)
-     - 24,928
+   * - Macro area (39 macros)
+     - 24,694
      - um2
    * - Tap and end-cap area, estimated (placed)
-     - 376 (364)
+     - 317 (333)
      - um2
    * - Core area
-     - 77,769
+     - 64,944
      - um2
    * - Utilisation at the floorplan
      - 63.0
      - %
    * - Die
-     - 420.552 x 191.160
+     - 384.912 x 174.960
      - um
    * - Core
-     - 416.232 x 186.840
+     - 380.592 x 170.640
      - um
    * - Rows
-     - 692
+     - 632
      -
 
 Macro placement
@@ -90,7 +93,7 @@ never north or south. The script finds macros by master name and groups them by 
 ``g_lane[i]`` and ``g_vp[v]`` index in their instance path, so it places any netlist that
 keeps those names. It never names a full instance path.
 
-.. list-table:: Macro groups
+.. list-table:: Macro groups of run r05
    :header-rows: 1
    :widths: 16 20 24 12 28
 
@@ -102,15 +105,15 @@ keeps those names. It never names a full instance path.
    * - Input FIFO (2)
      - ``fakeram7_64x256``
      - Flush with the west core edge, one above the other around mid-height
+       (y 40.656 um and 87.480 um)
      - MY below, R180 above
      - Beside the ``geo_*`` pins. Both pin edges face east to the input flops and the
        replicator. Wires from the pins cross the macros on M5 and M6.
-   * - Plane tables (1 per lane)
+   * - Plane table (1)
      - ``fakeregfile_64x64``
-     - Lane 0 in the south-west corner, lane 1 in the north-west corner
+     - Lane 0 in the south-west corner at (2.160, 2.160) um
      - MY
-     - At the west end of each lane's stripe, pins facing the lane. The write port is on
-       ``pclk`` and has 10 ns, so the long way from the APB block to lane 0 costs nothing.
+     - At the west end of the lane, pins facing the lane's logic.
    * - Viewports 0 to 5
      - ``fakeram_256x64`` (2), ``fakeregfile_128x64`` (2)
      - One column per viewport, two pools below two head/tail tables, in pairs 1 to 3
@@ -123,127 +126,115 @@ keeps those names. It never names a full instance path.
      - The record store sits nearest the output buffer and the ``rast_*`` pins. Each
        channel holds one writer and one record bank.
 
-Columns start at the south core edge and their macros abut from bottom to top. Pairs abut
-back to back, and the east-most column leaves a strip of 12.96 um for the output buffer at
-the east core edge. The macros of each column keep their pin edges flush on the channel
-side, so the narrower tables leave a pocket at the back of the column. These pockets open
-to the strip of rows above the columns.
+Columns start at the south core edge and their macros abut from bottom to top. Pairs stand
+back to back, 0.02 um apart. The macros of each column keep their pin edges flush on the
+channel side, so the narrower tables leave a pocket at the back of the column. These pockets
+open to the strip of rows above the columns.
 
-.. list-table:: Columns of the reference run (x in um from the die origin)
+.. list-table:: Columns of run r05 (x in um from the die origin)
    :header-rows: 1
-   :widths: 10 30 30 15 15
+   :widths: 8 28 28 12 12 12
 
    * - Pair
      - West column (MY)
      - East column (R0)
      - West x
+     - East x
      - Height
    * - 1
      - Viewport 0
      - Viewport 1
-     - 162.432
+     - 126.792
+     - 158.652
      - 151.2
    * - 2
      - Viewport 2
      - Viewport 3
-     - 211.032
+     - 175.392
+     - 207.252
      - 151.2
    * - 3
      - Viewport 4
      - Viewport 5
-     - 259.632
+     - 223.992
+     - 255.852
      - 151.2
    * - 4
      - Record bank 0 high, viewport 6 pool 0 and even table
      - Record bank 0 low, viewport 6 pool 1 and odd table
-     - 308.232
+     - 272.592
+     - 304.452
      - 159.6
    * - 5
      - Record bank 1 high, viewport 7 pool 0 and even table
      - Record bank 1 low, viewport 7 pool 1 and odd table
-     - 356.832
+     - 321.192
+     - 353.052
      - 159.6
 
-The east region starts at x = 162.43 um and takes 61.5 % of the core width. The tallest
-column (159.6 um) leaves 27.24 um of the 186.84 um core for the strip of rows above the
-columns. The script stops with an error when a column is taller than the core.
+Each column is 16.72 um wide, the width of a pool. The east region starts at x = 126.79 um
+and takes 67.3 % of the core width. The east-most column ends at x = 369.772 um and leaves a
+strip of 12.98 um for the output buffer at the east core edge. The tallest column
+(159.6 um) leaves 11.04 um of the 170.64 um core for the strip of rows above the columns.
+The script stops with an error when a column is taller than the core.
 
 The plan's first packing mixed columns of tables only with columns of pools. No such packing
 puts each viewport's two pools and two tables on one channel, because every channel then
 holds an odd number of pools or more tables than pools. A column per viewport does, at the
-cost of ten columns of 16.72 um (167.2 um of macro width against the plan's 150.5 um).
+cost of ten columns of 16.72 um (167.2 um of macro width).
 
 Channels and keep-outs
 ----------------------
 
-Each channel is 15.12 um wide between pin edges. Rows are cut 1.08 um (four rows, 20 sites)
-around every macro, which leaves rows of 12.96 um in a channel and keeps cells clear of the
-pin edges. M1 to M4 are blocked over every macro by the macros' own LEF obstructions; the
-script checks that each master's obstructions cover its whole area on each of these layers
-and stops otherwise. M5 to M7 route over the macros.
-
-Channels of 12.96 um and 19.44 um were tried on the same netlist and placed worse.
-
-.. list-table:: Channel width trials (density 0.60, no threshold recovery)
-   :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - Channel
-     - WNS
-     - TNS
-     - Global-route edges over adjusted capacity
-   * - 12.96 um
-     - -311.7 ps
-     - -276.8 ns
-     - 1,110
-   * - 15.12 um
-     - -276.9 ps
-     - -230.4 ns
-     - 899
-   * - 19.44 um
-     - -304.5 ps
-     - -307.4 ns
-     - 1,238
+The channel setting is 15.12 um. The east column of each pair stands on the site grid, so
+the channel in run r05 is 15.14 um between pin edges. Rows are cut 1.08 um around every
+macro and rounded outward to whole sites. This leaves rows of 12.96 um in each channel
+(x 144.612 to 157.572 um in pair 1) and keeps cells clear of the pin edges. The cut turns
+the 632 rows into 4,981. M1 to M4 are blocked over every macro by the macros' own LEF
+obstructions. The script checks that each master's obstructions cover its whole area on
+each of these layers and stops otherwise. M5 to M7 route over the macros.
 
 Pins
 ====
 
-.. list-table:: Pin sides
+.. list-table:: Pin sides in run r05
    :header-rows: 1
-   :widths: 30 15 35 20
+   :widths: 28 10 47 15
 
    * - Ports
      - Edge
-     - Span in the reference run
+     - Span
      - Layer
-   * - ``geo_valid``, ``geo_ready``, ``geo_data[415:0]``
+   * - ``geo_valid``, ``geo_ready``, ``geo_data[415:0]`` (418 pins)
      - West
-     - The middle 55 % of the height (y 43.0 to 148.2 um)
+     - y 39.42 to 135.52 um, within the middle 55 % of the height (y 39.37 to 135.59 um)
      - M4
-   * - ``rast_valid``, ``rast_ready``, ``rast_data[271:0]``
+   * - ``rast_valid``, ``rast_ready``, ``rast_data[271:0]`` (274 pins)
      - East
-     - The middle 55 % of the height (y 43.0 to 148.2 um)
+     - y 39.42 to 80.70 um, within the middle 55 % of the height (y 39.37 to 135.59 um)
      - M4
-   * - ``pclk``, ``presetn``, ``apb_*``
+   * - ``pclk``, ``presetn``, ``apb_*`` (83 pins)
      - North
-     - The west 30 % of the width (x 2.2 to 126.2 um)
+     - x 2.17 to 50.84 um, within the west 30 % of the width (x 2.16 to 115.47 um)
      - M5
    * - ``clk``
      - South
-     - Fixed at x = 12.52 um, just east of lane 0's plane table
+     - x 12.54 um, just east of the plane table (east edge at x 10.52 um)
      - M5
    * - ``rst_n``, ``scan_en``, ``test_mode``
      - South
-     - West of the first scan pair (x 2.2 to 20.5 um)
+     - x 20.32 to 20.51 um, within x 2.16 to 20.52 um, west of the first scan pair
      - M5
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - South
-     - Sixteen pairs spread evenly from x = 22 um to the east end, 2 um apart in a pair
+     - Sixteen pairs from x 30.73 to 368.56 um, 22.37 to 22.42 um from pair to pair,
+       1.97 to 2.02 um apart within a pair
      - M5
 
 M4 is the kit's lowest horizontal layer above the rails and M5 its lowest vertical one,
 which are also the platform's pin layers. Pins keep two tracks apart. Within each span the
-pin placer orders the pins by the cells they reach.
+pin placer orders the pins by the cells they reach. This puts the 274 ``rast_*`` pins in the
+lower 41.28 um of their span.
 
 Power grid and taps
 ===================
@@ -281,49 +272,83 @@ further than one strap pitch sideways.
      - 2.16 um
      - Macro grid on every macro, joining its M4 supply bars to the M6 straps
 
-The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, in the core grid and the
-macro grid alike, since the stock via arrays stand too close for the rule deck's V6
-spacing. ``check_power_grid`` found every shape of VDD and VSS connected in the reference
-run. The generator left out 200 vias between M5 and M6 where an M6 strap straddles the
-boundary of two abutting macros, so that strap half meets each macro's M5 strap.
+The core grid joins M6 to M7 across the whole core, over the macros too. Its vias use a
+cut pitch of 0.34 by 0.08 um, since the stock via arrays stand too close for the rule
+deck's V6 spacing. The macro grid adds no vias between M6 and M7 of its own.
+
+``check_power_grid`` found every shape of VDD and VSS connected in run r05. The generator
+left out 201 vias, all on VDD.
+
+- 79 vias between M5 and M6 at y = 86.23 um, where an M6 strap straddles the boundary at
+  y = 86.16 um between two abutting macros of a column. The strap half meets each macro's
+  M5 strap.
+- 122 vias between M4 and M5 at x = 35.29 um, along the east edge of the two input FIFO
+  macros (y 41.04 to 133.80 um).
 
 ``TAPCELL_ASAP7_75t_R`` serves as tap and end cap, with taps 25 um apart as the platform
-sets. The reference run placed 2,387 taps and 10,082 end caps (364 um2). The sign-off
-tool's early run on the placed reference DEF passed all five of its checks, the tap rule
-among them.
+sets. Run r05 placed 1,460 taps and 9,962 end caps (333 um2).
 
 Scan
 ====
 
-The floorplan stage swaps every flop for its scan twin by an odb script: ``DFFHQNx1`` to
+The floorplan stage swaps every flop for its scan twin by an odb script. ``DFFHQNx1`` to
 ``DFFHQNx3`` become ``SDFHx1`` to ``SDFHx3`` under the same name and with the same data,
 clock and output nets. ``SDFH`` has only ``QN``, as the flop it replaces, so each scan stage
-inverts. A flop with a true output (``DFFHQx4``) would take ``SDFHx4`` with an inverter at D;
-synthesis bars it, and the reference netlist had none. A flop with no twin stops the stage.
-The scan enable pins join ``scan_en`` at once.
+inverts. A flop with a true output (``DFFHQx4``) would take ``SDFHx4`` with an inverter at D.
+Synthesis bars it. Run r05 swapped 17,349 flops, none of them with an inverter at D. A flop
+with no twin stops the stage. The scan enable pins join ``scan_en`` at once.
 
 The placement stage stitches the chains after global placement.
 
 1. Each flop's domain is the clock port that its clock pin traces back to through buffers and
-   clock gates. The reference design has two, ``clk`` (24,717 flops) and ``pclk`` (404).
+   clock gates. Run r05 has two, ``clk`` (16,945 flops) and ``pclk`` (404).
 2. The 16 port pairs are shared by flop count, at least one chain per domain, so ``clk``
-   has 15 chains of 1,647 or 1,648 flops and ``pclk`` one of 404. No chain crosses domains.
+   has 15 chains of 1,129 or 1,130 flops and ``pclk`` one of 404. No chain crosses domains.
 3. Each domain is cut into slices of equal count from west to east. A chain runs up the
-   west half of its slice and back down the east half, in bands of 2.16 um, so it starts and
-   ends near the south edge, where the chains take the port pairs in order from west to east.
+   west half of its slice and back down the east half, in bands of 2.16 um, and the chains
+   take the port pairs in order from west to east. The 15 ``clk`` chains start and end 2 to
+   5 um from the south edge. The ``pclk`` chain on ``scan_in[0]`` starts at (22, 137) um and
+   ends at (36, 146) um, in the north-west corner. The 16 chains take 35,872 um of scan wire
+   by Manhattan distance.
 4. A synchroniser's first stage never ends a chain. The script finds first stages by
    their names (``*sync_stage1*``) and by data that comes straight from ``rst_n``,
-   ``presetn`` or a flop of the other domain; the reference design has ten.
+   ``presetn`` or a flop of the other domain. Run r05 has ten.
 5. The tie cells that held ``scan_out`` low are removed, and each output port joins the last
    flop's ``QN`` net.
 6. Every chain is traced from ``scan_in`` to ``scan_out`` through any buffers, and the stage
    stops if a chain forks, changes domain, ends on a first stage or differs in length from
-   what was stitched.
+   what was stitched. All 16 chains of run r05 traced to their stitched length.
 
-``scan_en`` reaches all 25,122 enable pins through a tree of ``BUFx4``: 1,047 leaves of up to
-24 pins, 88 branches of up to 12 leaves, 8 buffers above those and one root. Each level
-groups its pins in the order of a snake over the core, so a group is compact, and places
-its buffer at the group's centre. Timing repair then resizes and rebuffers the tree.
+Synthesis ties the test enable of its inferred clock gates low, so in shift their flops
+would get no clock. The stage moves each such test enable to ``scan_en``. Run r05 moved
+887 inferred clock gates. Their tie cells all kept other loads, so none was removed.
+
+``scan_en`` then reaches 18,239 pins, the enables of the 17,349 flops and of the 887
+inferred clock gates among them, through a tree of ``BUFx4``.
+
+.. list-table:: Scan enable tree of run r05
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Level
+     - Buffers
+     - Pins driven
+   * - 0 (leaves)
+     - 760
+     - 18,239
+   * - 1
+     - 64
+     - 760
+   * - 2
+     - 6
+     - 64
+   * - 3 (root)
+     - 1
+     - 6
+
+A leaf drives up to 24 pins and a branch up to 12 buffers. Each level groups its pins in
+the order of a snake over the core, so a group is compact, and places its buffer at the
+group's centre. Timing repair then resizes and rebuffers the tree.
 
 Placement
 =========
@@ -331,21 +356,123 @@ Placement
 The placement stage runs global placement (timing-driven and routability-driven, target
 density 0.50), stitching, ``repair_design``, legalisation, ``repair_timing -setup`` at the
 909 ps clock of the flow's constraints, detailed placement, a threshold recovery step,
-``improve_placement``, and a global route for the congestion figures.
+``improve_placement``, and a global route for the congestion figures. In run r05
+``repair_timing`` also inserted 7 hold buffers.
 
-Synthesis and repair leave about 29 % of the cells at SLVT, over the cap of 25 %. The
-recovery step takes the SLVT cells in order of falling slack at their output and swaps
+The recovery step takes the SLVT cells in order of falling slack at their output and swaps
 each for its LVT twin, until SLVT is 20 % of the cells. A swap that leaves the cell's
 output under 20 ps of slack is undone, so no path through a swapped cell drops under that
-margin. In the reference run it handed 16,793 cells to LVT and kept 355. The 5 points left
-below the cap are for the clock tree and hold repair, which add cells of every threshold. Timing uses the platform's RC values with the clock
-wires set to M5 (``set_wire_rc -clock -layer M5``), because the clock trunk will run on the
-upper layers. Eight threads are used.
+margin. The 5 points left below the cap of 25 % are for the clock tree and hold repair,
+which add cells of every threshold. In run r05 SLVT was 23.9 % of the cells at the
+floorplan and 12.2 % after global placement. The recovery step found 14,681 SLVT cells of
+114,285, below the target, and handed none to LVT.
 
-Target densities from 0.45 to 0.60 were tried on the same floorplan, before the recovery
-step was added.
+Timing uses the platform's RC values with the clock wires set to M5
+(``set_wire_rc -clock -layer M5``), because the clock trunk will run on the upper layers.
+Clocks are ideal at this stage. Eight threads are used.
 
-.. list-table:: Density trials (channel 15.12 um, no threshold recovery)
+.. list-table:: Stage reports of run r05 (slow corner)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Step
+     - Utilisation
+     - Standard cells
+     - SLVT share
+     - WNS / TNS
+   * - Floorplan
+     - 63.0 %
+     - 105,930
+     - 23.9 %
+     - not meaningful
+   * - Global placement
+     - 64.0 %
+     - 114,890
+     - 12.2 %
+     - -185.2 ps / -4,734.8 ps
+   * - Scan, ``repair_design``
+     - 64.2 %
+     - 117,153
+     - 12.0 %
+     - -110.9 ps / -5,963.0 ps
+   * - ``repair_timing``, recovery, global-route wires
+     - 64.1 %
+     - 115,644
+     - 12.7 %
+     - -230.9 ps / -7,267.0 ps
+
+The floorplan has no wires, and ``scan_en`` drives every enable pin without buffers until
+stitching, so its slack (-71,850.9 ps on the ``SE`` pins) is not a figure of the design.
+Standard-cell area after placement is 16,582 um2, and the cell density outside the macros
+is 42.0 %.
+
+``repair_timing`` ended with a worst slack of +16.1 ps and no failing endpoint on placement
+estimates. The stage report, on global-route estimates after ``improve_placement``, shows
+-230.9 ps.
+
+.. list-table:: Worst endpoints of run r05 after placement
+   :header-rows: 1
+   :widths: 45 40 15
+
+   * - Endpoint
+     - Start
+     - Slack
+   * - ``g_lane[0].u_lane.u_second_product.minus_high_q[26]``
+     - ``g_lane[0].u_lane.u_y.fixed[18]``
+     - -230.9 ps
+   * - ``g_lane[0].u_lane.u_second_product.minus_high_q[22]``
+     - ``g_lane[0].u_lane.u_y.fixed[18]``
+     - -219.2 ps
+   * - ``g_lane[0].u_lane.u_second_product.minus_high_q[27]``
+     - ``g_lane[0].u_lane.u_y.fixed[18]``
+     - -218.2 ps
+
+All three paths in lane 0 share their start flop and the next 16 cells. Among these a
+``BUFx5`` drives 44 loads. Two ``FAx1`` cells then drive 13.6 fF and 18.3 fF from their ``CON``
+outputs, with slews of 293.8 ps and 460.5 ps, and take 344.5 ps between them.
+
+The stage's global route found 1,356 gcell edges over the adjusted capacity (0.25 taken off
+every layer), 1,358 tracks in all, and every one with free tracks left. The congestion map
+of the figure below comes from a separate global route of the placed DEF in OpenROAD's
+viewer, with no adjustment and five extra rounds. That route left 473 tracks of overflow
+(242 on M6, 214 on M4, 14 on M2, 2 on M5, one on M7). Its congestion report places 448 of
+the 471 tracks it locates over the macros and 23 in the channels and pockets. M2 carries
+35.87 % of its capacity and M3 46.47 %.
+
+Trials on the two-lane netlist
+==============================
+
+The trials below ran on the two-lane trial netlist of 24 December 2026 (159,250 cells,
+40 macros), before the block went to one lane. They are the record behind the chosen
+channel of 15.12 um and target density of 0.50. Run r05 did not repeat them.
+
+Channels of 12.96 um and 19.44 um placed worse than 15.12 um.
+
+.. list-table:: Channel width trials on the two-lane netlist (density 0.60, no threshold recovery)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Channel
+     - WNS
+     - TNS
+     - Global-route edges over adjusted capacity
+   * - 12.96 um
+     - -311.7 ps
+     - -276.8 ns
+     - 1,110
+   * - 15.12 um
+     - -276.9 ps
+     - -230.4 ns
+     - 899
+   * - 19.44 um
+     - -304.5 ps
+     - -307.4 ns
+     - 1,238
+
+Target densities from 0.45 to 0.60 were tried on the 15.12 um floorplan, before the
+recovery step was added.
+
+.. list-table:: Density trials on the two-lane netlist (channel 15.12 um, no threshold recovery)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -370,103 +497,43 @@ step was added.
      - -230.4 ns
      - 899
 
-.. list-table:: Stage reports of the reference run (slow corner)
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - Step
-     - Utilisation
-     - Standard cells
-     - SLVT share
-     - WNS / TNS
-   * - Floorplan
-     - 63.0 %
-     - 159,210
-     - 29.0 %
-     - not meaningful
-   * - Global placement
-     - 64.3 %
-     - 171,697
-     - 31.3 %
-     - -104.8 ps / -326.9 ns
-   * - Scan, ``repair_design``
-     - 64.7 %
-     - 177,878
-     - 30.2 %
-     - -765.4 ps / -9,899.5 ns
-   * - ``repair_timing``, recovery, global-route wires
-     - 64.5 %
-     - 176,472
-     - 19.4 %
-     - -101.9 ps / -12.8 ns
-
-The floorplan has no wires, and ``scan_en`` drives every enable pin without buffers until
-stitching, so its slack is not a figure of the design. After ``repair_design`` the new scan
-enable tree dominates until ``repair_timing`` mends it.
-
-.. list-table:: Worst endpoints of the reference run after placement
-   :header-rows: 1
-   :widths: 45 40 15
-
-   * - Endpoint
-     - Start
-     - Slack
-   * - ``u_rel.u_word_queue.head[12]``
-     - ``g_vp[5].u_blw.rel_table_odd``
-     - -101.9 ps
-   * - ``g_lane[0].u_lane.u_edge_product.sum[26]``
-     - ``g_lane[0].u_lane.index_at[29]``
-     - -96.6 ps
-   * - ``g_lane[0].u_lane.u_edge_product.carry[28]``
-     - lane 0
-     - -84.9 ps
-
-The first path gathers table data from viewport 5's column into the release queue, across
-about 100 um of the east region, and loses 315 ps in two ``AO221`` gates with slews of
-220 to 244 ps. The other two lie inside lane 0's edge product. Standard-cell area after
-placement is 24,891 um2.
-
-The router's global route found 379 gcell edges over the adjusted capacity (0.25 taken off
-every layer), 380 tracks in all, and every one with free tracks left. The congestion
-map of the figure below comes from a separate global route of the placed DEF in OpenROAD's
-viewer, limited to five rounds. That route left 131 tracks of overflow (55 on M4, 74 on
-M6, one each on M2 and M7), in the channels and in the strip above the columns. M2 carries
-38.7 % of its capacity and M3 44.8 %.
+Starting every SLVT cell at LVT before placement, in place of the recovery step, gave
+15.2 % SLVT but -337 ps and -467 ns on the same netlist.
 
 Figures
 =======
 
 Each stage writes its figures into ``pictures/`` beside its database
-(``build/afbin/pictures/`` in the make flow). The reference run wrote those below into
-``build/fp/final/pictures/``; the build folder is not part of the repository, so a run of
-the stages makes them anew.
+(``build/afbin/pictures/`` in the make flow). The build folder is not part of the
+repository. The figures below are run r05's pictures, scaled to 1,200 pixels wide with
+64 colours, in ``runs/r05_final/``.
 
-.. figure:: ../build/fp/final/pictures/floorplan.png
+.. figure:: ../runs/r05_final/floorplan.png
 
-   Floorplan of the reference run: macros, rows cut around them, and pins.
+   Floorplan of run r05: macros, rows cut around them, and pins.
 
-.. figure:: ../build/fp/final/pictures/floorplan_grid.png
+.. figure:: ../runs/r05_final/floorplan_grid.png
 
-   Power grid of the reference run.
+   Power grid of run r05.
 
-.. figure:: ../build/fp/final/pictures/place.png
+.. figure:: ../runs/r05_final/place.png
 
-   Placement of the reference run.
+   Placement of run r05.
 
-.. figure:: ../build/fp/final/pictures/place_congestion.png
+.. figure:: ../runs/r05_final/place_congestion.png
 
-   Global-route usage of the reference run.
+   Global-route usage of run r05.
 
 Open points
 ===========
 
-- The current RTL gives 159,250 cells against the planned 85,000, and the sign-off tool
-  fits about 110,000 on this machine. The outline grows with it.
-- Release gathers head/tail words from all eight viewports' columns, and that gather misses
-  by 102 ps after placement. Lane 0's edge product misses by 97 ps inside the lane.
-- Starting every SLVT cell at LVT before placement, in place of the recovery step, gave
-  15.2 % SLVT but -337 ps and -467 ns.
-- The flow's constraints give ``scan_en`` the core ports' 410 ps input delay, so repair
-  spends buffers and SLVT cells on a net that both sign-off modes hold constant.
-- The lanes are not held to stripes. The placer puts both lanes' logic in the west region
-  between the FIFO and the first column without a fence.
+- The RTL gives 105,969 cells against the planned 85,000. The outline grows with it.
+- Lane 0's second product misses by 230.9 ps after placement, and TNS is -7,267.0 ps.
+  Two ``FAx1`` carry outputs take 344.5 ps of the worst path.
+- The power grid lacks 201 vias on VDD, 79 between M5 and M6 at macro boundaries and 122
+  between M4 and M5 on the input FIFO macros, although every shape is connected.
+- The placement stage's global route has 1,356 gcell edges over the adjusted capacity. The
+  viewer's route leaves 473 tracks of overflow, 448 of the 471 located tracks over the
+  macros.
+- 323 output ports have no buffer and no slew limit. The slowest, ``scan_out[7]``, has a
+  slew of 311.7 ps.
