@@ -165,3 +165,9 @@ reason = "NUM_LANES is 1, so the lane index is always 0 and the other arm is nev
 module = "afbin_rel"
 text = ["else if (~start)"]
 reason = "admission pulses release_start for one cycle, and only after release_done of the batch before, when the release is idle and armed, so start never stays high without starting a release"
+
+# APB address bits below the word
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word at a word address, so the byte offset within the word selects nothing"
