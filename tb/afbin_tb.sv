@@ -288,8 +288,15 @@ module afbin_tb;
   int received = 0;
   longint beats_total = 0;
 
+  // Gate-level runs start from random flop states, so the output is judged only once the
+  // first core reset has been released; the reset monitor checks rast_valid low before that.
+  bit first_reset_done = 1'b0;
   always @(posedge clk) begin
-    if (rast_valid === 1'b1 && rast_ready === 1'b1) begin
+    if (rst_n === 1'b1) first_reset_done <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rast_valid === 1'b1 && rast_ready === 1'b1 && first_reset_done) begin
       beats_total++;
       mark_progress();
       if (capture) begin

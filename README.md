@@ -8,8 +8,9 @@ clock (`pclk`).
 
 ![Final layout, run r05](doc/layout.png)
 
-This tree is **not signed off**. The frozen RTL is routed to GDS (run r05) and has had one
-whole `signoff run`; its verdict is FAIL, with the failing items below and in
+This tree is **not signed off**. The frozen RTL is routed to GDS (run r05), and one whole
+`signoff run` was started on it. runs/r05_final/signoff.txt holds the verdict lines of the
+checks that had finished when it was committed; the failing items are below and in
 signoff/pending.
 
 ## Targets and results
@@ -92,8 +93,8 @@ Closed:
   goals (commit 91605d3).
 - Latency 30 cycles and 333 pairs per lane per 1,000 cycles, both within the locked goals.
 - Layout to GDS in run r05: sign-off's slack (36 of 36 items, both modes, every corner),
-  electrical, placement, antenna, grid, power, parasitics, corners and equiv checks pass
-  in the whole run.
+  electrical, placement, antenna, grid, power, IR drop, macros, parasitics, corners and
+  equiv checks pass in the whole run.
 - The project's own checks on r05 pass: hold-buffer share 2.04%, SLVT share 16.6%,
   outline 2.2000:1 at 63.02%, clock report (runs/r05_final/clock_report.rst), scan flush of
   all 16 chains (17,349 flops); each is seen to fail on a bad input.
@@ -108,6 +109,10 @@ Open (each is in signoff/pending; the whole run's excerpt is runs/r05_final/sign
 - Crossings: the lane's reset register feeds clock-gate enables beside its second stage
   (the DR-05 enable OR); the shift-mode reset entry matches nothing; the pclk chain ends
   at scan_out[0] behind conf_guard_y.
+- Gate-level runs (gatesim) failed in the whole run from random starts: the bench judged
+  `rast_*` handshakes during the first reset, before reset had acted. The bench now judges
+  beats only after the first release of `rst_n` (all 12 RTL runs pass); the gate-level
+  runs were not repeated.
 - Equivalence by eqcheck: four runs on the synthesised and placed netlists gave no answer
   (exit 2: unpaired registers or the time budget); tools/eqcheck holds the jobs.
 - Mutant survivors that no port sequence can show, by reasoning (signoff run of the
