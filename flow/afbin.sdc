@@ -87,13 +87,28 @@ set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan and test ports
-# They take the core ports' budget, which also holds at the 10 ns shift clock.
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_outside -max 410 $test_inputs
-set_input_delay {*}$core_outside -min 0 $test_inputs
-set_output_delay {*}$core_outside -max 365 $test_outputs
-set_output_delay {*}$core_outside -min 0 $test_outputs
+# They take the core ports' budget, which also holds at the 10 ns shift clock. The stitch gives
+# the one pclk chain scan_in[0] and scan_out[0], so that pair counts from pclk; timed from clk,
+# its output would be a pclk-to-clk crossing with no synchroniser.
+set scan_chains [llength [get_ports {scan_in[*]}]]
+set core_scan_input_names {scan_en test_mode}
+set core_scan_output_names {}
+for {set chain 1} {$chain < $scan_chains} {incr chain} {
+    lappend core_scan_input_names "scan_in\[$chain\]"
+    lappend core_scan_output_names "scan_out\[$chain\]"
+}
+set core_scan_inputs [get_ports $core_scan_input_names]
+set core_scan_outputs [get_ports $core_scan_output_names]
+set apb_scan_in [get_ports {scan_in[0]}]
+set apb_scan_out [get_ports {scan_out[0]}]
+set_input_delay {*}$core_outside -max 410 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 365 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$apb_outside -max 410 $apb_scan_in
+set_input_delay {*}$apb_outside -min 0 $apb_scan_in
+set_output_delay {*}$apb_outside -max 365 $apb_scan_out
+set_output_delay {*}$apb_outside -min 0 $apb_scan_out
 
 # Bound scan enable in the layout flow
 # Both sign-off modes hold scan_en constant by case analysis, so it is never timed there.

@@ -52,6 +52,10 @@ set fp_site_width 0.054
 # The plan's first estimate of standard-cell area. It sizes the die while the
 # netlist is partial, and the netlist's own area takes over once it is larger.
 set fp_cell_area_floor 13000.0
+# The outline is fixed at RTL freeze: the die that the solve below gave for the frozen netlist
+# (run r05), 384.912 x 174.960 um with a 2.16 um margin, a core of 380.592 x 170.640 um in 632
+# rows. Later netlists keep it; the floorplan still prints what the solve would give them.
+set fp_frozen_die {384.912 174.960}
 
 # Macro placement
 set macro_halo 1.08

@@ -33,28 +33,33 @@ proc shift_mode_slack {} {
   load_constraints
   return $slack
 }
-set shift_before [shift_mode_slack]
-
 # Decide whether the routed design needs repair
 # The hold margin covers the difference between this timer's corners and sign-off's.
 # The setup margin covers routing the changed nets again: with none, a repair to 0 ps
 # ended at -4.8 ps after the ECO's own detailed route.
 set setup_margin 10
 set hold_margin 3
-set setup_before [sta::worst_slack -max]
-set hold_before [sta::worst_slack -min]
-puts [format "ECO routed design: WNS %.1f ps at SS, hold WNS %.1f ps at FF, shift mode WNS %.1f ps" \
-  $setup_before $hold_before $shift_before]
-set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "ECO $limit_violations slew and capacitance violations"
-set needs_repair [expr {$setup_before < $setup_margin || $hold_before < $hold_margin \
-  || $shift_before < $setup_margin || $limit_violations > 0}]
-if {!$needs_repair} {
-  puts "ECO no repair needed"
-  save_stage
-}
+# Each pass routes only the nets that it changed, so a second pass mends what that
+# route moved: in one pass, a repair to +3 ps of hold ended at -14 ps after the reroute.
+set eco_passes 3
 
-if {$needs_repair} {
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+  set shift_before [shift_mode_slack]
+  set setup_before [sta::worst_slack -max]
+  set hold_before [sta::worst_slack -min]
+  puts [format "ECO pass %d: WNS %.1f ps at SS, hold WNS %.1f ps at FF, shift mode WNS %.1f ps" $pass \
+    $setup_before $hold_before $shift_before]
+  set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "ECO $limit_violations slew and capacitance violations"
+  set needs_repair [expr {$setup_before < $setup_margin || $hold_before < $hold_margin \
+    || $shift_before < $setup_margin || $limit_violations > 0}]
+  if {!$needs_repair} {
+    puts "ECO pass $pass: no repair needed"
+    if {$pass == 1} {
+      save_stage
+    }
+    break
+  }
 
   # Note every cell's master and place
   set before [dict create]

@@ -68,6 +68,24 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set taps_per_row [expr {2.0 + $core_width / $tap_distance}]
   set tap_estimate [expr {$row_count * $taps_per_row * $tap_area}]
 }
+puts [format "FLOORPLAN the solve gives a die of %.3f x %.3f um for this netlist" $die_width $die_height]
+
+# Keep the frozen outline
+if {[info exists fp_frozen_die]} {
+  lassign $fp_frozen_die die_width die_height
+  set core_width [expr {$die_width - 2.0 * $fp_margin}]
+  set core_height [expr {$die_height - 2.0 * $fp_margin}]
+  set row_count [expr {int(round($core_height / $fp_row_height))}]
+  if {abs($row_count * $fp_row_height - $core_height) > 1e-6} {
+    error "frozen die height $die_height leaves a core of $core_height um, not a whole number of rows"
+  }
+  if {abs(round($die_width / $fp_site_width) * $fp_site_width - $die_width) > 1e-6} {
+    error "frozen die width $die_width is not a whole number of sites"
+  }
+  set taps_per_row [expr {2.0 + $core_width / $tap_distance}]
+  set tap_estimate [expr {$row_count * $taps_per_row * $tap_area}]
+  puts [format "FLOORPLAN frozen outline %.3f x %.3f um" $die_width $die_height]
+}
 set core_area [expr {$core_width * $core_height}]
 
 puts [format "FLOORPLAN netlist %s" [file tail $netlist]]

@@ -221,12 +221,25 @@ foreach domain $domains {
   }
 }
 
-# Hand the port pairs out from west to east
-set port_pairs [lsort -real -index 0 [lmap scan_in $scan_in_ports scan_out $scan_out_ports {
+# Hand the port pairs out
+# The APB domain's one chain takes scan_in[0] and scan_out[0], which the constraints time
+# against pclk; the core chains take the other pairs from west to east.
+if {![dict exists $chain_counts pclk] || [dict get $chain_counts pclk] != 1} {
+  error "the pclk domain must have exactly one scan chain, for scan_in\[0\] and scan_out\[0\]"
+}
+set port_pairs [lmap scan_in $scan_in_ports scan_out $scan_out_ports {
   set box [[[block] findBTerm $scan_in] getBBox]
   list [microns [$box xMin]] $scan_in $scan_out
-}]]
-set chains [lsort -real -index 0 $chains]
+}]
+set apb_pair [lsearch -inline -exact -index 1 $port_pairs {scan_in[0]}]
+if {$apb_pair eq "" || [lindex $apb_pair 2] ne {scan_out[0]}} {
+  error "no scan_in\[0\] and scan_out\[0\] pair for the pclk chain"
+}
+set core_pairs [lsort -real -index 0 [lsearch -all -inline -not -index 1 -exact $port_pairs {scan_in[0]}]]
+set port_pairs [linsert $core_pairs 0 $apb_pair]
+set apb_chains [lsort -real -index 0 [lsearch -all -inline -index 1 -exact $chains pclk]]
+set core_chains [lsort -real -index 0 [lsearch -all -inline -not -index 1 -exact $chains pclk]]
+set chains [concat $apb_chains $core_chains]
 
 # Drop the tie cells that held the scan outputs low
 proc release_output {bterm} {

@@ -52,13 +52,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous pins, each synchronised by two flops into clk and into pclk"
 
-# Reset pins in shift mode
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode drives the synchronised resets straight from the pins, so scan controls them"
-
 # Clock and reset pins: no budget, the same driver as the data ports
 [[timing.port]]
 name = "clk"

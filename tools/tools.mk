@@ -20,4 +20,5 @@ SIM_RUN = poppy sim --threads $(THREADS) -f $(1) --top $(2) --seed 1 $(3)
 LINT_RUN = gatesyn lint --rules chip --top $(1) --gate ICGx1_ASAP7_75t_R --blackbox ICGx1_ASAP7_75t_R $(addprefix --ours ,$(2)) $(3)
 
 # Kit cell models for simulation and lint
-CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
