@@ -10,31 +10,52 @@ load_stage_corners [stage_env IN]
 set_layers
 
 # Give the clock trunk a double spacing rule
-# Trunk nets reach no register or macro clock pin. On M5 to M7 they keep twice the spacing,
-# for less coupling. A double width was tried: the router kept none of it on M5 to M7,
-# where the kit's cuts and width tables allow no wider wire, and wrote 19,442 um as taper.
+# The trunk is the ungated tree's first levels below the root buffer: the few long nets that
+# carry clk from the southwest pin across the die. On M5 to M7 they keep twice the spacing,
+# for less coupling. Every clock net that reaches no register still routes on M5 to M7
+# (set_layers), at the default spacing.
+# With the rule on all 329 such nets, run r06 routed them 1.5 to 4 times their half
+# perimeter (235.8 um for 57.2 um) and the extracted skew was 119.6 ps. At global route on
+# that tree the skew was 195.6 ps with the rule on all of them, 99.8 ps with none, and
+# 97.5 ps with it on the first three levels alone.
+# A double width was tried: the router kept none of it on M5 to M7, where the kit's cuts and
+# width tables allow no wider wire, and wrote 19,442 um as taper.
+set trunk_levels 3
 create_ndr -name clock_trunk -spacing "$trunk_min_layer:$max_routing_layer *2"
 set trunk_nets 0
-foreach net [[block] getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-    continue
-  }
-  set reaches_sink 0
-  foreach iterm [$net getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getIoType] eq "INPUT" && ([$mterm getSigType] eq "CLOCK" || [[[$iterm getInst] getMaster] isBlock])} {
-      if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+set level 0
+set front [list [[[block] findBTerm clk] getNet]]
+while {[llength $front] > 0 && $level <= $trunk_levels} {
+  set next {}
+  foreach net $front {
+    set reaches_sink 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      } else {
         set reaches_sink 1
-        break
       }
     }
+    # The port's own net, to the root buffer, is short and stays at the default rule.
+    if {$level > 0 && !$reaches_sink} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      incr trunk_nets
+    }
   }
-  if {!$reaches_sink} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk_nets
-  }
+  set front $next
+  incr level
 }
-puts "ROUTE $trunk_nets clock trunk nets on $trunk_min_layer to $max_routing_layer at double spacing"
+if {$trunk_nets == 0} {
+  error "no clock trunk net found below the clk port"
+}
+puts "ROUTE $trunk_nets clock trunk nets in the first $trunk_levels levels, on $trunk_min_layer to $max_routing_layer at double spacing"
 
 # Route globally
 # Placement reserved a quarter of each layer's tracks; routing keeps 10 % in hand.
