@@ -6,50 +6,60 @@ quadrants per eye), and sorts them into per-bin lists that it releases to the ra
 batch end. It is one flat ASAP7 block with a 1.1 GHz core clock (`clk`) and a 100 MHz APB
 clock (`pclk`).
 
-![Final layout, run r05](doc/layout.png)
+![Final layout, run r07](doc/layout.png)
 
-This tree is **not signed off**. The frozen RTL is routed to GDS (run r05), and one whole
-`signoff run` was started on it. runs/r05_final/signoff.txt holds the verdict lines of the
-checks that had finished when it was committed; the failing items are below and in
-signoff/pending.
+This tree is **not signed off**. The RTL is routed to GDS in run r07 (commit f1806cf).
+The last whole `signoff run` finished on run r06 (commit dbb8dd0, the layout before the
+clock trunk change): 23 checks pass, clocks fails only on a pending row that is now gone,
+and routing, drc, lvs and rtl stay open. runs/r06_final/signoff.txt holds its excerpt and
+runs/signoff.csv its figures. Each open item is below and in signoff/pending.
 
 ## Targets and results
 
-Figures come from run r05 (RTL of commit 3d739fd, flow of commit 37da201) unless the row
-says otherwise. runs/README.rst records each run.
+Layout figures come from run r07 (commit f1806cf) and sign-off figures from the whole run
+on r06 (commit dbb8dd0), as each row says. runs/README.rst records each run.
 
 | Target | Aim | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 909 ps | WNS +1.1 ps, TNS 0 in the flow; sign-off slack check passes (36 of 36) | r05 |
-| Hold at FF | met | +8.7 ps in the flow; sign-off slack check passes | r05 |
-| Cells | about 85,000 | 105,969 synthesised (17,349 flops), 121,967 after routing | r05 |
-| Macros | 40 at 2 lanes | 39 at 1 lane | r05 |
-| Outline | 2.2:1 at 63% | die 384.912 x 174.96 um, core 380.592 x 170.64 um (64,944 um2), 63.0% at the floorplan, 65.1% final | r05 |
-| SLVT share | at most 25% | 16.6% of final cells | r05 |
-| First append | at most 30 cycles | 30 (27 for the first issued pair) | bench, commit 3d739fd |
-| Pairs per lane per 1,000 cycles | at least 320 | 333 | bench, commit 3d739fd |
-| clk insertion | at most 380 ps | 287.3 to 347.1 ps at SS, 191.5 to 238.6 at FF, 224.5 to 276.0 at TT | r05, clock report |
-| clk skew | at most 60 ps | 59.8 ps at SS without derates; 62.8 ps with the 5% derate | r05, clock report |
-| Hold buffers | under 7% | 2.04% of cell area (macro classes 0.002 to 0.24% each) | r05 |
-| Router DRC | 0 | 2,442 violations | r05 |
-| Coverage | 90% | lines 1396 of 1396, branches 639 of 639 | sign-off of the sources, commit 91605d3 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off of the sources, commit 91605d3 |
+| Core clock at SS | 909 ps | WNS +10.0 ps, TNS 0 in the flow | r07 |
+| | | sign-off slack passes, 36 of 36 items; setup +15.4 ps at SS, hold +8.9 ps at FF | r06, whole sign-off |
+| Hold at FF | met | +6.5 ps in the flow | r07 |
+| Cells | about 85,000 | 103,969 synthesised (17,349 flops), 120,741 after routing | r07 |
+| Macros | 40 at 2 lanes | 39 at 1 lane | r07 |
+| Outline | 2.2:1 at 63% | die 384.912 x 174.96 um, core 380.592 x 170.64 um (64,944 um2), fixed at RTL freeze; 62.7% at the floorplan, 65.0% final | r07 |
+| SLVT share | at most 25% | 19.2% of final cells | r07 |
+| First append | at most 30 cycles | 30 (27 for the first issued pair) | r06, whole sign-off (goals) |
+| Pairs per lane per 1,000 cycles | at least 320 | 333 | r06, whole sign-off (goals) |
+| clk insertion | at most 380 ps | 306.4 to 383.6 ps at SS (14 pins over 380 ps), 203.9 to 263.6 at FF, 240.1 to 305.2 at TT | r07, clock report |
+| clk skew | at most 60 ps | 77.2 ps at SS, 59.7 ps at FF, 65.1 ps at TT, without derates | r07, clock report |
+| Hold buffers | under 7% | 2.20% of cell area | r07 |
+| Router DRC | 0 | 2,569 violations | r07 |
+| Coverage | 90% | lines 1392 of 1392, branches 631 of 631 | r06, whole sign-off |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; survivors 8, 16, 28, 102 | r06, whole sign-off |
+| Power | (estimate) | 251.2 mW on the sign-off workload | r06, whole sign-off |
 
 ## Size
 
 Two lanes synthesised to 155,194 cells (a lane is about 48,000 cells and its walker about
 17,300), so `NUM_LANES` is 1, which comes nearest the planned 85,000. The first one-lane
 synthesis gave 90,371 cells (commit 0b0f068). The latency cut (commit 4578bed) added two
-edge-product units to the lane and 16 bin testers to the walker, and the frozen RTL gives
-105,969 cells. One lane takes one pair per 3 cycles, so the locked goal of 320 pairs per
+edge-product units to the lane and 16 bin testers to the walker, and the frozen RTL gave
+105,969 cells (run r05). With the reset bypass as kit cells (commit dbb8dd0) synthesis
+gives 103,969. One lane takes one pair per 3 cycles, so the locked goal of 320 pairs per
 lane per 1,000 cycles applies unchanged.
 
 ## RTL freeze
 
 The RTL is frozen at commit 3d739fd. A later RTL change needs a reason from a report, a
-review or a failing test. The outline of run r05 comes from that RTL: 15,899 um2 of cells
-after the scan swap, 24,694 um2 of macros and 333 um2 of taps over a core of 64,944 um2
-(380.592 x 170.64 um) give 63.0%; the die is 384.912 x 174.96 um (67,344 um2), 2.2:1.
+review or a failing test. One change followed: commit dbb8dd0 builds the test-mode reset
+mux of `afbin_dft` from instantiated AO22x1 cells, because the crossings check of the whole
+sign-off on run r05 found `rst_n` at the unit reset registers through a term that
+synthesis had added.
+
+The outline comes from the frozen RTL (run r05): 15,899 um2 of cells after the scan swap,
+24,694 um2 of macros and 333 um2 of taps over a core of 64,944 um2 (380.592 x 170.64 um)
+give 63.0%; the die is 384.912 x 174.96 um (67,344 um2), 2.2:1. flow/config.tcl fixes it
+(`fp_frozen_die`), so later netlists keep it: run r07 starts at 62.7%.
 
 ## Layout of the tree
 
@@ -80,7 +90,8 @@ sign-off. Only SIGNOFF PASS is signed off.
   a step must still fail and every other step must pass.
 - `make final` builds the layout in build/afbin/ (about 12 minutes at 8 threads);
   `make checks` runs the layout checks on it.
-- `signoff run signoff/afbin.toml -j 4` is the whole sign-off (about an hour here).
+- `signoff run signoff/afbin.toml -j 4` is the whole sign-off (2 h 15 min here at 122,000
+  cells, about 30 GB of memory at its peak).
 
 ## Closed and open
 
@@ -88,38 +99,37 @@ Closed:
 - Specification (doc/specification.rst) and reference model (53 unit tests pass).
 - RTL of every unit at full size; unit benches pass for the lane (bit-exact, 100,000 pairs,
   20 cycles), walker, admission, crossbar, writers, release and output buffer.
-- The top-level bench passes all 12 runs in Verilator (about 17 s of runs, 50 to 60 s to
-  build) and in poppy. Sign-off of the sources passes design, bench, coverage, mutants and
-  goals (commit 91605d3).
+- The top-level bench passes all 12 runs in Verilator and in poppy.
 - Latency 30 cycles and 333 pairs per lane per 1,000 cycles, both within the locked goals.
-- Layout to GDS in run r05: sign-off's slack (36 of 36 items, both modes, every corner),
-  electrical, placement, antenna, grid, power, IR drop, macros, parasitics, corners and
-  equiv checks pass in the whole run.
-- The project's own checks on r05 pass: hold-buffer share 2.04%, SLVT share 16.6%,
-  outline 2.2000:1 at 63.02%, clock report (runs/r05_final/clock_report.rst), scan flush of
-  all 16 chains (17,349 flops); each is seen to fail on a bad input.
+- Whole sign-off on run r06: lock, size, structure, design, placement, coverage, bench,
+  crossings, equiv, grid, power, electrical, parasitics, slack, corners, ir, macros,
+  gatesim (24 of 24 runs, both netlists), exceptions, constrained, sdc, clocks, mutants
+  and goals pass.
+- The project's own checks on r07 pass: hold-buffer share 2.20%, SLVT share 19.22%,
+  outline 2.2000:1, scan flush of all 16 chains (17,349 flops) and the 23 judge tests;
+  each is seen to fail on a bad input.
 
-Open (each is in signoff/pending; the whole run's excerpt is runs/r05_final/signoff.txt):
-- Router DRC: 2,442 violations, 1,246 of them between signal wires and the macro supply
-  bars at the SRAM pin edges on M4. LVS finds 98 shorts in the GDS, one VDD to VSS.
-- Clock skew 62.8 ps at SS with the 5% derate against 60 ps (59.8 ps without derates).
-- The rtl check finds 113 registers of the walker's hit queue whose next state differs
-  from the RTL. The cause is not traced. poppy also warns of values that may differ from
-  run to run at rtl/afbin_walk.sv line 244, the descent choice.
-- Crossings: the lane's reset register feeds clock-gate enables beside its second stage
-  (the DR-05 enable OR); the shift-mode reset entry matches nothing; the pclk chain ends
-  at scan_out[0] behind conf_guard_y.
-- Gate-level runs (gatesim) failed in the whole run from random starts: the bench judged
-  `rast_*` handshakes during the first reset, before reset had acted. The bench now judges
-  beats only after the first release of `rst_n` (all 12 RTL runs pass); the gate-level
-  runs were not repeated.
+Open (each sign-off item is in signoff/pending):
+- Routing (r06): 2,612 router violations, most on M4 at the SRAM pin edges, where the
+  macros' pins are 24 nm squares 24 nm from their own supply bars; 394 are shorts on M4
+  and M6. DRC (r06, 141 of 702 windows): 83 markers beyond the stock rules, in via stacks
+  near those edges. LVS (r06): 84 shorts, one VDD to VSS.
+- rtl (r06): 114 registers differ in next state from the RTL by the check's SAT step: the
+  walker's hit queue and `queue_count`, the crossbar's `order` and `order_count`, the
+  writers' `lookup_valid`. Each is a small counter or the word that it steers. equiv
+  (final against synthesised netlist) passes, so the difference lies between synthesis
+  and the RTL reading; it is not traced to a construct.
+- Clock report (r07, tests/known_misses.txt): skew 77.2 ps at SS and 65.1 ps at TT against
+  60 ps, 14 pins at up to 383.6 ps against 380 ps. The latest pins are in the lane's gated
+  collect stages; the level-2 trunk net routes 300.9 um for a half perimeter of 164.1 um.
+  Sign-off's own clocks check passes on r06.
+- The whole sign-off has not run on r07; r07 differs from r06 in the clock trunk rule alone.
 - Equivalence by eqcheck: four runs on the synthesised and placed netlists gave no answer
-  (exit 2: unpaired registers or the time budget); tools/eqcheck holds the jobs.
-- Mutant survivors that no port sequence can show, by reasoning (signoff run of the
-  sources, commit 91605d3): 8 (`u_zr.top_b` matters only for an infinite or NaN 1/w',
-  which always sets outcode N, so the pair never forms an ordinary record); 16 and 102
-  (extra macro reads whose data nothing uses); 28 (a head/tail write half a cycle early,
-  whose only reader at that address takes the bypass word).
+  (exit 2: the time budget); tools/eqcheck holds the jobs.
+- Mutant survivors that no port sequence can show, by reasoning: 8 (`u_zr.top_b` matters
+  only for an infinite or NaN 1/w', which always sets outcode N, so the pair never forms an
+  ordinary record); 16 and 102 (extra macro reads whose data nothing uses); 28 (a head/tail
+  write half a cycle early, whose only reader at that address takes the bypass word).
 - The lane unit bench never sends a pair that is not its primitive's last; only run
   dr02_dr03 covers that case.
-- The cell count, 105,969 at synthesis, is 25% over the planned 85,000.
+- The cell count, 103,969 at synthesis, is 22% over the planned 85,000.
