@@ -26,8 +26,10 @@ Outline
 =======
 
 The die is a 2.2:1 rectangle sized for 63 % starting utilisation. The floorplan script
-computes it from the netlist at every run, so it follows the RTL until the outline is
-frozen. You get the figures as follows.
+computed it from the netlist at every run until RTL freeze. Since then ``fp_frozen_die``
+in flow/config.tcl holds the die of run r05, 384.912 x 174.960 um, and the script prints
+what the solve would give a later netlist beside it (run r07: 384.318 x 174.690 um,
+62.7 % in the frozen outline). The solve went as follows.
 
 1. Standard-cell area is the sum of the LEF footprints, with every flop counted as its
    scan twin (``SDFHx1`` to ``SDFHx3`` for ``DFFHQNx1`` to ``DFFHQNx3``).
@@ -306,7 +308,9 @@ The placement stage stitches the chains after global placement.
    has 15 chains of 1,129 or 1,130 flops and ``pclk`` one of 404. No chain crosses domains.
 3. Each domain is cut into slices of equal count from west to east. A chain runs up the
    west half of its slice and back down the east half, in bands of 2.16 um, and the chains
-   take the port pairs in order from west to east. The 15 ``clk`` chains start and end 2 to
+   take the port pairs in order from west to east. Since commit dbb8dd0 the ``pclk`` chain
+   always takes ``scan_in[0]`` and ``scan_out[0]``, which the SDC times against pclk, and
+   the ``clk`` chains take the other pairs from west to east. The 15 ``clk`` chains start and end 2 to
    5 um from the south edge. The ``pclk`` chain on ``scan_in[0]`` starts at (22, 137) um and
    ends at (36, 146) um, in the north-west corner. The 16 chains take 35,872 um of scan wire
    by Manhattan distance.
