@@ -8,35 +8,35 @@ clock (`pclk`).
 
 ![Final layout, run r07](doc/layout.png)
 
-This tree is **not signed off**. The RTL is routed to GDS in run r07 (commit f1806cf).
-The last whole `signoff run` finished on run r06 (commit dbb8dd0, the layout before the
-clock trunk change): 23 checks pass, clocks fails only on a pending row that is now gone,
-and routing, drc, lvs and rtl stay open. runs/r06_final/signoff.txt holds its excerpt and
+This tree is **not signed off**. The RTL is routed to GDS in run r07 (flow of commit
+f1806cf), and the whole `signoff run` on r07 ends SIGNOFF OPEN: 24 checks pass, and
+routing, drc, lvs and rtl stay open. runs/r07_final/signoff.txt holds its excerpt and
 runs/signoff.csv its figures. Each open item is below and in signoff/pending.
 
 ## Targets and results
 
-Layout figures come from run r07 (commit f1806cf) and sign-off figures from the whole run
-on r06 (commit dbb8dd0), as each row says. runs/README.rst records each run.
+Figures come from run r07 (flow of commit f1806cf): the flow's own reports, the project's
+checks, and the whole sign-off run on it, as each row says. runs/README.rst records each
+run.
 
 | Target | Aim | Measured | Run |
 |---|---|---|---|
 | Core clock at SS | 909 ps | WNS +10.0 ps, TNS 0 in the flow | r07 |
-| | | sign-off slack passes, 36 of 36 items; setup +15.4 ps at SS, hold +8.9 ps at FF | r06, whole sign-off |
+| | | sign-off slack passes, 36 of 36 items; setup +17.5 ps at SS, hold +9.3 ps at FF | r07, whole sign-off |
 | Hold at FF | met | +6.5 ps in the flow | r07 |
 | Cells | about 85,000 | 103,969 synthesised (17,349 flops), 120,741 after routing | r07 |
 | Macros | 40 at 2 lanes | 39 at 1 lane | r07 |
 | Outline | 2.2:1 at 63% | die 384.912 x 174.96 um, core 380.592 x 170.64 um (64,944 um2), fixed at RTL freeze; 62.7% at the floorplan, 65.0% final | r07 |
 | SLVT share | at most 25% | 19.2% of final cells | r07 |
-| First append | at most 30 cycles | 30 (27 for the first issued pair) | r06, whole sign-off (goals) |
-| Pairs per lane per 1,000 cycles | at least 320 | 333 | r06, whole sign-off (goals) |
+| First append | at most 30 cycles | 30 (27 for the first issued pair) | r07, whole sign-off (goals) |
+| Pairs per lane per 1,000 cycles | at least 320 | 333 | r07, whole sign-off (goals) |
 | clk insertion | at most 380 ps | 306.4 to 383.6 ps at SS (14 pins over 380 ps), 203.9 to 263.6 at FF, 240.1 to 305.2 at TT | r07, clock report |
 | clk skew | at most 60 ps | 77.2 ps at SS, 59.7 ps at FF, 65.1 ps at TT, without derates | r07, clock report |
 | Hold buffers | under 7% | 2.20% of cell area | r07 |
-| Router DRC | 0 | 2,569 violations | r07 |
-| Coverage | 90% | lines 1392 of 1392, branches 631 of 631 | r06, whole sign-off |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; survivors 8, 16, 28, 102 | r06, whole sign-off |
-| Power | (estimate) | 251.2 mW on the sign-off workload | r06, whole sign-off |
+| Router DRC | 0 | 2,569 violations after the ECO; 2,531 in sign-off's routing check | r07 |
+| Coverage | 90% | lines 1392 of 1392, branches 631 of 631 | r07, whole sign-off |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; survivors 8, 16, 28, 102 | r07, whole sign-off |
+| Power | (estimate) | 251.1 mW on the sign-off workload | r07, whole sign-off |
 
 ## Size
 
@@ -101,29 +101,29 @@ Closed:
   20 cycles), walker, admission, crossbar, writers, release and output buffer.
 - The top-level bench passes all 12 runs in Verilator and in poppy.
 - Latency 30 cycles and 333 pairs per lane per 1,000 cycles, both within the locked goals.
-- Whole sign-off on run r06: lock, size, structure, design, placement, coverage, bench,
+- Whole sign-off on run r07: lock, size, structure, design, placement, coverage, bench,
   crossings, equiv, grid, power, electrical, parasitics, slack, corners, ir, macros,
   gatesim (24 of 24 runs, both netlists), exceptions, constrained, sdc, clocks, mutants
-  and goals pass.
+  and goals pass. The run on r06 gave the same verdict for every check.
 - The project's own checks on r07 pass: hold-buffer share 2.20%, SLVT share 19.22%,
   outline 2.2000:1, scan flush of all 16 chains (17,349 flops) and the 23 judge tests;
   each is seen to fail on a bad input.
 
 Open (each sign-off item is in signoff/pending):
-- Routing (r06): 2,612 router violations, most on M4 at the SRAM pin edges, where the
-  macros' pins are 24 nm squares 24 nm from their own supply bars; 394 are shorts on M4
-  and M6. DRC (r06, 141 of 702 windows): 83 markers beyond the stock rules, in via stacks
-  near those edges. LVS (r06): 84 shorts, one VDD to VSS.
-- rtl (r06): 114 registers differ in next state from the RTL by the check's SAT step: the
-  walker's hit queue and `queue_count`, the crossbar's `order` and `order_count`, the
-  writers' `lookup_valid`. Each is a small counter or the word that it steers. equiv
-  (final against synthesised netlist) passes, so the difference lies between synthesis
-  and the RTL reading; it is not traced to a construct.
+- Routing (r07): 2,531 router violations, most on M4 at the SRAM pin edges, where the
+  macros' pins are 24 nm squares 24 nm from their own supply bars; the rest are via
+  stacks and shorts on M4 and M6. DRC (r07, 141 of 702 windows): 97 markers beyond the
+  stock rules, in via stacks near those edges. LVS (r07): 89 shorts, one VDD to VSS.
+- rtl (r07): 114 registers differ in next state from the RTL: the walker's hit queue and
+  `queue_count`, the crossbar's `order` and `order_count`, the writers' `lookup_valid`.
+  Cause: the crossbar's `order` array has an unpacked slot dimension, which Yosys stores
+  with slot 0 at the top of each word, the reverse of the netlist's `order[v][s]` names.
+  The check's own pairing of those bits is inferred, not seen. Every differing state holds
+  lane 1 in a slot, which one lane never writes.
 - Clock report (r07, tests/known_misses.txt): skew 77.2 ps at SS and 65.1 ps at TT against
   60 ps, 14 pins at up to 383.6 ps against 380 ps. The latest pins are in the lane's gated
   collect stages; the level-2 trunk net routes 300.9 um for a half perimeter of 164.1 um.
-  Sign-off's own clocks check passes on r06.
-- The whole sign-off has not run on r07; r07 differs from r06 in the clock trunk rule alone.
+  Sign-off's own clocks check passes on r07.
 - Equivalence by eqcheck: four runs on the synthesised and placed netlists gave no answer
   (exit 2: the time budget); tools/eqcheck holds the jobs.
 - Mutant survivors that no port sequence can show, by reasoning: 8 (`u_zr.top_b` matters
