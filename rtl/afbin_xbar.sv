@@ -33,7 +33,9 @@ module afbin_xbar
   // always has a lane to take from and the crossbar cannot deadlock.
 
   // Order of each viewport, head in slot 0
-  logic [LANE_BITS-1:0]  order [NUM_VIEWPORTS][ORDER_DEPTH];
+  // The slots are packed into one word per viewport, so that slot s lies at bits s * LANE_BITS of the
+  // word in every reading of the RTL. As an unpacked dimension, Yosys put slot 0 at the top of the word.
+  logic [ORDER_DEPTH-1:0][LANE_BITS-1:0] order [NUM_VIEWPORTS];
   logic [COUNT_BITS-1:0] order_count [NUM_VIEWPORTS];
   logic [NUM_VIEWPORTS-1:0] order_pop;
 

@@ -10,8 +10,8 @@ clock (`pclk`).
 
 This tree is **not signed off**. The RTL is routed to GDS in run r07 (flow of commit
 f1806cf), and the whole `signoff run` on r07 ends SIGNOFF OPEN: 24 checks pass, and
-routing, drc, lvs and rtl stay open. runs/r07_final/signoff.txt holds its excerpt and
-runs/signoff.csv its figures. Each open item is below and in signoff/pending.
+routing, drc, lvs and rtl stayed open; rtl passes since (below).
+runs/r07_final/signoff.txt holds its excerpt and runs/signoff.csv its figures. Each open item is below and in signoff/pending.
 
 ## Targets and results
 
@@ -105,6 +105,15 @@ Closed:
   crossings, equiv, grid, power, electrical, parasitics, slack, corners, ir, macros,
   gatesim (24 of 24 runs, both netlists), exceptions, constrained, sdc, clocks, mutants
   and goals pass. The run on r06 gave the same verdict for every check.
+- rtl: the whole run on r07 found 114 registers whose next state differed from the RTL
+  (the crossbar's `order` and `order_count`, the walker's hit queue, the writers'
+  `lookup_valid`). The crossbar's `order` array had an unpacked slot dimension, which
+  Yosys stores with slot 0 at the top of each word, the reverse of the netlist's
+  `order[v][s]` names. The slots are now packed into one word per viewport (commit after
+  da7cce7). Synthesis gives a byte-identical netlist, so layout r07 stands, and
+  `signoff run --only lock,design,bench,coverage,rtl` on it passes rtl (7 of 8 items; the
+  eighth was the pending row, now gone), bench and coverage. Mutants were not run again on
+  that RTL; the sign-off of the sources in make test runs them.
 - The project's own checks on r07 pass: hold-buffer share 2.20%, SLVT share 19.22%,
   outline 2.2000:1, scan flush of all 16 chains (17,349 flops) and the 23 judge tests;
   each is seen to fail on a bad input.
@@ -114,12 +123,6 @@ Open (each sign-off item is in signoff/pending):
   macros' pins are 24 nm squares 24 nm from their own supply bars; the rest are via
   stacks and shorts on M4 and M6. DRC (r07, 141 of 702 windows): 97 markers beyond the
   stock rules, in via stacks near those edges. LVS (r07): 89 shorts, one VDD to VSS.
-- rtl (r07): 114 registers differ in next state from the RTL: the walker's hit queue and
-  `queue_count`, the crossbar's `order` and `order_count`, the writers' `lookup_valid`.
-  Cause: the crossbar's `order` array has an unpacked slot dimension, which Yosys stores
-  with slot 0 at the top of each word, the reverse of the netlist's `order[v][s]` names.
-  The check's own pairing of those bits is inferred, not seen. Every differing state holds
-  lane 1 in a slot, which one lane never writes.
 - Clock report (r07, tests/known_misses.txt): skew 77.2 ps at SS and 65.1 ps at TT against
   60 ps, 14 pins at up to 383.6 ps against 380 ps. The latest pins are in the lane's gated
   collect stages; the level-2 trunk net routes 300.9 um for a half perimeter of 164.1 um.
