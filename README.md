@@ -109,8 +109,8 @@ Closed:
   (the crossbar's `order` and `order_count`, the walker's hit queue, the writers'
   `lookup_valid`). The crossbar's `order` array had an unpacked slot dimension, which
   Yosys stores with slot 0 at the top of each word, the reverse of the netlist's
-  `order[v][s]` names. The slots are now packed into one word per viewport (commit after
-  da7cce7). Synthesis gives a byte-identical netlist, so layout r07 stands, and
+  `order[v][s]` names. The slots are now packed into one word per viewport (commit
+  eb08f34). Synthesis gives a byte-identical netlist, so layout r07 stands, and
   `signoff run --only lock,design,bench,coverage,rtl` on it passes rtl (7 of 8 items; the
   eighth was the pending row, now gone), bench and coverage. Mutants were not run again on
   that RTL; the sign-off of the sources in make test runs them.
