@@ -51,10 +51,12 @@ lane per 1,000 cycles applies unchanged.
 ## RTL freeze
 
 The RTL is frozen at commit 3d739fd. A later RTL change needs a reason from a report, a
-review or a failing test. One change followed: commit dbb8dd0 builds the test-mode reset
-mux of `afbin_dft` from instantiated AO22x1 cells, because the crossings check of the whole
-sign-off on run r05 found `rst_n` at the unit reset registers through a term that
-synthesis had added.
+review or a failing test. Two changes followed:
+- Commit dbb8dd0 builds the test-mode reset mux of `afbin_dft` from instantiated AO22x1
+  cells, because the crossings check of the whole sign-off on run r05 found `rst_n` at the
+  unit reset registers through a term that synthesis had added.
+- Commit eb08f34 packs the slots of the crossbar's `order` array, because the rtl check of
+  the whole sign-off on run r07 paired its bits in reverse. The netlist does not change.
 
 The outline comes from the frozen RTL (run r05): 15,899 um2 of cells after the scan swap,
 24,694 um2 of macros and 333 um2 of taps over a core of 64,944 um2 (380.592 x 170.64 um)
