@@ -67,3 +67,7 @@ max = 30
 figure = "pairs_per_lane_kcycle"
 value = "bench_pairs_per_kcycle / bench_lanes"
 min = 320
+
+[[goal]]                            # outline fixed at RTL freeze: 384.912 x 174.960 um, 2.2:1, 63% starting utilization
+figure = "die_area_um2"
+max = 67345
