@@ -63,6 +63,19 @@ set macro_halo 1.08
 set macro_channel 15.12
 set macro_east_strip 12.96
 set macro_pin_grid 0.048
+# Stacked macros stand one row apart. Abutted, a pin 48 nm above the lower macro's
+# obstruction broke the 72 nm wide-metal spacing (22 router violations in run r07).
+set macro_stack_gap 0.27
+# Pairs of columns stand two sites apart, back to back, for the same rule.
+set macro_back_gap 0.108
+# Width of the column macros' M4 pins at their edge.
+set macro_pin_width 0.024
+# The technology LEF's M4 spacing for a wire beside metal wider than 24 nm.
+set m4_wide_spacing 0.072
+# A V4 whose cut centre lies 47 nm or more outside the pin edge keeps its M4 enclosure 72 nm
+# from the bars; inside, the keep-out covers the fakeregfiles' open M4 strip of 100 nm.
+set pin_via_keepout_out 0.035
+set pin_via_keepout_in 0.124
 # Instance names keep the netlist's escapes, so a backslash may precede a bracket.
 set lane_pattern {g_lane\\?\[([0-9]+)\\?\]}
 set viewport_pattern {g_vp\\?\[([0-9]+)\\?\]}

@@ -136,10 +136,10 @@ foreach slot {low high} {
 set fifo_width [lindex [master_size [find_master fakeram7_64x256]] 0]
 if {[dict get $fifo_slots low] ne ""} {
   set inst [dict get $fifo_slots low]
-  place_at $inst $core_x0 [expr {$middle - [lindex [macro_size $inst] 1]}] MY fifo
+  place_at $inst $core_x0 [expr {$middle - 0.5 * $macro_stack_gap - [lindex [macro_size $inst] 1]}] MY fifo down
 }
 if {[dict get $fifo_slots high] ne ""} {
-  place_at [dict get $fifo_slots high] $core_x0 $middle R180 fifo
+  place_at [dict get $fifo_slots high] $core_x0 [expr {$middle + 0.5 * $macro_stack_gap}] R180 fifo
 }
 
 # Plane tables: lane 0 at the south-west corner, the last lane at the north-west
@@ -220,7 +220,7 @@ proc place_column {column x orientation group} {
       set macro_x $x
     }
     place_at $inst $macro_x $y $orientation $group
-    set y [expr {[microns [[$inst getBBox] yMax]]}]
+    set y [expr {[microns [[$inst getBBox] yMax]] + $::macro_stack_gap}]
   }
 }
 
@@ -229,9 +229,9 @@ set core_height [expr {$core_y1 - $core_y0}]
 set column_heights {}
 foreach pair $pairs {
   foreach column [list [lindex $pair 1] [lindex $pair 3]] {
-    set height 0.0
+    set height [expr {-$macro_stack_gap}]
     foreach inst $column {
-      set height [expr {$height + [lindex [macro_size $inst] 1]}]
+      set height [expr {$height + [lindex [macro_size $inst] 1] + $macro_stack_gap + $macro_pin_grid}]
     }
     lappend column_heights $height
   }
@@ -243,15 +243,34 @@ if {$tallest > $core_height} {
   error "a macro column is taller than the core"
 }
 
+# Pin edges half a track off the M5 grid
+# A pin centre under an M5 track invites a via into the pin, which the V4 keep-out bars: in
+# run r09 the two tables whose pin centres lay on M5 tracks had 66 of the 72 router
+# violations, and the other 14 tables none. The edge moves down by up to one M5 pitch, so
+# the pin centre lies half a pitch from the nearest tracks.
+set m5_grid [[block] findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+set m5_first [lindex [$m5_grid getGridX] 0]
+set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_first}]
+proc off_track_edge {edge_um facing} {
+  set half_pin [dbu [expr {0.5 * $::macro_pin_width}]]
+  set edge [dbu $edge_um]
+  set centre [expr {$facing eq "west" ? $edge + $half_pin : $edge - $half_pin}]
+  set phase [expr {($centre - $::m5_first - $::m5_pitch / 2) % $::m5_pitch}]
+  return [microns [expr {$edge - $phase}]]
+}
+
 # Place pairs from the east edge inwards
 set east_edge [expr {$core_x1 - $macro_east_strip}]
 foreach pair [lreverse $pairs] {
   lassign $pair west_group west_column east_group east_column
-  set east_x [snap_down [expr {$east_edge - [column_width $east_column]}] $fp_site_width $core_x0]
-  set west_x [snap_down [expr {$east_x - $macro_channel - [column_width $west_column]}] $fp_site_width $core_x0]
+  set east_x [off_track_edge [expr {$east_edge - [column_width $east_column]}] west]
+  set west_width [column_width $west_column]
+  set west_x [expr {[off_track_edge [expr {$east_x - $macro_channel}] east] - $west_width}]
   place_column $east_column $east_x R0 $east_group
   place_column $west_column $west_x MY $west_group
-  set east_edge $west_x
+  # Pairs stand back to back with a gap: at 20 nm their M4 obstructions broke the 72 nm
+  # wide-metal spacing (9 router violations in run r08).
+  set east_edge [expr {$west_x - $macro_back_gap}]
 }
 puts [format "MACROS east region from x = %.2f um, %.1f %% of the core width" \
   $east_edge [expr {100.0 * ($core_x1 - $east_edge) / ($core_x1 - $core_x0)}]]
@@ -279,6 +298,55 @@ foreach first $placed_macros {
 if {$overlaps > 0} {
   error "$overlaps macro overlaps"
 }
+
+# No via into a pin that stands next to the macro's own supply bars
+# The fakeram_256x64, fakeram_256x128 and fakeregfile_128x64 pins are 24 nm squares at the
+# macro edge, with the macro's M4 supply bars 24 nm further in, and the fakeregfiles leave
+# M4 open for 100 nm behind their pins. A V4 in such a pin puts its M4 enclosure (23 nm each
+# side of the cut) within 13 nm of a bar, where the wide-metal rule asks 72 nm: in run r07
+# that gave 2,281 of the 2,569 router violations, all at fakeregfile_128x64 pin edges. An M4
+# wire from the channel that ends on the pin adds no metal beyond it and is clean, as at
+# the fakeram_256x64 pins in the same run. A V4 keep-out along the pin edge leaves only that
+# access; the cut that lifts the wire stands in the channel, clear of the bars.
+proc pin_bar_gap {master} {
+  set pin_x1 -1e9
+  set bar_x0 1e9
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M4"} {
+          continue
+        }
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          set bar_x0 [expr {min($bar_x0, [microns [$box xMin]])}]
+        } else {
+          set pin_x1 [expr {max($pin_x1, [microns [$box xMax]])}]
+        }
+      }
+    }
+  }
+  return [expr {$bar_x0 - $pin_x1}]
+}
+set v4 [[[ord::get_db] getTech] findLayer V4]
+set keepouts 0
+foreach entry $placed_macros {
+  set inst [lindex $entry 1]
+  if {[pin_bar_gap [$inst getMaster]] >= $m4_wide_spacing} {
+    continue
+  }
+  set box [$inst getBBox]
+  # Pins face west in R0 and MX, east in MY and R180.
+  if {[$inst getOrient] in {R0 MX}} {
+    set x0 [expr {[$box xMin] - [dbu $pin_via_keepout_out]}]
+    set x1 [expr {[$box xMin] + [dbu $pin_via_keepout_in]}]
+  } else {
+    set x0 [expr {[$box xMax] - [dbu $pin_via_keepout_in]}]
+    set x1 [expr {[$box xMax] + [dbu $pin_via_keepout_out]}]
+  }
+  odb::dbObstruction_create [block] $v4 $x0 [$box yMin] $x1 [$box yMax]
+  incr keepouts
+}
+puts "MACROS V4 keep-out along the pin edge of $keepouts macros, $pin_via_keepout_out um out and $pin_via_keepout_in um in"
 
 # Routing keep-out on M1 to M4 comes from each macro's own obstructions
 foreach master $macro_masters {

@@ -17,7 +17,9 @@ if {$view eq "congestion"} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
   set_routing_layers -clock $min_clock_layer-$max_routing_layer
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
-  global_route -allow_congestion -verbose -congestion_iterations 5 -congestion_report_file [file rootname $picture].rpt
+  # One pass of overflow removal: in run r08 the viewer's router stopped in its second pass
+  # with a 16-bit edge count run over (GRT-0229). The map shows congestion before repair.
+  global_route -allow_congestion -verbose -congestion_iterations 1 -congestion_report_file [file rootname $picture].rpt
 }
 
 # The viewer's display controls work only in its own window, opened offscreen here
