@@ -91,6 +91,10 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 
 # Bench files and runs from design.json
+# The project's own bench runs add the macro probes: bound into the macro models, they judge
+# each SRAM's reads and writes. Sign-off's bench may not reach inside the design, so
+# design.json leaves them out.
+BENCH_PROBES := ["tb/afbin_probes.sv"]
 BENCH_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 
 $(BUILD)/bench.f: design.json FORCE
@@ -100,7 +104,7 @@ $(BUILD)/bench.f: design.json FORCE
 	words = ["+incdir+" + i for i in (d["inc"] or []) + (b.get("inc") or [])]; \
 	words += ["+define+" + k for k in (b.get("defines") or [])]; \
 	words += ["--timescale " + b["timescale"]] if b.get("timescale") else []; \
-	words += dict.fromkeys(d["files"] + sorted(glob.glob("tb/models/*.v")) + ["$(CELL_MODELS)"] + b["files"]); \
+	words += dict.fromkeys(d["files"] + sorted(glob.glob("tb/models/*.v")) + ["$(CELL_MODELS)"] + b["files"] + $(BENCH_PROBES)); \
 	print(*words, sep="\n")' > $@
 
 $(BUILD)/bench.runs: design.json FORCE

@@ -65,7 +65,8 @@ Each bench run named here passes on the RTL in the two-state and the four-state 
      - Hold repair at macro inputs exceeds the 7% cap.
      - Serious
      - Shared write buses on paired macros.
-     - Open: needs the routed netlist
+     - Hold-buffer share check on the routed netlist of run r07: hold buffers are 2.20% of
+       cell area, against 7%
    * - SR-1
      - Under a mirrored viewport, det[x y w'] gives the wrong facing for extended pairs.
      - Serious
@@ -86,3 +87,25 @@ Each bench run named here passes on the RTL in the two-state and the four-state 
      - Serious
      - Extended records carry Xh and Yh in homogeneous screen coordinates.
      - Model test, lane unit bench, bench run commit
+   * - SR-5
+     - A commit has swapped the index and waits for a pair of the old buffer that a stalled
+       release holds in the lane with table reads left. An APB reset alone clears the commit
+       pending flag, so after one STATUS read the PLANE writes are taken, and they land in
+       the old buffer before the held pair reads it.
+     - Serious
+     - The status snapshot carries a commit-busy bit (swap waiting or old buffer draining),
+       which the core keeps across an APB reset alone. STATUS[2] reads 1 and PLANE writes
+       are refused until the core acknowledges.
+     - Bench run commit, three rounds of an APB reset behind a held lane: all 48 writes of
+       each round are refused and the held pair is projected with one configuration. Before
+       the fix the run failed in both simulators (the held pair read table words written
+       after the reset).
+   * - SR-6
+     - A triangle whose box covers the whole viewport but which touches only bin (15, 15),
+       behind a rejected pair of the same primitive on the same lane, may take more than 30
+       cycles to its first append.
+     - Serious
+     - None needed. The descent reaches the last group in 3 cycles like any other, so the
+       first append comes 27 cycles after acceptance plus 3 for the rejected pair.
+     - Bench run latency, whose vectors limit this case to 30 cycles. It measures 30 cycles
+       in both simulators.

@@ -723,7 +723,9 @@ STATUS fields
    * - [1]
      - tables_valid. Set by a completed commit, cleared by the core reset.
    * - [2]
-     - Commit pending. 1 from the commit write until the core's acknowledge returns.
+     - Commit pending. 1 from the commit write until the core's acknowledge returns, and
+       while the last snapshot shows the core still waiting to swap or draining the old buffer
+       (the core keeps both across an APB reset alone).
    * - [3]
      - Index known to APB. Reads the flag as it was before this read (see below).
    * - [4]
@@ -758,7 +760,9 @@ Refused writes
 A PLANE write completes with ``apb_pslverr`` = 1 and leaves the table unchanged in either of two
 cases:
 
-* A commit is pending (STATUS[2] = 1).
+* A commit is pending (STATUS[2] = 1). After an APB reset alone this includes a commit that
+  the core took before the reset and has not finished: the first snapshot after the reset
+  shows it, so no write can reach the buffer that a lane is about to read or still reads.
 * The index is unknown to APB (after either reset, until the STATUS read described above).
 
 The write that directly follows the commit write, with no idle ``pclk`` cycle between the two
@@ -1061,7 +1065,7 @@ holds because the vectors issue commits only while the block is idle.
 Vector format
 -------------
 
-The generator writes two text files per bench run NAME into ``tb/vectors/``. The first line of
+The generator writes two text files per bench run NAME into ``tests/cases/``. The first line of
 each file is a comment that says the file is generated and by which command.
 
 ``NAME.stim`` holds one command per line, with fields separated by one space and numbers in hex
@@ -1087,6 +1091,9 @@ without a prefix.
        accepted.
    * - ``D nnnn``
      - Let nnnn ``clk`` cycles pass with ``geo_valid`` low.
+   * - ``P nnnn``
+     - The last PROBE_CYCLES read must hold a valid count ([31] = 1) of at most nnnn
+       ``clk`` cycles.
    * - ``Q``
      - Wait, with ``geo_valid`` low, until every expected beat so far has been received and the
        block has been idle for 64 cycles.

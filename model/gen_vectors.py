@@ -16,6 +16,7 @@ COMMAND = "python3 model/gen_vectors.py"
 NUM_LANES = 2
 APB_CYCLES = 33
 CYCLE_LIMIT = 20000
+LATENCY_LIMIT = 30
 EOB = lane.FLAG_EOB
 CULL_BACK = lane.FLAG_CULL_BACK
 CULL_FRONT = lane.FLAG_CULL_FRONT
@@ -152,6 +153,10 @@ class Run:
         for address in (am.PRIMS, am.PAIRS, am.BEATS, am.BATCHES):
             self.read(address)
 
+    def probe_limit(self, cycles):
+        """The count of the PROBE_CYCLES read before must be valid and at most cycles."""
+        self.lines.append("P %04x" % cycles)
+
     def flush(self, enable=True):
         self.accepted_write(am.CTRL, am.CTRL_FLUSH | (am.CTRL_ENABLE if enable else 0))
 
@@ -195,7 +200,6 @@ class Run:
         self.read(am.STATUS, 0x2F)
 
     def prologue(self, refuse_first=False):
-        self.comment("generated file, do not edit: written by %s" % COMMAND)
         self.comment("run %s" % self.name)
         if refuse_first:
             self.comment("PLANE write before STATUS was read is refused")
@@ -217,6 +221,7 @@ class Run:
     def save(self, directory):
         header = "# generated file, do not edit: written by %s" % COMMAND
         with open(os.path.join(directory, self.name + ".stim"), "w") as stim:
+            stim.write(header + "\n")
             stim.write("\n".join(self.lines) + "\n")
         with open(os.path.join(directory, self.name + ".exp"), "w") as expected:
             expected.write(header + "\n")
@@ -294,7 +299,23 @@ def latency_cases(run):
     for bx, by in ((0, 0), (15, 15), (7, 9)):
         cases.append(("one-bin pair", one_bin_primitive(generator, plane, bx, by, 0, 0x01),
                       "ordinary"))
+
+    cases.append(("corner bin behind a rejected pair", corner_bin_primitive(run.planes),
+                  "rejected_first"))
     return cases
+
+
+def corner_bin_primitive(planes):
+    """Case SR-6. In viewport 1 the box covers the whole viewport and only bin (15, 15) is hit,
+    so the walker's descent ends in the last group. In viewport 0 every vertex lies beyond the
+    far plane (z > w'), so that pair is rejected ahead of it on the same lane."""
+    points = [(30, 2450), (1700, 10), (2000, 2000)]
+    depths = [0.8, 0.05, 0.05]
+    vertices = []
+    for (px, py), z in zip(points, depths):
+        x, y, _, w = clip_vertex(planes[1], px, py)
+        vertices.append((x, y, from_float(z), w))
+    return Primitive(tuple(vertices), 0, 0x03, 0)
 
 
 def run_latency():
@@ -308,6 +329,9 @@ def run_latency():
             assert results[0].reason == "reject" and results[1].hits, text
         else:
             assert results[0].kind == intent and results[0].hits, (text, results[0].kind)
+        if text == "corner bin behind a rejected pair":
+            assert results[1].box == (0, 15, 0, 15) and results[1].hits == (255,), text
+            assert lane.first_hit_descent(results[1].edges, results[1].box) == ((14, 14), 3), text
         if text == "sliver":
             bx0, by0 = results[0].box[0], results[0].box[2]
             first_group = {bx0 + dx + 16 * (by0 + dy) for dx in (0, 1) for dy in (0, 1)}
@@ -325,6 +349,8 @@ def run_latency():
         run.quiesce()
         run.delay(0x40)
         run.read(am.PROBE_CYCLES, 0x80000000)
+        if text == "corner bin behind a rejected pair":
+            run.probe_limit(LATENCY_LIMIT)
     run.epilogue()
     assert run.causes() == ["eob"] * len(run.model.released)
     return run
@@ -892,7 +918,7 @@ RUNS = {
 def main(arguments):
     parser = argparse.ArgumentParser(description="Write the bench vectors from the model.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
-                                                      "..", "tb", "vectors"))
+                                                      "..", "tests", "cases"))
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     options = parser.parse_args(arguments)
     os.makedirs(options.out, exist_ok=True)

@@ -58,6 +58,7 @@ module afbin_regs
   logic        snap_active_buf;
   logic        snap_tables_valid;
   logic        snap_commit_echo;
+  logic        snap_commit_busy;
   logic        snap_enable;
   logic        snap_busy;
   logic        snap_probe_gen;
@@ -98,6 +99,7 @@ module afbin_regs
     .snap_active_buf   (snap_active_buf),
     .snap_tables_valid (snap_tables_valid),
     .snap_commit_echo  (snap_commit_echo),
+    .snap_commit_busy  (snap_commit_busy),
     .snap_enable       (snap_enable),
     .snap_busy         (snap_busy),
     .snap_probe_gen    (snap_probe_gen),
@@ -127,6 +129,7 @@ module afbin_regs
     .snap_active_buf   (snap_active_buf),
     .snap_tables_valid (snap_tables_valid),
     .snap_commit_echo  (snap_commit_echo),
+    .snap_commit_busy  (snap_commit_busy),
     .snap_enable       (snap_enable),
     .snap_busy         (snap_busy),
     .snap_probe_gen    (snap_probe_gen),

@@ -36,6 +36,7 @@ module afbin_regs_apb
   input  logic        snap_active_buf,
   input  logic        snap_tables_valid,
   input  logic        snap_commit_echo,
+  input  logic        snap_commit_busy,
   input  logic        snap_enable,
   input  logic        snap_busy,
   input  logic        snap_probe_gen,
@@ -70,6 +71,7 @@ module afbin_regs_apb
   logic        seen_active_buf;
   logic        seen_tables_valid;
   logic        seen_commit_echo;
+  logic        seen_commit_busy;
   logic        seen_enable;
   logic        seen_busy;
   logic        seen_probe_gen;
@@ -106,7 +108,7 @@ module afbin_regs_apb
   assign setup = apb_psel & ~apb_penable;
   assign access = apb_psel & apb_penable;
   assign plane_sel = apb_paddr[11:9] == 3'b100;
-  assign commit_pending = commit_toggle != seen_commit_echo;
+  assign commit_pending = (commit_toggle != seen_commit_echo) | seen_commit_busy;
   assign status_read = word == ADDR_STATUS;
 
   // read mux
@@ -263,6 +265,7 @@ module afbin_regs_apb
       seen_active_buf <= 1'b0;
       seen_tables_valid <= 1'b0;
       seen_commit_echo <= 1'b0;
+      seen_commit_busy <= 1'b0;
       seen_enable <= 1'b0;
       seen_busy <= 1'b0;
       seen_probe_gen <= 1'b0;
@@ -276,6 +279,7 @@ module afbin_regs_apb
       seen_active_buf <= snap_active_buf;
       seen_tables_valid <= snap_tables_valid;
       seen_commit_echo <= snap_commit_echo;
+      seen_commit_busy <= snap_commit_busy;
       seen_enable <= snap_enable;
       seen_busy <= snap_busy;
       seen_probe_gen <= snap_probe_gen;

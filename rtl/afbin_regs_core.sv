@@ -22,6 +22,7 @@ module afbin_regs_core
   output logic        snap_active_buf,
   output logic        snap_tables_valid,
   output logic        snap_commit_echo,
+  output logic        snap_commit_busy,
   output logic        snap_enable,
   output logic        snap_busy,
   output logic        snap_probe_gen,
@@ -238,6 +239,7 @@ module afbin_regs_core
       snap_active_buf <= 1'b0;
       snap_tables_valid <= 1'b0;
       snap_commit_echo <= 1'b0;
+      snap_commit_busy <= 1'b0;
       snap_enable <= 1'b0;
       snap_busy <= 1'b0;
       snap_probe_gen <= 1'b0;
@@ -251,6 +253,7 @@ module afbin_regs_core
       snap_active_buf <= active_buf;
       snap_tables_valid <= tables_valid;
       snap_commit_echo <= commit_echo;
+      snap_commit_busy <= commit_waiting | commit_outstanding;
       snap_enable <= core_enable;
       snap_busy <= busy;
       snap_probe_gen <= probe_gen;

@@ -134,7 +134,7 @@ reason = "held in pclk from the request until its acknowledge; clk loads them on
 # Status snapshot into the APB clock
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_core.snap_active_buf", "u_regs.u_core.snap_tables_valid", "u_regs.u_core.snap_commit_echo", "u_regs.u_core.snap_enable", "u_regs.u_core.snap_busy", "u_regs.u_core.snap_probe_gen", "u_regs.u_core.snap_probe_valid", "u_regs.u_core.snap_probe_cycles", "u_regs.u_core.snap_prims", "u_regs.u_core.snap_pairs", "u_regs.u_core.snap_beats", "u_regs.u_core.snap_batches"]
+from = ["u_regs.u_core.snap_active_buf", "u_regs.u_core.snap_tables_valid", "u_regs.u_core.snap_commit_echo", "u_regs.u_core.snap_commit_busy", "u_regs.u_core.snap_enable", "u_regs.u_core.snap_busy", "u_regs.u_core.snap_probe_gen", "u_regs.u_core.snap_probe_valid", "u_regs.u_core.snap_probe_cycles", "u_regs.u_core.snap_prims", "u_regs.u_core.snap_pairs", "u_regs.u_core.snap_beats", "u_regs.u_core.snap_batches"]
 reason = "held in clk from the snapshot until the next request; pclk loads it on the synchronised acknowledge edge"
 
 # Coverage: lane selection at NUM_LANES = 1

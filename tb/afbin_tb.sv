@@ -69,7 +69,7 @@ module afbin_tb;
 
   // run options
   string test_name = "";
-  string vector_folder = "tb/vectors";
+  string vector_folder = "tests/cases";
   int seed = 1;
   int stall_percent = 0;
   int stall_long = 0;
@@ -323,6 +323,7 @@ module afbin_tb;
   localparam int APB_ACCEPTED = 0;
   localparam int APB_REFUSED = 1;
   localparam int APB_COMPARE = 2;
+  localparam int APB_EITHER = 3;
 
   typedef struct packed {
     logic write;
@@ -337,6 +338,7 @@ module afbin_tb;
   int apb_posted = 0;
   int apb_served = 0;
   logic [31:0] apb_read_data = '0;
+  logic apb_error = 1'b0;
   realtime apb_done_time = -1.0;
   bit apb_start_now = 1'b0;
   int apb_setup_count = 0;
@@ -349,6 +351,8 @@ module afbin_tb;
     if (what != "") kind = {what, ": ", kind};
     if (request.check == 2'(APB_REFUSED)) begin
       if (error !== 1'b1) fail($sformatf("%s, pslverr %b, expected 1", kind, error));
+    end else if (request.check == 2'(APB_EITHER)) begin
+      if ($isunknown(error)) fail($sformatf("%s, pslverr %b", kind, error));
     end else if (error !== 1'b0) begin
       fail($sformatf("%s, pslverr %b, expected 0", kind, error));
     end
@@ -386,6 +390,7 @@ module afbin_tb;
         end
       end
       apb_read_data = apb_prdata;
+      apb_error = apb_pslverr;
       apb_check(request, apb_texts[0], apb_prdata, apb_pslverr);
       @(negedge pclk);
       apb_psel = 1'b0;
@@ -519,8 +524,10 @@ module afbin_tb;
     int next;
     logic [415:0] primitive_data;
     logic [31:0] read_data;
+    logic [31:0] probe_read;
     bit finished;
     int beats_so_far;
+    probe_read = 32'h0;
     load_vectors(name);
     beats_so_far = 0;
     finished = 1'b0;
@@ -571,7 +578,18 @@ module afbin_tb;
         "R": begin
           if ($sscanf(line, "R %h %h %h", address, data, mask) != 3) fail($sformatf("%s.stim line %0d unparsed", name, stim_numbers[index]));
           apb_read_check(12'(address), 32'(data), 32'(mask), "");
+          if (12'(address) == ADDR_PROBE_CYCLES) probe_read = apb_read_data;
           if (12'(address) == ADDR_PROBE_CYCLES && apb_read_data[31]) probe_values.push_back(int'(apb_read_data[15:0]));
+        end
+        "P": begin
+          if ($sscanf(line, "P %h", count) != 1) fail($sformatf("%s.stim line %0d unparsed", name, stim_numbers[index]));
+          if (probe_read[31] !== 1'b1) begin
+            fail($sformatf("PROBE_CYCLES read before the limit holds no valid count (%h)", probe_read));
+          end else if (int'(probe_read[15:0]) > count) begin
+            fail($sformatf("first append %0d cycles after acceptance, over the limit of %0d", probe_read[15:0], count));
+          end else begin
+            $display("progress: first append %0d cycles after acceptance, limit %0d", probe_read[15:0], count);
+          end
         end
         "Q": begin
           wait_beats(beats_so_far, "Q");
@@ -1428,8 +1446,154 @@ module afbin_tb;
     wait_expected(phase);
   endtask
 
+  // Case SR-5. A commit swaps the index while a pair tagged with the old buffer is held in the
+  // lane's intake behind a stalled release, with table reads still to do. An APB reset alone then
+  // clears the APB side's view of the commit, and software writes the buffer that STATUS calls the
+  // shadow, which is the old one. Each pair must still be projected from one buffer as it stood
+  // at the commit: the captured beats must fit one swap point with the old set before it and the
+  // new set after it, so a pair that read a word of the later set fails the run. A write may be
+  // refused instead. The held batch has one viewport a primitive, so the replicator is always at
+  // a primitive boundary and swaps as soon as the commit arrives.
+  task automatic apb_reset_behind_held_lane(int round, inout int windows);
+    item_list_t none;
+    item_list_t first;
+    item_list_t second;
+    item_list_t items;
+    beat_list_t want;
+    beat_list_t got;
+    logic [7:0][3:0] old_sets;
+    logic [7:0][3:0] new_sets;
+    logic [31:0] status;
+    logic [63:0] words[24];
+    int target;
+    int found;
+    int accepted;
+    int refused;
+    bit swapped;
+    bit known;
+    phase = $sformatf("APB reset behind a held lane, round %0d", round);
+    $display("progress: %s", phase);
+
+    // old set active, new set in the shadow buffer
+    write_tables(6, 8'hFF);
+    commit_tables(phase);
+    write_tables(7, 8'hFF);
+    old_sets = buffer_sets[active_index];
+    new_sets = buffer_sets[1 - active_index];
+    target = 1 - active_index;
+
+    // one batch whose release stalls, then a second that the stall holds in the lane
+    capture = 1'b1;
+    captured.delete();
+    hold_rast = 1'b1;
+    make_items(6, 1'b1, first);
+    make_items(12, 1'b1, second);
+    foreach (second[i]) second[i].mask = 8'h1 << (i % 8);
+    items = first;
+    foreach (second[i]) items.push_back(second[i]);
+    offer_items(items, 0, 8);
+    wait_geo_drained();
+    repeat (round) @(posedge clk);
+    offer_items(items, 8, items.size());
+    wait_geo_drained();
+    repeat (300) @(posedge clk);
+    mark_progress();
+
+    // commit; the core swaps at once but cannot acknowledge while the held pair has reads left
+    apb_write(ADDR_CTRL, ctrl_value | (32'h1 << CTRL_COMMIT));
+    commits_since_reset++;
+    swapped = 1'b0;
+    status = 32'h1 << STATUS_COMMIT_PENDING;
+    for (int attempt = 0; attempt < 24 && !swapped && status[STATUS_COMMIT_PENDING]; attempt++) begin
+      apb_read(ADDR_STATUS, status);
+      swapped = status[STATUS_INDEX] == target[0];
+    end
+    if (swapped && status[STATUS_COMMIT_PENDING]) begin
+      windows++;
+      $display("progress: swapped to buffer %0d, acknowledge held by the lane", target);
+    end else begin
+      $display("progress: no held read: STATUS %h", status);
+    end
+
+    // APB reset alone, then software learns the index and writes the shadow with a third set
+    pulse_reset(1'b0, 1'b1, none);
+    apb_start_now = 1'b1;
+    guard_x = GUARD_RESET;
+    guard_y = GUARD_RESET;
+    known = 1'b0;
+    for (int attempt = 0; attempt < 64 && !known; attempt++) begin
+      apb_read(ADDR_STATUS, status);
+      known = status[STATUS_INDEX_KNOWN] === 1'b1;
+    end
+    accepted = 0;
+    refused = 0;
+    if (known) begin
+      help(HELP_TABLE, 8, 0, 1'b0);
+      words = help_words;
+      for (int i = 0; i < 48; i++) begin
+        apb_wait(apb_post(1'b1, APB_EITHER, plane_address(i / 6, (i % 6) / 2, i % 2), words[i / 2][32 * (i % 2) +: 32],
+                          32'h0, "PLANE write after the APB reset"));
+        if (apb_error) refused++;
+        else accepted++;
+      end
+    end
+    $display("progress: index %s to APB with the lane held, %0d table writes taken, %0d refused",
+             known ? $sformatf("%0d known", status[STATUS_INDEX]) : "not known", accepted, refused);
+
+    // release the stall; every pair must fit one swap point
+    set_enable(1'b1);
+    hold_rast = 1'b0;
+    wait_captured(2, phase);
+    capture = 1'b0;
+    got = captured_beats();
+    captured.delete();
+    found = -1;
+    for (int swap = 0; swap <= items.size() && found < 0; swap++) begin
+      foreach (items[i]) items[i].table_sets = (i < swap) ? old_sets : new_sets;
+      predict_beats(items, -1, want);
+      if (first_difference(want, got) < 0) found = swap;
+    end
+    if (found < 0) begin
+      foreach (items[i]) items[i].table_sets = (i < first.size()) ? old_sets : new_sets;
+      predict_beats(items, -1, want);
+      report_held_difference(items, got);
+      report_difference($sformatf("%s, no swap point fits: a pair read a table word written after the commit", phase), want, got);
+    end
+    $display("progress: swap in front of primitive %0d of %0d", found, items.size());
+
+    // the commit ends once the held pair has read; then the shadow takes the third set
+    learn_index(phase);
+    if (active_index != target) fail($sformatf("%s: index %0d after the commit, expected %0d", phase, active_index, target));
+    apb_read_check(ADDR_STATUS, 32'h1 << STATUS_TABLES_VALID, 32'h1 << STATUS_TABLES_VALID | 32'h1 << STATUS_COMMIT_PENDING,
+                   "STATUS after the held commit");
+    write_tables(8, 8'hFF);
+    commit_tables(phase);
+    send_batch(10);
+    wait_expected(phase);
+  endtask
+
+  // name the primitives whose beats match the set written after the APB reset
+  task automatic report_held_difference(item_list_t items, beat_list_t got);
+    item_list_t one;
+    beat_list_t beats;
+    foreach (items[i]) begin
+      one.delete();
+      one.push_back(items[i]);
+      one[0].flags[0] = 1'b1;
+      one[0].table_sets = {8{4'd8}};
+      predict_beats(one, -1, beats);
+      foreach (got[j]) begin
+        if (beats.size() > 0 && got[j][266:0] === beats[0][266:0]) begin
+          $display("primitive %0d (ID %h) was projected with the set written after the APB reset: %s", i, items[i].id,
+                   beat_text(got[j]));
+        end
+      end
+    end
+  endtask
+
   task automatic run_commit_directed();
     int handshake;
+    int windows;
     phase = "commit setup";
     $display("progress: commit directed tests");
     setup_tables(0, 1);
@@ -1446,6 +1610,9 @@ module afbin_tb;
     write_tables(1, 8'hFF);
     commit_tables("end of commit tests");
     for (int round = 0; round < 3; round++) commit_behind_held_lane(round);
+    windows = 0;
+    for (int round = 0; round < 3; round++) apb_reset_behind_held_lane(round, windows);
+    if (windows == 0) fail("APB reset behind a held lane: no round held a table read past the swap");
   endtask
 
   // flush while primitives flow: the token stands behind every primitive accepted before the write

@@ -3,18 +3,19 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-build=build/bench/verilator
+build=${BENCH_BUILD:-build/bench/verilator}
+threads=${THREADS:-8}
 mkdir -p "$build"
 
-# design files from design.json, the macro models and the kit's clock-gate cell, read where it lies
+# design files from design.json, the macro models and the kit's clock-gate and AO22 cells, read where they lie
 design=${AFBIN_DESIGN:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tb/models/*.v}
-cells="-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+cells="-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
 bench="tb/afbin_tb_pkg.sv tb/afbin_tb.sv"
 
 # build once, timed
 echo "build: verilator, $(echo $design | wc -w) design files"
 built=$(date +%s.%N)
-if ! verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module afbin_tb --Mdir "$build" -o afbin_tb $cells $design $bench > "$build/build.log" 2>&1; then
   tail -30 "$build/build.log"
   echo "build: FAIL"
