@@ -3,6 +3,7 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source [file join $project_root flow corners.tcl]
 source [file join $project_root tools layout.tcl]
+source [file join $project_root flow clock_balance.tcl]
 
 # Read the routed design with its extracted wires
 # The SPEF comes from the routing stage. Extracting here would drop the router's patches
@@ -42,6 +43,11 @@ set hold_margin 3
 # Each pass routes only the nets that it changed, so a second pass mends what that
 # route moved: in one pass, a repair to +3 ps of hold ended at -14 ps after the reroute.
 set eco_passes 3
+# The clock is balanced at its branches in the first passes, on the extracted wires of the
+# pass before, to 52 ps at SS: the clock report's limit is 60 ps at SS, FF and TT.
+set eco_route_calls 4
+set clock_skew_aim 52
+set clock_balance_passes 2
 
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   set shift_before [shift_mode_slack]
@@ -51,8 +57,11 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     $setup_before $hold_before $shift_before]
   set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts "ECO $limit_violations slew and capacitance violations"
+  set skew_before [balance_skew]
+  puts [format "ECO pass %d: clk skew %.1f ps at SS without derates" $pass $skew_before]
+  set balance [expr {$pass <= $clock_balance_passes && $skew_before > $clock_skew_aim}]
   set needs_repair [expr {$setup_before < $setup_margin || $hold_before < $hold_margin \
-    || $shift_before < $setup_margin || $limit_violations > 0}]
+    || $shift_before < $setup_margin || $limit_violations > 0 || $balance}]
   if {!$needs_repair} {
     puts "ECO pass $pass: no repair needed"
     if {$pass == 1} {
@@ -69,6 +78,11 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
 
   # Repair on the extracted wires
   global_route -start_incremental
+  set ::balance_touched {}
+  if {$balance} {
+    balance_clock $clock_skew_aim
+    puts [format "ECO pass %d: clk skew %.1f ps at SS after the balance, on the wires before it" $pass [balance_skew]]
+  }
   if {$setup_before < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
   }
@@ -122,6 +136,10 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
       }
     }
   }
+  # Nets that the clock balance joined or left
+  foreach net $::balance_touched {
+    dict set touched [$net getName] $net
+  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -145,6 +163,18 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
   close $stream
   puts "ECO detailed route: $drc_count DRC violations"
+  # Further calls go on from the router's own wires (DRT-9984): in run r10 one call a pass
+  # left 73 and then 209 violations.
+  for {set call 2} {$call <= $eco_route_calls && $drc_count > 0} {incr call} {
+    detailed_route -output_drc $drc_report \
+      -bottom_routing_layer $min_routing_layer \
+      -top_routing_layer $max_routing_layer \
+      -verbose 1
+    set stream [open $drc_report r]
+    set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+    puts "ECO detailed route, call $call: $drc_count DRC violations"
+  }
   save_stage
 
   # Time on extracted wires

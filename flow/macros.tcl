@@ -299,6 +299,46 @@ if {$overlaps > 0} {
   error "$overlaps macro overlaps"
 }
 
+# Close the slits between neighbouring macros on M1 to M4
+# The gaps of one row between stacked macros and of two sites between back-to-back columns
+# are too narrow for a clean wire beside the macros' wide obstructions, yet global routing
+# counted their tracks: in run r10 it sent nets through the stack gaps of one column and
+# overflowed 3 gcell edges there. A stack gap's blockage stops 0.2 um short of the pin edge,
+# so the pin wire nearest the corner keeps the wide-metal spacing to it; at the back edges
+# the blockages meet, since an opening of 0.2 um left there still overflowed one edge.
+set slit_end_inset 0.2
+set slit_widest 1.0
+set slit_layers [lmap name {M1 M2 M3 M4} {[[ord::get_db] getTech] findLayer $name}]
+set slits 0
+foreach first $placed_macros {
+  foreach second $placed_macros {
+    set a [[lindex $first 1] getBBox]
+    set b [[lindex $second 1] getBBox]
+    set x0 [expr {max([$a xMin], [$b xMin])}]
+    set x1 [expr {min([$a xMax], [$b xMax])}]
+    set y0 [expr {max([$a yMin], [$b yMin])}]
+    set y1 [expr {min([$a yMax], [$b yMax])}]
+    set inset [dbu $slit_end_inset]
+    if {[$a yMax] < [$b yMin] && [$b yMin] - [$a yMax] <= [dbu $slit_widest] && $x1 - $x0 > 2 * $inset} {
+      # Pins face west in R0 and MX, east in MY and R180.
+      if {[[lindex $first 1] getOrient] in {R0 MX}} {
+        set box [list [expr {$x0 + $inset}] [$a yMax] $x1 [$b yMin]]
+      } else {
+        set box [list $x0 [$a yMax] [expr {$x1 - $inset}] [$b yMin]]
+      }
+    } elseif {[$a xMax] < [$b xMin] && [$b xMin] - [$a xMax] <= [dbu $slit_widest] && $y1 - $y0 > 0} {
+      set box [list [$a xMax] $y0 [$b xMin] $y1]
+    } else {
+      continue
+    }
+    foreach layer $slit_layers {
+      odb::dbObstruction_create [block] $layer {*}$box
+    }
+    incr slits
+  }
+}
+puts "MACROS $slits slits between macros closed on M1 to M4"
+
 # No via into a pin that stands next to the macro's own supply bars
 # The fakeram_256x64, fakeram_256x128 and fakeregfile_128x64 pins are 24 nm squares at the
 # macro edge, with the macro's M4 supply bars 24 nm further in, and the fakeregfiles leave

@@ -20,7 +20,11 @@ set_layers
 # 97.5 ps with it on the first three levels alone.
 # A double width was tried: the router kept none of it on M5 to M7, where the kit's cuts and
 # width tables allow no wider wire, and wrote 19,442 um as taper.
-set trunk_levels 3
+# Runs r08 to r10 routed the ruled trunk nets with detours again: the extracted skew was
+# 69.5, 61.7 and 93.6 ps against 45.2, 44.6 and 40.0 ps at the tree, with the east half of
+# the block up to 50 ps late in r10. Run r05, without the rule, kept 59.8 ps. The rule is
+# off (0 levels); the trunk keeps the clock layers M5 to M7 of set_layers.
+set trunk_levels 0
 create_ndr -name clock_trunk -spacing "$trunk_min_layer:$max_routing_layer *2"
 set trunk_nets 0
 set level 0
@@ -52,7 +56,7 @@ while {[llength $front] > 0 && $level <= $trunk_levels} {
   set front $next
   incr level
 }
-if {$trunk_nets == 0} {
+if {$trunk_nets == 0 && $trunk_levels > 0} {
   error "no clock trunk net found below the clk port"
 }
 puts "ROUTE $trunk_nets clock trunk nets in the first $trunk_levels levels, on $trunk_min_layer to $max_routing_layer at double spacing"
@@ -122,6 +126,21 @@ set stream [open $drc_report r]
 set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
 close $stream
 puts "ROUTE detailed route: $drc_count DRC violations"
+
+# Call the router again while violations are left
+# The router goes on from its own wires in a further call (DRT-9984): in run r10 a second
+# call took 70 violations to 57.
+set route_calls 3
+for {set call 2} {$call <= $route_calls && $drc_count > 0} {incr call} {
+  detailed_route -output_drc $drc_report \
+    -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer \
+    -verbose 1
+  set stream [open $drc_report r]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  puts "ROUTE detailed route, call $call: $drc_count DRC violations"
+}
 set def [save_stage]
 
 # Time on extracted wires
