@@ -32,7 +32,7 @@ Each bench run named here passes on the RTL in the two-state and the four-state 
    * - DR-04
      - A reset of one domain alone makes a false commit or flush.
      - Serious
-     - Crossing flops reset by either reset; index in the core only.
+     - Crossing flops reset by either reset, and the buffer index held in the core only.
      - Bench run resets, reset sweeps across the commit and flush handshakes in bench runs commit
        and flush
    * - DR-05
@@ -60,12 +60,13 @@ Each bench run named here passes on the RTL in the two-state and the four-state 
      - East macro rows cannot face their pins inward and do not fit.
      - Serious
      - Full-height macro columns paired across writer channels.
-     - Floorplan of run r02, doc/floorplan.rst
+     - Floorplan check on run r10 (macro orientation and pin sides pass), and the
+       Floorplan document, section Macro placement
    * - DR-10
      - Hold repair at macro inputs exceeds the 7% cap.
      - Serious
      - Shared write buses on paired macros.
-     - Hold-buffer share check on the routed netlist of run r07: hold buffers are 2.20% of
+     - Hold-buffer share check on the routed netlist of run r10: hold buffers are 2.40% of
        cell area, against 7%
    * - SR-1
      - Under a mirrored viewport, det[x y w'] gives the wrong facing for extended pairs.

@@ -8,19 +8,21 @@ in the west part of the core. The bin-list writers and their 36 list and record 
 the east part of the core in full-height columns, and the output buffer sends beats out on
 the east edge. The APB block sits in the north-west corner next to its pins.
 
-The layout is built by two stage scripts, ``flow/floorplan.tcl`` and ``flow/place.tcl``. Each
-reads the database named in ``IN`` and writes ``OUT`` with a DEF beside it. The floorplan
-stage sources ``flow/macros.tcl``, ``flow/scan_swap.tcl``, ``flow/pins.tcl`` and
-``flow/pdn.tcl``. The placement stage sources ``flow/scan_stitch.tcl``. Their settings are in
-``flow/config.tcl``. Each stage writes a short report and its pictures into ``reports/`` and
-``pictures/`` beside its database. Each picture takes a session of OpenROAD's viewer. Set
-``PICTURES=0`` to leave them out.
+This document covers the floorplan and placement stages, ``flow/floorplan.tcl`` and
+``flow/place.tcl``, and the clock tree that the later stages build. You run the two stages
+with ``make floorplan`` and ``make place``. Each reads the database named in ``IN`` and
+writes ``OUT`` with a DEF beside it. The floorplan stage sources ``flow/macros.tcl``,
+``flow/scan_swap.tcl``, ``flow/pins.tcl`` and ``flow/pdn.tcl``. The placement stage sources
+``flow/scan_stitch.tcl``. Their settings are in ``flow/config.tcl``. Each stage writes a
+short report and its pictures into ``reports/`` and ``pictures/`` beside its database. Each
+picture takes a session of OpenROAD's viewer. Set ``PICTURES=0`` to leave them out.
 
-All figures in this document come from run r05 (RTL of commit 3d739fd, flow of commit
-37da201), except those under the heading for the trials on the two-lane netlist. Run r05
-took the one-lane netlist of that RTL through both stages. The netlist has 105,969 cells,
-17,349 flops and 39 macros, with a worst slack of -384.0 ps at synthesis (ideal clocks,
-wires by fan-out). Its databases, reports and pictures are in ``build/afbin``.
+Figures in this document come from run r10, the layout of record (RTL of commit 41b0096, flow
+of commit faafa25), unless a section names another run. Its netlist has 103,773 cells, 17,351
+flops and 39 macros. The outline was solved on run r05 (RTL of commit 3d739fd, flow of commit
+37da201), whose netlist had 105,969 cells and 17,349 flops, and the sections on the outline and
+on placement give that run's figures. The trials on the two-lane netlist have their own
+netlist.
 
 Outline
 =======
@@ -28,8 +30,9 @@ Outline
 The die is a 2.2:1 rectangle sized for 63 % starting utilisation. The floorplan script
 computed it from the netlist at every run until RTL freeze. Since then ``fp_frozen_die``
 in flow/config.tcl holds the die of run r05, 384.912 x 174.960 um, and the script prints
-what the solve would give a later netlist beside it (run r07: 384.318 x 174.690 um,
-62.7 % in the frozen outline). The solve went as follows.
+what the solve would give a later netlist beside it. For run r10 the solve gives
+384.318 x 174.690 um, and the netlist fills 62.7 % of the frozen outline. The solve went
+as follows.
 
 1. Standard-cell area is the sum of the LEF footprints, with every flop counted as its
    scan twin (``SDFHx1`` to ``SDFHx3`` for ``DFFHQNx1`` to ``DFFHQNx3``).
@@ -95,7 +98,7 @@ never north or south. The script finds macros by master name and groups them by 
 ``g_lane[i]`` and ``g_vp[v]`` index in their instance path, so it places any netlist that
 keeps those names. It never names a full instance path.
 
-.. list-table:: Macro groups of run r05
+.. list-table:: Macro groups of run r10
    :header-rows: 1
    :widths: 16 20 24 12 28
 
@@ -107,7 +110,7 @@ keeps those names. It never names a full instance path.
    * - Input FIFO (2)
      - ``fakeram7_64x256``
      - Flush with the west core edge, one above the other around mid-height
-       (y 40.656 um and 87.480 um)
+       (y 40.512 um and 87.624 um)
      - MY below, R180 above
      - Beside the ``geo_*`` pins. Both pin edges face east to the input flops and the
        replicator. Wires from the pins cross the macros on M5 and M6.
@@ -128,12 +131,24 @@ keeps those names. It never names a full instance path.
      - The record store sits nearest the output buffer and the ``rast_*`` pins. Each
        channel holds one writer and one record bank.
 
-Columns start at the south core edge and their macros abut from bottom to top. Pairs stand
-back to back, 0.02 um apart. The macros of each column keep their pin edges flush on the
-channel side, so the narrower tables leave a pocket at the back of the column. These pockets
-open to the strip of rows above the columns.
+Columns start at the south core edge, and their macros stack from bottom to top one row
+(0.27 um) apart. Neighbouring pairs stand back to back, at least two sites (0.108 um) apart.
+Both gaps exceed the 72 nm that the technology LEF's wide-metal rule asks between M4 shapes of
+neighbouring macros. Abutted, the stacked macros gave 22 router violations in run r07, and the
+back-to-back columns, 20 nm apart, gave 9 in run r08. Each macro's y is rounded up so that its
+M4 pins sit on the M4 tracks, which makes the stack gaps 0.288 um in run r10.
 
-.. list-table:: Columns of run r05 (x in um from the die origin)
+Each column's pin edge is then moved down by up to one M5 pitch (48 nm), so that the pin
+centres lie half a pitch from the M5 tracks. A pin centre under an M5 track invites a via
+into the pin, which the V4 keep-out below forbids. In run r09 the two tables whose pin centres
+lay on M5 tracks had 66 of the 72 router violations after routing. With the shift the back
+gaps of run r10 are 0.136 um.
+
+The macros of each column keep their pin edges flush on the channel side, so the narrower
+tables leave a pocket at the back of the column. These pockets open to the strip of rows
+above the columns.
+
+.. list-table:: Columns of run r10 (x in um from the die origin)
    :header-rows: 1
    :widths: 8 28 28 12 12 12
 
@@ -146,41 +161,41 @@ open to the strip of rows above the columns.
    * - 1
      - Viewport 0
      - Viewport 1
-     - 126.792
-     - 158.652
-     - 151.2
+     - 126.320
+     - 158.184
+     - 152.064
    * - 2
      - Viewport 2
      - Viewport 3
-     - 175.392
-     - 207.252
-     - 151.2
+     - 175.040
+     - 206.904
+     - 152.064
    * - 3
      - Viewport 4
      - Viewport 5
-     - 223.992
-     - 255.852
-     - 151.2
+     - 223.760
+     - 255.624
+     - 152.064
    * - 4
      - Record bank 0 high, viewport 6 pool 0 and even table
      - Record bank 0 low, viewport 6 pool 1 and odd table
-     - 272.592
-     - 304.452
-     - 159.6
+     - 272.480
+     - 304.344
+     - 160.176
    * - 5
      - Record bank 1 high, viewport 7 pool 0 and even table
      - Record bank 1 low, viewport 7 pool 1 and odd table
-     - 321.192
-     - 353.052
-     - 159.6
+     - 321.200
+     - 353.064
+     - 160.176
 
-Each column is 16.72 um wide, the width of a pool. The east region starts at x = 126.79 um
-and takes 67.3 % of the core width. The east-most column ends at x = 369.772 um and leaves a
-strip of 12.98 um for the output buffer at the east core edge. The tallest column
-(159.6 um) leaves 11.04 um of the 170.64 um core for the strip of rows above the columns.
-The script stops with an error when a column is taller than the core.
+Each column is 16.72 um wide, the width of a pool. The east region starts at x = 126.21 um
+and takes 67.4 % of the core width. The east-most column ends at x = 369.784 um and leaves a
+strip of 12.97 um for the output buffer at the east core edge. The tallest columns
+(160.176 um, macros 159.6 um) leave 10.46 um of the 170.64 um core for the strip of rows above
+them. The script stops with an error when a column is taller than the core.
 
-The plan's first packing mixed columns of tables only with columns of pools. No such packing
+A first packing mixed columns of tables only with columns of pools. No such packing
 puts each viewport's two pools and two tables on one channel, because every channel then
 holds an odd number of pools or more tables than pools. A column per viewport does, at the
 cost of ten columns of 16.72 um (167.2 um of macro width).
@@ -188,18 +203,33 @@ cost of ten columns of 16.72 um (167.2 um of macro width).
 Channels and keep-outs
 ----------------------
 
-The channel setting is 15.12 um. The east column of each pair stands on the site grid, so
-the channel in run r05 is 15.14 um between pin edges. Rows are cut 1.08 um around every
-macro and rounded outward to whole sites. This leaves rows of 12.96 um in each channel
-(x 144.612 to 157.572 um in pair 1) and keeps cells clear of the pin edges. The cut turns
-the 632 rows into 4,981. M1 to M4 are blocked over every macro by the macros' own LEF
-obstructions. The script checks that each master's obstructions cover its whole area on
-each of these layers and stops otherwise. M5 to M7 route over the macros.
+The channel setting is 15.12 um. After the shift of the pin edges the channel in run r10 is
+15.144 um between pin edges. Rows are cut 1.08 um around every macro and rounded outward to
+whole sites. This leaves rows of 12.96 um in each channel and keeps cells clear of the pin
+edges. The cut turns the 632 rows into 5,009. M1 to M4 are blocked over every macro by the
+macros' own LEF obstructions. The script checks that each master's obstructions cover its
+whole area on each of these layers and stops otherwise. M5 to M7 route over the macros.
+
+The script also blocks M1 to M4 in the slits between neighbouring macros, 35 of them in run
+r10. The stack gaps and back gaps are too narrow for a clean wire beside the macros' wide
+obstructions, yet global routing counted their tracks. In the first route of run r10 it sent
+nets through the stack gaps of one column and overflowed 3 gcell edges there. A stack gap's
+blockage stops 0.2 um short of the pin edge, so that the pin wire nearest the corner keeps its
+spacing to it. The back gaps are blocked over their whole length.
+
+Vias into the macro pins are barred by a V4 keep-out along the pin edge of 38 of the 39 macros,
+from 35 nm outside to 124 nm inside the edge. The plane table is left out, because its M4 supply
+bars stand 72 nm from its pins. On the other masters the bars stand 24 nm behind the pins (60 nm
+on the FIFO macros). A V4 in such a pin puts its M4 enclosure, 23 nm each side of the cut,
+closer to a bar than the 72 nm that the wide-metal rule asks. In run r07 that gave 2,281 of the
+2,569 router violations, all at ``fakeregfile_128x64`` pin edges. The router then reaches each
+pin with an M4 wire from the channel, which adds no metal beyond the pin, and lifts the wire to
+M5 by a via in the channel.
 
 Pins
 ====
 
-.. list-table:: Pin sides in run r05
+.. list-table:: Pin sides in run r10
    :header-rows: 1
    :widths: 28 10 47 15
 
@@ -213,11 +243,11 @@ Pins
      - M4
    * - ``rast_valid``, ``rast_ready``, ``rast_data[271:0]`` (274 pins)
      - East
-     - y 39.42 to 80.70 um, within the middle 55 % of the height (y 39.37 to 135.59 um)
+     - y 39.42 to 86.75 um, within the middle 55 % of the height (y 39.37 to 135.59 um)
      - M4
    * - ``pclk``, ``presetn``, ``apb_*`` (83 pins)
      - North
-     - x 2.17 to 50.84 um, within the west 30 % of the width (x 2.16 to 115.47 um)
+     - x 2.17 to 51.61 um, within the west 30 % of the width (x 2.16 to 115.47 um)
      - M5
    * - ``clk``
      - South
@@ -236,12 +266,12 @@ Pins
 M4 is the kit's lowest horizontal layer above the rails and M5 its lowest vertical one,
 which are also the platform's pin layers. Pins keep two tracks apart. Within each span the
 pin placer orders the pins by the cells they reach. This puts the 274 ``rast_*`` pins in the
-lower 41.28 um of their span.
+lower 47.33 um of their span.
 
 Power grid and taps
 ===================
 
-Power enters through the M7 straps, which are the block's supply pins. The SoC's upper mesh
+Power enters through the M7 straps, which are the block's supply pins. The chip's upper mesh
 drops onto them, so the block's grid carries current from M7 down to the rails and no
 further than one strap pitch sideways.
 
@@ -278,17 +308,14 @@ The core grid joins M6 to M7 across the whole core, over the macros too. Its via
 cut pitch of 0.34 by 0.08 um, since the stock via arrays stand too close for the rule
 deck's V6 spacing. The macro grid adds no vias between M6 and M7 of its own.
 
-``check_power_grid`` found every shape of VDD and VSS connected in run r05. The generator
-left out 201 vias, all on VDD.
-
-- 79 vias between M5 and M6 at y = 86.23 um, where an M6 strap straddles the boundary at
-  y = 86.16 um between two abutting macros of a column. The strap half meets each macro's
-  M5 strap.
-- 122 vias between M4 and M5 at x = 35.29 um, along the east edge of the two input FIFO
-  macros (y 41.04 to 133.80 um).
+``check_power_grid`` finds every shape of VDD and VSS connected in run r10, and the
+generator reports no via that it left out. Runs r05 and r07, with abutted macros, left out 201
+vias on VDD: 79 between M5 and M6 where an M6 strap straddled the boundary between two
+abutting macros of a column, and 122 between M4 and M5 along the east edge of the two input
+FIFO macros. Every shape was connected in those runs too.
 
 ``TAPCELL_ASAP7_75t_R`` serves as tap and end cap, with taps 25 um apart as the platform
-sets. Run r05 placed 1,460 taps and 9,962 end caps (333 um2).
+sets. Run r10 placed 1,445 taps and 10,018 end caps (334 um2).
 
 Scan
 ====
@@ -297,40 +324,39 @@ The floorplan stage swaps every flop for its scan twin by an odb script. ``DFFHQ
 ``DFFHQNx3`` become ``SDFHx1`` to ``SDFHx3`` under the same name and with the same data,
 clock and output nets. ``SDFH`` has only ``QN``, as the flop it replaces, so each scan stage
 inverts. A flop with a true output (``DFFHQx4``) would take ``SDFHx4`` with an inverter at D.
-Synthesis bars it. Run r05 swapped 17,349 flops, none of them with an inverter at D. A flop
+Synthesis bars it. Run r10 swapped 17,351 flops, none of them with an inverter at D. A flop
 with no twin stops the stage. The scan enable pins join ``scan_en`` at once.
 
 The placement stage stitches the chains after global placement.
 
 1. Each flop's domain is the clock port that its clock pin traces back to through buffers and
-   clock gates. Run r05 has two, ``clk`` (16,945 flops) and ``pclk`` (404).
+   clock gates. Run r10 has two, ``clk`` (16,946 flops) and ``pclk`` (405).
 2. The 16 port pairs are shared by flop count, at least one chain per domain, so ``clk``
-   has 15 chains of 1,129 or 1,130 flops and ``pclk`` one of 404. No chain crosses domains.
+   has 15 chains of 1,129 or 1,130 flops and ``pclk`` one of 405. No chain crosses domains.
 3. Each domain is cut into slices of equal count from west to east. A chain runs up the
-   west half of its slice and back down the east half, in bands of 2.16 um, and the chains
-   take the port pairs in order from west to east. Since commit dbb8dd0 the ``pclk`` chain
-   always takes ``scan_in[0]`` and ``scan_out[0]``, which the SDC times against pclk, and
-   the ``clk`` chains take the other pairs from west to east. The 15 ``clk`` chains start and end 2 to
-   5 um from the south edge. The ``pclk`` chain on ``scan_in[0]`` starts at (22, 137) um and
-   ends at (36, 146) um, in the north-west corner. The 16 chains take 35,872 um of scan wire
-   by Manhattan distance.
+   west half of its slice and back down the east half, in bands of 2.16 um. The 15 ``clk``
+   chains take the port pairs from west to east and start and end 2 to 7 um from the south
+   edge. The 16 chains take 35,390 um of scan wire by Manhattan distance. The ``pclk`` chain
+   takes ``scan_in[0]`` and ``scan_out[0]``, which the constraints time against ``pclk``, and
+   the ``clk`` chains take the other pairs. The ``pclk`` chain starts at (20.8, 137.7) um and
+   ends at (25.7, 143.6) um, in the north-west corner.
 4. A synchroniser's first stage never ends a chain. The script finds first stages by
    their names (``*sync_stage1*``) and by data that comes straight from ``rst_n``,
-   ``presetn`` or a flop of the other domain. Run r05 has ten.
+   ``presetn`` or a flop of the other domain. Run r10 has ten.
 5. The tie cells that held ``scan_out`` low are removed, and each output port joins the last
    flop's ``QN`` net.
 6. Every chain is traced from ``scan_in`` to ``scan_out`` through any buffers, and the stage
    stops if a chain forks, changes domain, ends on a first stage or differs in length from
-   what was stitched. All 16 chains of run r05 traced to their stitched length.
+   what was stitched. All 16 chains of run r10 traced to their stitched length.
 
 Synthesis ties the test enable of its inferred clock gates low, so in shift their flops
-would get no clock. The stage moves each such test enable to ``scan_en``. Run r05 moved
+would get no clock. The stage moves each such test enable to ``scan_en``. Run r10 moved
 887 inferred clock gates. Their tie cells all kept other loads, so none was removed.
 
-``scan_en`` then reaches 18,239 pins, the enables of the 17,349 flops and of the 887
+``scan_en`` then reaches 18,239 pins, the enables of the 17,351 flops and of the 887
 inferred clock gates among them, through a tree of ``BUFx4``.
 
-.. list-table:: Scan enable tree of run r05
+.. list-table:: Scan enable tree of run r10
    :header-rows: 1
    :widths: 25 25 50
 
@@ -357,11 +383,11 @@ group's centre. Timing repair then resizes and rebuffers the tree.
 Placement
 =========
 
-The placement stage runs global placement (timing-driven and routability-driven, target
-density 0.50), stitching, ``repair_design``, legalisation, ``repair_timing -setup`` at the
-909 ps clock of the flow's constraints, detailed placement, a threshold recovery step,
-``improve_placement``, and a global route for the congestion figures. In run r05
-``repair_timing`` also inserted 7 hold buffers.
+This section gives the figures of run r05. The placement stage runs global placement
+(timing-driven and routability-driven, target density 0.50), stitching, ``repair_design``,
+legalisation, ``repair_timing -setup`` at the 909 ps clock of the flow's constraints, detailed
+placement, a threshold recovery step, ``improve_placement``, and a global route for the
+congestion figures. In run r05 ``repair_timing`` also inserted 7 hold buffers.
 
 The recovery step takes the SLVT cells in order of falling slack at their output and swaps
 each for its LVT twin, until SLVT is 20 % of the cells. A swap that leaves the cell's
@@ -443,6 +469,343 @@ viewer, with no adjustment and five extra rounds. That route left 473 tracks of 
 the 471 tracks it locates over the macros and 23 in the channels and pockets. M2 carries
 35.87 % of its capacity and M3 46.47 %.
 
+Clocking
+========
+
+The core clock ``clk`` reaches every flop, clock gate and SRAM clock pin of the core from one
+pin on the south edge. Its tree has an ungated trunk to the middle of the die, a distribution
+that holds the clock gates, and leaves that serve flops and SRAM clock pins alike. The APB
+clock ``pclk`` has a small tree of its own, outside the core clock's limits. Three stages build
+and mend the tree: the clock-tree stage builds it on placement estimates, the route stage
+routes it like any other net, and the ECO's balance step corrects it on extracted wires. The
+figures in this section come from run r10, timed at SS on its extracted parasitics without
+derates, unless a line says otherwise.
+
+Structure
+---------
+
+The pin sits at x = 12.54 um, just east of the plane table (section Pins). The root, a
+``BUFx24_ASAP7_75t_SL``, stands next to the pin. The root drives a ``BUFx12f_ASAP7_75t_SL``
+at (51.6, 68.0) um, and that drives two buffers at about (119, 107) um, at the east end of the
+lane. From there the tree splits into a west part over the lane and the FIFO and an east part
+whose first buffers stand among the macro columns at x = 218 and 242 um.
+
+The clock-tree stage builds the register tree under a skew bound of 40 ps from SLVT buffers
+(``BUFx4`` to ``BUFx16f``), with clusters of at most 30 sinks within 60 um and repeaters at
+most 150 um apart. Repair may resize the buffers and gates later. In the table below, the level
+of a cell or a sink is the number of cells between it and the pin.
+
+.. list-table:: Levels of the ``clk`` tree, run r10 (arrivals min / mean / max)
+   :header-rows: 1
+   :widths: 8 12 10 24 23 23
+
+   * - Level
+     - Buffers
+     - Clock gates
+     - Sinks
+     - Arrival at the cells
+     - Arrival at the sinks
+   * - 0
+     - 1, the root
+     -
+     -
+     - 9.7 ps
+     -
+   * - 1
+     - 1
+     -
+     -
+     - 45.2 ps
+     -
+   * - 2
+     - 2
+     -
+     -
+     - 77.1 and 77.2 ps
+     -
+   * - 3
+     - 4
+     -
+     -
+     - 105.4 / 112.6 / 120.1 ps
+     -
+   * - 4
+     - 6
+     -
+     -
+     - 123.3 / 142.2 / 154.5 ps
+     -
+   * - 5
+     - 10
+     - 1
+     -
+     - 137.9 / 163.7 / 185.4 ps
+     -
+   * - 6
+     - 24
+     - 7
+     -
+     - 151.3 / 195.0 / 209.5 ps
+     -
+   * - 7
+     - 32
+     - 6
+     -
+     - 167.2 / 214.1 / 234.2 ps
+     -
+   * - 8
+     - 112
+     - 39
+     -
+     - 195.2 / 243.5 / 260.2 ps
+     -
+   * - 9
+     - 445
+     - 462
+     -
+     - 214.2 / 283.8 / 303.3 ps
+     -
+   * - 10
+     - 258
+     - 77
+     - 7,199 flops, 48 SRAM clock pins
+     - 234.7 / 280.9 / 311.4 ps
+     - Flops 291.9 / 318.5 / 336.8 ps, SRAM pins 309.2 / 319.3 / 332.8 ps
+   * - 11
+     - 112
+     - 303
+     - 5,066 flops, 4 SRAM clock pins
+     - 265.8 / 287.7 / 308.2 ps
+     - Flops 297.7 / 313.3 / 339.1 ps, SRAM pins 306.1 / 311.2 / 313.1 ps
+   * - 12
+     - 2
+     -
+     - 4,670 flops, 3 SRAM clock pins
+     - 311.1 and 312.8 ps
+     - Flops 295.2 / 317.5 / 338.8 ps, SRAM pins 328.8 / 330.3 / 333.2 ps
+   * - 13
+     -
+     -
+     - 11 flops
+     -
+     - 334.3 / 335.3 / 336.3 ps
+
+Of the 16,946 flops on ``clk``, 15,148 sit behind the 895 clock gates. The gates are the kit's
+``ICGx1`` to ``ICGx5`` cells in all three thresholds, as repair left them. The block's 902
+gates, those on ``pclk`` included, take 27.7 ps on average (15.4 to 49.2 ps). A gate's enable
+is the functional enable ORed with the synchronised reset, and its SE input is ``scan_en``.
+
+The route stage gives the clock nets that reach no register the layers M5 to M7, and the nets
+that reach registers M2 to M7. None of them has a non-default rule. From run r06 on, the trunk
+nets had twice the default spacing on M5 to M7, on every level in run r06 and on the first
+three from run r07, and the router took detours to keep it. The skew after routing was 69.5,
+61.7 and 93.6 ps at SS in runs r08, r09 and the first route of run r10, against 45.2, 44.6
+and 40.0 ps at the clock-tree stage. Without the rule the tree of run r10 routed to 59.4 ps,
+so the rule is off (``trunk_levels`` is 0 in ``flow/route.tcl``).
+
+SRAM clock pins
+---------------
+
+The 39 macros have 55 clock pins on ``clk``: the plane table's read clock, both clocks of the
+16 head/tail tables, and the clocks of the 16 pools, the 4 record macros and the 2 FIFO
+macros. The plane table's write clock is on ``pclk``. The clock-tree stage takes these pins
+off ``clk`` before the builder runs, so that the builder does not give them a tree of their
+own, clocked well before the flops. Once the register tree stands, each pin gets its own
+``BUFx12f_ASAP7_75t_SL`` at the macro's pin edge. The buffer's input joins the ungated tree
+net, above the leaves, whose arrival plus one leaf delay comes nearest the mean register
+arrival. A net more than 25 um away counts 1 ps for each further micron. Once placed, each
+buffer's delay is measured and the choice is made again. In run r10 the stage saw 37 such
+nets above 109 leaves, a leaf delay of 37.5 ps and a mean register arrival of 332.8 ps on
+placement estimates. No SRAM clock passes a clock gate. The SRAM pins then take levels 10 to
+12, like the flops, and arrive from 306.1 to 333.2 ps.
+
+The macros' Liberty files in the platform (``fakeram7_64x256``, ``fakeregfile_64x64``,
+``fakeregfile_128x64``, ``fakeram_256x64`` and ``fakeram_256x128``) carry no clock latency.
+None of them has a ``clock_latency``, ``max_clock_tree_path`` or ``min_clock_tree_path``
+attribute. Each clock pin is a plain input of 25 fF with a minimum period of 157 ps. The
+macro's own delay appears only in its arcs, 218 ps from clock to read data and 50 ps of setup
+and of hold on every input, from one typical view (0.7 V, 25 C). The clock report therefore
+measures each macro at its clock pin, and the constraints add 10 % to the macros' arcs each
+way for the missing corners.
+
+Balance on extracted wires
+--------------------------
+
+Extraction moves the branches of the tree apart. In run r08 the sinks of one gated lane
+branch of 6,373 registers came 19 ps earlier than the placement estimates said, and small
+gated branches up to 20 ps later. The ECO therefore balances the tree in its first two passes
+(``flow/clock_balance.tcl``), when the skew on the wires of the pass before exceeds 52 ps at
+SS. The aim stays 8 ps below the limit of 60 ps.
+
+1. The step reads the nominal arrival of every ``clk`` sink and finds the window of 52 ps that
+   holds the most sinks. It acts only when that window holds at least 95 % of them.
+2. A branch whose sinks all come before the window gets a buffer at its input, of the
+   fastest kind (``BUFx12f`` down to ``BUFx2``) that brings its earliest sink into the window
+   without taking its latest out of it.
+3. A branch whose sinks all come after the window gets a faster driver: the SLVT twin first,
+   then larger sizes while they help. A late SRAM clock buffer may instead join another net
+   of the ungated tree whose driver stands within 60 um.
+4. The ECO legalises the new and resized cells and routes their nets again with the other
+   nets that it changed.
+
+In run r10 the window from 284.8 to 336.8 ps held 16,962 of 16,985 sinks (flops and macros).
+The step delayed one early branch (``clknet_leaf_0_clk``, 279.0 to 325.5 ps, by a
+``BUFx12f``) and sped up two late ones. The skew went from 59.4 ps to 46.5 ps on the wires
+before the step and to 47.1 ps after the reroute. The second pass found 47.1 ps and left the
+tree alone.
+
+Budgets
+-------
+
+The targets allow at most 380 ps of insertion at every flop and SRAM clock pin and at most
+60 ps of skew over the same pins, at every corner. SS is the slowest corner, so it binds.
+Together the two limits hold every pin in a window at most 60 ps wide that ends at or before
+380 ps at SS.
+
+The insertion budget follows the latest path from the pin. Each part's budget below is the
+arrival at its end, at SS.
+
+.. list-table:: Insertion at SS along the latest path
+   :header-rows: 1
+   :widths: 28 12 36 24
+
+   * - End of the part
+     - Budget
+     - Derived from
+     - Run r10
+   * - Root's output
+     - 35 ps
+     - One root buffer driving the first trunk net
+     - 34.7 ps
+   * - First buffers over the macro columns
+     - 150 ps
+     - 348 um of trunk at 0.32 ps per um with two repeaters, as run r07 measured it: 115 ps
+     - 119.4 and 120.1 ps
+   * - Inputs of the leaf buffers and gates
+     - 310 ps
+     - What 380 ps leaves after the other parts and the margin
+     - up to 312.8 ps
+   * - Latest flop or SRAM clock pin
+     - 345 ps
+     - Leaf buffer and wire, 37.5 ps at the clock-tree stage
+     - 339.1 ps
+   * - Limit
+     - 380 ps
+     - 35 ps of margin for routing and for sinks one or two levels deeper
+     -
+
+.. list-table:: Skew at SS
+   :header-rows: 1
+   :widths: 30 14 32 24
+
+   * - Part
+     - Budget
+     - Derived from
+     - Run r10
+   * - Register tree
+     - 40 ps
+     - The builder's bound
+     - 40.0 ps at the clock-tree stage
+   * - SRAM clock pins and routing
+     - 20 ps
+     - The rest of the 60 ps, held by the balance step's aim of 52 ps
+     - 59.4 ps after routing, 47.1 ps after the balance
+   * - All pins on ``clk``
+     - 60 ps
+     - Target
+     - 47.1 ps
+
+Skew costs setup on a path from a late pin to an early one, and hold on a path from an early
+pin to a late one. At 60 ps a setup path keeps at least 909 - 25 - 60 = 824 ps, and hold
+repair at FF must cover the skew at FF (41.4 ps in run r10) plus the 8 ps of hold uncertainty.
+The port budgets count from the mean register arrival, so the port registers must also sit
+near the mean. Sign-off's clocks check holds the ``clk`` port registers within 5 % of the
+period (45.45 ps) of the mean. In run r10 the 693 flops next to the ``clk`` data ports lie
+from 15.9 ps before to 19.6 ps after the mean flop arrival of 316.7 ps at SS.
+
+Run r10 meets both limits at every corner (``make clock-report``). The pins see 291.9 to
+339.1 ps at SS (skew 47.1 ps), 227.1 to 268.8 ps at TT (41.7 ps) and 192.0 to 233.3 ps at FF
+(41.4 ps). The latest pins are in the release unit and the lane, the earliest in the lane.
+
+``pclk`` has 406 pins, the 405 flops of the APB block and the plane table's write clock. They
+see 162.3 to 166.0 ps at SS. No limit applies to them.
+
+Sizes and margins
+=================
+
+Each main size and margin of the layout follows from the figures in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Core
+     - 380.592 x 170.640 um
+     - 15,899 um2 of cells after the scan swap, 24,694 um2 of macros and 317 um2 of taps
+       (run r05) over 0.63 give 64,936 um2. The smallest core of whole 0.27 um rows that
+       holds it within a 2.2:1 die has 632 rows and 64,944 um2. One row fewer gives
+       64,740 um2.
+   * - Die
+     - 384.912 x 174.960 um
+     - The core plus 2.16 um (eight rows) on each side, 2.2 times as wide as tall. Fixed at
+       RTL freeze.
+   * - Macro columns
+     - 16.72 um wide, 152.064 and 160.176 um tall
+     - The width of a pool. Four macros stand in a viewport's column and three in a column
+       with a record macro, 151.2 and 159.6 um of macros with their stack gaps. The tallest
+       leaves 10.46 um of the 170.64 um core height for a strip of rows above.
+   * - Stack gap
+     - 0.27 um (one row), 0.288 um placed
+     - Wider than the 72 nm wide-metal spacing on M4. Rounding each macro's pins onto the
+       M4 tracks (48 nm) widens it to 0.288 um.
+   * - Back gap
+     - 0.108 um (two sites), 0.136 um placed
+     - Wider than the 72 nm wide-metal spacing on M4. The shift of the pin edges off the M5
+       tracks widens it to 0.136 um in run r10.
+   * - V4 keep-out
+     - 35 nm outside to 124 nm inside each pin edge
+     - Outside the keep-out a V4 cut centre lies 47 nm or more from the pin edge, which keeps
+       its M4 enclosure 72 nm from the macro's bars. Inside, the keep-out covers the 100 nm
+       strip that the ``fakeregfile`` macros leave open on M4 behind their pins.
+   * - Channels
+     - 15.12 um
+     - Seven M5 strap pitches. The 1.08 um halos on both sides leave 12.96 um of rows (240
+       sites) for the writers. On the two-lane trials 15.12 um gave the best slack and the
+       fewest overflowing edges of 12.96, 15.12 and 19.44 um.
+   * - East region
+     - x 126.32 to 369.78 um
+     - Ten columns of 16.72 um, five channels of 15.144 um and four back gaps of 0.136 um,
+       which leaves 12.97 um at the east edge for the output buffer.
+   * - Pin spans
+     - 55 % and 30 %
+     - The 418 ``geo_*`` and 274 ``rast_*`` pins at two M4 tracks (0.096 um) need 40.1 and
+       26.3 um, inside the middle 55 % of the height (96.2 um). The 83 APB pins need 8.0 um
+       on M5, inside the west 30 % of the width (115.5 um).
+   * - Grid pitch
+     - M5 2.16 um, M6 4.32 um, M7 10.8 um
+     - M5 straps sit every eight rows, so a rail carries current at most 1.08 um to a via
+       stack. M6 doubles the M5 pitch and M7 is five M5 pitches. The two nets' straps cover
+       11 % of M5, 13 % of M6 and 10 % of M7. The static drop is a figure of the release
+       run's sign-off, against 3 %.
+   * - Hold margin
+     - 8 ps, plus 10 ps and 3 ps in repair
+     - The constraints carry 8 ps of hold uncertainty. Every macro input needs 50 ps of hold,
+       55 ps with the 10 % derate. Repair after the clock tree aims at 10 ps of hold slack, for
+       the difference between placement estimates and extracted wires, and the ECO aims at
+       3 ps on extracted wires. Run r10 ends at +5.5 ps in the flow, with hold cells at
+       2.40 % of the cell area against 7 %.
+   * - Setup margin
+     - 5 ps and 10 ps in repair
+     - Repair after the clock tree aims at 5 ps of setup slack. The ECO aims at 10 ps,
+       because a repair to 0 ps ended at -4.8 ps after the ECO's own detailed route.
+   * - Clock window
+     - 60 ps wide, ending at or before 380 ps at SS
+     - 60 ps of skew below 380 ps of insertion, see `Budgets`_. Run r10 spans 291.9 to
+       339.1 ps.
+
 Trials on the two-lane netlist
 ==============================
 
@@ -509,16 +872,17 @@ Figures
 
 Each stage writes its figures into ``pictures/`` beside its database
 (``build/afbin/pictures/`` in the make flow). The build folder is not part of the
-repository. The figures below are run r05's pictures, scaled to 1,200 pixels wide with
-64 colours, in ``runs/r05_final/``.
+repository. The figures below are pictures of runs r10 and r05, scaled to 1,200 pixels wide
+with 64 colours, in ``runs/r10_final/`` and ``runs/r05_final/``.
 
-.. figure:: ../runs/r05_final/floorplan.png
+.. figure:: ../runs/r10_final/floorplan.png
 
-   Floorplan of run r05: macros, rows cut around them, and pins.
+   Floorplan of run r10: macros with their stack and back gaps, rows cut around them, and
+   pins.
 
 .. figure:: ../runs/r05_final/floorplan_grid.png
 
-   Power grid of run r05.
+   Power grid of run r05, with the macros still abutted.
 
 .. figure:: ../runs/r05_final/place.png
 
@@ -528,16 +892,24 @@ repository. The figures below are run r05's pictures, scaled to 1,200 pixels wid
 
    Global-route usage of run r05.
 
+.. figure:: ../runs/r10_final/final_clock.png
+
+   Clock wires of run r10 over its cells and macros, final layout.
+
 Open points
 ===========
 
-- The RTL gives 105,969 cells against the planned 85,000. The outline grows with it.
-- Lane 0's second product misses by 230.9 ps after placement, and TNS is -7,267.0 ps.
-  Two ``FAx1`` carry outputs take 344.5 ps of the worst path.
-- The power grid lacks 201 vias on VDD, 79 between M5 and M6 at macro boundaries and 122
-  between M4 and M5 on the input FIFO macros, although every shape is connected.
-- The placement stage's global route has 1,356 gcell edges over the adjusted capacity. The
-  viewer's route leaves 473 tracks of overflow, 448 of the 471 located tracks over the
-  macros.
-- 323 output ports have no buffer and no slew limit. The slowest, ``scan_out[7]``, has a
-  slew of 311.7 ps.
+These points stand after run r10, the layout of the flow of commit faafa25.
+
+- The netlist has 103,773 cells at synthesis against the planned 85,000. Since RTL freeze
+  the outline stays fixed, and run r10 fills 62.7 % of it at the floorplan.
+- The layout's DRC, LVS, IR drop and sign-off timing are judged by the whole sign-off of the
+  release run, which the README names. Run r10's own flow ends with no router violation,
+  WNS +10.3 ps at SS and hold +5.5 ps at FF.
+
+Run r05's placement figures above are resolved in its later stages. Its worst path, lane 0's
+second product at -230.9 ps after placement, met timing after the clock tree and routing
+(WNS +1.1 ps at SS in run r05 and +10.3 ps in run r10). The clock-tree stage gives every
+port that meets logic its own buffer (798 port buffers in run r10). The global-route overflow
+of run r05's placement is gone after routing, which ends with no overflowing edge in runs r05
+to r10.

@@ -27,8 +27,9 @@ Sizes
      - Value
      - Notes
    * - ``NUM_LANES``
-     - 2
-     - Clip and setup lanes. 1 to 3 are accepted after trial synthesis.
+     - 1
+     - Clip and setup lanes. 1 to 3 are accepted. Two lanes gave 155,194 cells at trial
+       synthesis against the planned 85,000, so the block is built with one.
    * - Viewports
      - 8
      - Viewports 0 to 3 are the quadrants of one eye, 4 to 7 of the other.
@@ -488,8 +489,8 @@ after admission it tests the 2 x 2 blocks and, beside them, all 16 bins of the 4
 it queues the hits of the first hit group in that cycle. It then walks the rest of the box in
 2 x 2 groups, one group per cycle, in the same order as before. A pair whose box is one bin,
 or that passes no 8 x 8 block, is decided in the admission cycle. The order of the hits within
-one pair is free, because each bin receives at most one entry per pair. Every walk ends with an end-of-pair
-marker, with or without hits.
+one pair is free, because each bin receives at most one entry per pair. Every walk ends with an
+end-of-pair marker, with or without hits.
 
 Batches
 =======
@@ -793,9 +794,9 @@ Latency probe
 A write to PROBE_ID arms the probe and clears PROBE_CYCLES. The first primitive accepted after
 that whose ID matches is timed. PROBE_CYCLES[15:0] then holds the number of ``clk`` cycles from
 its ``geo_*`` handshake to the first append of any of its pairs by a writer, and [31] is set.
-The count saturates at 0xFFFF: a first append 65,535 cycles or more after the handshake
-reads 0x8000FFFF. Later primitives with the same ID are not timed until PROBE_ID is written again. A timed
-primitive without any hit leaves [31] clear.
+The count saturates at 0xFFFF: a first append 65,535 cycles or more after the handshake reads
+0x8000FFFF. Later primitives with the same ID are not timed until PROBE_ID is written again. A
+timed primitive without any hit leaves [31] clear.
 
 Clocks, resets and crossings
 ============================
@@ -854,16 +855,18 @@ synchronous resets. In ``test_mode`` the synchronised resets come straight from 
      - Cleared
      - Kept
    * - ``rst_n`` alone
-     - Input FIFO, lanes, walkers, open batch, touched maps, allocators, output buffer, counters,
-       probe result and arming, active index (0), tables_valid (0), all crossing flops. ``geo_ready`` and
-       ``rast_valid`` are 0 during the reset.
+     - Input FIFO, lanes, walkers, open batch, touched maps, allocators, output buffer,
+       counters, probe result and arming, active index (0), tables_valid (0), all crossing
+       flops. ``geo_ready`` and ``rast_valid`` are 0 during the reset.
      - APB registers (enable, GUARD_X, GUARD_Y, PROBE_ID), which the configuration crossing
        sends again after the reset. Plane-table contents, which are no longer used.
    * - ``presetn`` alone
      - APB registers to their reset values (so enable = 0 and ``geo_ready`` goes low), probe
-       arming and result, commit pending, index known, all crossing flops. ``apb_pready`` is 0 during the reset.
+       arming and result, commit pending, index known, all crossing flops. ``apb_pready`` is 0
+       during the reset.
      - Core state, the open batch, the active index, tables_valid and the counters. Accepted
-       primitives are still binned and released.
+       primitives are still binned and released. A commit that the core has issued still
+       swaps and drains, and STATUS[2] shows it (see `Refused writes`_).
    * - Both
      - Everything above.
      -
@@ -909,17 +912,18 @@ Throughput and latency
 Throughput
 ----------
 
-Each lane takes one pair every 3 cycles, so two lanes take two pairs per three cycles. For
-primitives that cover one quadrant per eye (mask with one viewport of each eye, such as 0x11)
-that is one primitive per three cycles. The FIFO (reads first, writes in free cycles, bypass
-when empty), admission (one result a cycle), the crossbar and the writers (one append per
-viewport a cycle) are sized not to limit this for one-bin pairs at 1 to 3 lanes.
+Each lane takes one pair every 3 cycles, so the block takes ``NUM_LANES`` pairs per 3 cycles. At
+``NUM_LANES`` = 1 that is one primitive per 6 cycles for primitives that cover one quadrant per
+eye (mask with one viewport of each eye, such as 0x11). Throughput scales with the lanes. The
+FIFO (reads first, writes in free cycles, bypass when empty), admission (one result a cycle),
+the crossbar and the writers (one append per viewport a cycle) are sized not to limit this for
+one-bin pairs at 1 to 3 lanes.
 
 The ``workload`` bench run prints ``FIGURE pairs_per_kcycle N``. N is accepted primitives times
 viewports per primitive times 1000, divided by the cycles, counted at the ports over the steady
 state of one batch's binning phase (input held valid, FIFO full, ``rast_ready`` high), with
 one-bin primitives that cover one quadrant per eye. The goal is pairs_per_kcycle / lanes >= 320
-(the ideal is 333), so at least 640 at ``NUM_LANES`` = 2. One batch holds at most 512 records,
+(the ideal is 333), so at least 320 at ``NUM_LANES`` = 1. One batch holds at most 512 records,
 which is 256 such primitives, so the run sends 600 primitives in three batches of 200 and
 measures inside a batch.
 
@@ -976,28 +980,28 @@ unit is stalled.
      - 27
      - 27
 
-The RTL column counts the cycles of a pair that never waits. The replicator passes the pair
-from the FIFO's output register into the lane, which addresses the plane table in the same
-cycle. Vertex 0 meets A and B at the table's output, so the first w' multiply overlaps the
-table read. Projection and fixed point take 5 cycles (multiply 2, offset add 2, conversion 1).
-One edge-product unit gives c'(0,1) and then A', and two more give c'(1,2) and c'(0,2), all by
-the cycle after the third vertex arrives. The area, the verdict, the box and both orientations
-of the edges are formed in that cycle, and the facing only chooses between them. The lane offers its result 20 cycles after it accepts the pair. The walker queues
-the first hit group 2 cycles after admission, and the hit leaves the queue in the third. The
-crossbar passes the hit to the writer without a register. A one-bin pair queues its hit in the
-admission cycle, so its first append comes 2 cycles earlier (25 cycles).
+The RTL column counts the cycles of a pair that never waits. The replicator passes the pair from
+the FIFO's output register into the lane, which addresses the plane table in the same cycle.
+Vertex 0 meets A and B at the table's output, so the first w' multiply overlaps the table read.
+Projection and fixed point take 5 cycles (multiply 2, offset add 2, conversion 1). One
+edge-product unit gives c'(0,1) and then A', and two more give c'(1,2) and c'(0,2), all by the
+cycle after the third vertex arrives. The area, the verdict, the box and both orientations of
+the edges are formed in that cycle, and the facing only chooses between them. The lane offers
+its result 20 cycles after it accepts the pair. The walker queues the first hit group 2 cycles
+after admission, and the hit leaves the queue in the third. The crossbar passes the hit to the
+writer without a register. A one-bin pair queues its hit in the admission cycle, so its first
+append comes 2 cycles earlier (25 cycles).
 
-The 3 cycles between the budget and the goal cover one rejected pair of the same primitive
-ahead on the same lane (a lane takes 3 cycles per pair), so such a primitive reaches its first
-append after 30 cycles. Each further rejected pair of that
-primitive ahead on the same lane adds 3 cycles. That is contention of the lane by the
-primitive's own pairs, and the latency goal does not cover it. A unit that needs more cycles
-takes them from another unit's line in this table.
+The 3 cycles between the budget and the goal cover one rejected pair of the same primitive ahead
+on the same lane (a lane takes 3 cycles per pair), so such a primitive reaches its first append
+after 30 cycles. Each further rejected pair of that primitive ahead on the same lane adds 3
+cycles. That is contention of the lane by the primitive's own pairs, and the latency goal does
+not cover it. A unit that needs more cycles takes them from another unit's line in this table.
 
 Macros
 ======
 
-The block uses 40 macros at ``NUM_LANES`` = 2. Each sits behind a wrapper in ``rtl/``
+The block uses 39 macros at ``NUM_LANES`` = 1. Each sits behind a wrapper in ``rtl/``
 (``afbin_ram_*``). Writes replace the word (they do not OR), a read in the same cycle as a write
 to the same address returns the old data, and read data holds until the next read.
 
@@ -1011,7 +1015,7 @@ to the same address returns the old data, and read data holds until the next rea
      - Clocks
      - Bus sharing
    * - fakeregfile_64x64
-     - 2
+     - 1
      - Plane table, one per lane. 2 buffers x 8 viewports x 4 words.
      - Read ``clk``, write ``pclk``
      - One APB write bus (address, data, mask, enable) drives every lane's table.
@@ -1037,7 +1041,7 @@ to the same address returns the old data, and read data holds until the next rea
      - ``clk``
      - One address and enable for both, each with its own data.
 
-The count is 2 + 16 + 16 + 4 + 2 = 40. The fakeregfile ports are ``rclk``, ``wclk``,
+The count is ``NUM_LANES`` + 16 + 16 + 4 + 2 = 39. The fakeregfile ports are ``rclk``, ``wclk``,
 ``ren_in``, ``raddr_in``, ``rdata_out``, ``wen_in``, ``waddr_in``, ``wdata_in`` and ``wmask_in``
 (bit mask). The fakeram ports are ``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in`` and
 ``rd_out``.
@@ -1112,9 +1116,12 @@ timing checks add directed code in the bench.
 Bench runs
 ----------
 
-Every run starts by reading STATUS twice, writing all eight viewports of the table, and
-committing, and ends with reads of the four counters and STATUS. The cycle counts are estimates
-from the generator at ``NUM_LANES`` = 2 with ``rast_ready`` held high.
+Every vector run starts by reading STATUS twice, writing all eight viewports of the table, and
+committing, and ends with reads of the four counters and STATUS. Prims, Beats and Batches count
+the vectors as ``python3 model/gen_vectors.py`` prints them. Cycles is the run's
+``FIGURE cycles`` line, measured by the bench in poppy on the RTL of commit 41b0096 at
+``NUM_LANES`` = 1 with the plusargs of ``tests/bench/runs.txt``. The runs ``commit``,
+``flush`` and ``resets`` add directed steps, and their cycles include them.
 
 .. list-table::
    :header-rows: 1
@@ -1131,195 +1138,98 @@ from the generator at ``NUM_LANES`` = 2 with ``rast_ready`` held high.
      - 600
      - 1200
      - 3
-     - 5,700
+     - 7,325
    * - ``latency``
-     - 19 isolated primitives, each probed and each closing its own batch: 6 slivers, 4
-       vertex-less overlaps, 3 near-plane or guard-band pairs, 3 with a rejected first pair, 3
-       one-bin pairs.
-     - 19
-     - 2233
-     - 19
-     - 12,800
+     - 20 isolated primitives, each probed and each closing its own batch: 6 slivers, 4
+       vertex-less overlaps, 3 near-plane or guard-band pairs, 3 with a rejected first pair,
+       3 one-bin pairs, and one whose whole-viewport box hits only bin (15, 15) behind a
+       rejected pair, held to 30 cycles by the command ``P``.
+     - 20
+     - 2234
+     - 20
+     - 15,987
    * - ``dr01``
      - Culled, rejected, mask-0 and zero-hit pairs, with end of batch on each, and between
        appends to one bin.
      - 21
      - 15
      - 9
-     - 2,900
+     - 3,011
    * - ``dr02_dr03``
      - The near-plane pair under back-face culling with a mirrored viewport, guard-band and NaN
-       pairs between ordinary ones, the 512-record limit with an extended pair counting two.
-     - 137
-     - 3699
-     - 5
-     - 9,500
+       pairs between ordinary ones, a guard band of 0 in y, the 512-record limit with an
+       extended pair counting two.
+     - 138
+     - 4211
+     - 6
+     - 12,942
    * - ``dr08``
      - Large quads to viewports 0 and 1, closing only on a true pool shortfall.
      - 13
      - 4892
      - 3
-     - 9,800
+     - 11,739
    * - ``append_same_bin``
      - 240 back-to-back appends to one bin (49 chunks), then 200 to one bin of two viewports.
      - 440
      - 741
      - 2
-     - 4,500
+     - 5,218
    * - ``record_full``
      - 80 primitives of 7 pairs each, the batch closes inside primitive 74.
      - 80
      - 653
      - 2
-     - 4,200
+     - 4,909
    * - ``pool_short``
      - Exactly 512 chunks fit, chunk 257 plus a 256-bin reserve closes, a close that splits a
        primitive between viewports 4 and 5.
-     - 20
-     - 1235
+     - 25
+     - 1240
      - 3
-     - 5,000
+     - 5,729
    * - ``commit``
-     - Refused writes before the first STATUS read and after each commit, commits between and
-       inside batches, a partial table update, unmapped addresses.
+     - Vectors: refused writes before the first STATUS read and after each commit, commits
+       between and inside batches, a partial table update, unmapped addresses. Directed steps:
+       commits during traffic (three rounds), the register map, PROBE_CYCLES polled while
+       binning and past 16 bits, the commit handshake, ``presetn`` at 82 points and ``rst_n``
+       at 28 points across a commit, a commit behind a held lane (three rounds) and
+       ``presetn`` behind a held lane (three rounds of 48 PLANE writes). In all 1,000
+       primitives and 2,583 beats.
      - 40
      - 1695
      - 2
-     - 8,100
+     - 186,136
    * - ``random``
-     - Random masks, sizes, depths, flags (reserved bits too), NaN and denormal vertices, random
-       gaps, several batches.
-     - 261
-     - 4218
-     - 7
-     - 8,900
+     - Random masks, sizes, depths, flags (reserved bits too), NaN and denormal vertices,
+       random gaps, several batches. Special FP32 values, guard-band ties, 16.8 saturation and
+       rounding, and a trivial reject by each plane come first.
+     - 287
+     - 9163
+     - 27
+     - 23,785
    * - ``flush``
-     - Flush on an empty batch, behind a few and behind queued primitives, after an end of batch,
-       back to back, and together with disable.
+     - Vectors: flush on an empty batch, behind a few and behind queued primitives, after an
+       end of batch, back to back, and together with disable. Directed steps: flush during
+       traffic (three rounds) and ``presetn`` at 37 points across a flush. In all 637
+       primitives and 410 beats.
      - 48
      - 352
      - 9
-     - 4,500
+     - 39,313
+   * - ``resets``
+     - No vectors. The ``geo_ready`` rule on enable and committed tables, ``rst_n`` alone and
+       ``presetn`` alone each when idle, during traffic and during a release, both resets
+       during traffic, during a release, after a commit write and after a flush write, and
+       both resets in ``test_mode``. Each reset lasts 16 ``pclk`` cycles and is followed by an
+       access in the first cycle after it. In all 483 primitives and 606 beats.
+     -
+     -
+     -
+     - 31,288
 
 Design review
 =============
 
-The architecture plan was reviewed before design work. A second review of the fixes found four
-more cases. Each row names the model test (in ``model/tests``) and the bench run that fail on the
-faulty behaviour. A run that the state column says passes does so on the RTL in the two-state and
-the four-state simulator.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 7 27 8 25 20 13
-
-   * - ID
-     - Failing case
-     - Severity
-     - Fix
-     - Test or run
-     - State
-   * - DR-01
-     - A culled, rejected or mask-0 pair leaves no token, so a batch whose last pair is culled
-       never closes, pairs overtake each other in a bin, and a zero-hit pair stalls its writer.
-     - Serious
-     - Null tokens from the replicator and lanes keep their slot and carry end of batch. Every
-       walk ends with an end-of-pair marker.
-     - ``test_dr01_null_tokens``, run ``dr01``
-     - Model and run pass.
-   * - DR-02
-     - The near-plane pair v0 (-1, -1, w' = 1), v1 (1, -1, 1), v2 (0, 1, -0.5) is front-facing
-       in clip space but has negative projected area, so it is culled.
-     - Serious
-     - Extended pairs skip the facing, area and screen tests and are rejected only on a shared
-       outcode.
-     - ``test_dr02_near_plane_kept``, run ``dr02_dr03``
-     - Model and run pass.
-   * - DR-03
-     - A pair with no valid projection does not fit a 256-bit record.
-     - Serious
-     - Extended record of two IDs and two beats, the first flagged continued. The 512-ID limit
-       counts it as two.
-     - ``test_dr03_record_limit_counts_two``, run ``dr02_dr03``
-     - Model and run pass.
-   * - DR-04
-     - A reset of one domain alone makes a false commit (``presetn``) or a false flush
-       (``rst_n``).
-     - Serious
-     - Crossing flops reset by either reset, index held in the core, table writes refused until
-       the index is read.
-     - ``test_dr04_presetn_alone``, ``test_dr04_rst_n_alone``, run ``resets``, reset sweeps
-       across the commit and flush handshakes in runs ``commit`` and ``flush``
-     - Model and runs pass.
-   * - DR-05
-     - A reset does not reach touched bits behind a closed clock gate, so two lists share a
-       chunk.
-     - Serious
-     - Clock-gate enable ORed with the synchronised reset.
-     - ``test_dr05_reset_mid_batch``, run ``resets``, writer unit bench, gate-level random start
-     - Model, run and writer unit bench pass. Gate-level run open.
-   * - DR-06
-     - The first append of a sliver whose first walked group misses comes after 35 cycles, and
-       up to 91 for a vertex-less overlap.
-     - Serious
-     - Exact block test and 8 x 8, 4 x 4, 2 x 2 descent with 16 bin testers that queues the
-       first hit group 2 cycles after admission. Budget of 27 cycles. The latency run measures
-       27 cycles for ordinary pairs and 30 with a rejected first pair.
-     - ``test_dr06_latency_cases_append``, ``DescentTest``, run ``latency``, RTL assertion
-     - Model and run pass.
-   * - DR-07
-     - Alternating FIFO writes and reads limit single-viewport primitives to 500 pairs per
-       kcycle against 667.
-     - Serious
-     - Reads first, writes in free cycles, bypass when empty.
-     - ``test_dr07_workload_premise``, runs ``workload`` and ``append_same_bin``
-     - Model and runs pass.
-   * - DR-08
-     - Two whole-viewport pairs reserve 512 chunks, so the third closes the batch with 256 used.
-     - Serious
-     - Unused reservations return on the end-of-pair marker. A pair waits for older pairs and
-       closes the batch only on a true shortfall.
-     - ``test_dr08_true_shortfall``, runs ``dr08`` and ``pool_short``
-     - Model and runs pass.
-   * - DR-09
-     - East macro rows cannot face their pins to the centre and do not fit the core height.
-     - Serious
-     - Full-height macro columns with pin edges paired across shared channels.
-     - Floorplan picture, macro table, congestion map at first placement
-     - Open until the first placement.
-   * - DR-10
-     - Hold repair at about 3,500 macro inputs exceeds the 7% hold-buffer cap.
-     - Serious
-     - Shared write buses (see `Macros`_), tied unused inputs, HB delay cells, SRAM clock pins on
-       register-tree leaves.
-     - Hold-buffer area script per macro class on the routed netlist
-     - Open until the first routed netlist.
-   * - SR-1
-     - Under a mirrored viewport (sy < 0) the sign of det[x y w'] is the opposite of the screen
-       facing, so culling an extended pair on it drops a visible pair.
-     - Serious
-     - Extended pairs are not culled on facing. The rasterizer culls them.
-     - ``test_sr1_mirrored_extended_not_culled``, run ``dr02_dr03``
-     - Model and run pass.
-   * - SR-2
-     - After ``rst_n`` alone the APB side keeps enable = 1 and the core returns to buffer 0,
-       which may be unwritten, so the block would bin against stale tables.
-     - Serious
-     - tables_valid is cleared by the core reset. ``geo_ready`` stays low until software writes
-       and commits again.
-     - ``test_sr2_core_reset_needs_commit``, run ``resets``, core reset sweep across the commit
-       handshake in run ``commit``
-     - Model and runs pass.
-   * - SR-3
-     - A flush that closes the batch directly strands the primitives still queued in the FIFO.
-     - Serious
-     - The flush becomes an in-order token behind every primitive accepted before it.
-     - ``test_sr3_flush_is_in_order``, run ``flush``
-     - Model and run pass.
-   * - SR-4
-     - An extended record with clip-space x and y needs the viewport transform at the
-       rasterizer, and a commit before release changes it.
-     - Serious
-     - Extended records carry Xh and Yh.
-     - ``test_sr4_extended_record_survives_commit``, run ``commit``, lane unit bench
-     - Model, run and lane unit bench pass.
+The findings of the design reviews, their fixes and the tests and runs that cover them are
+kept in the Design review document.
