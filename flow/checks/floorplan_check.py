@@ -270,7 +270,7 @@ def main():
                                       ("layers", layers(config))):
         for problem in problems[:5]:
             print(f"floorplan: {rule}: {problem}")
-        print(f"floorplan: {rule}: {'FAIL' if problems else 'pass'}: {summary}" + (f", {len(problems)} faults" if problems else ""))
+        print(f"floorplan: {rule}: {'FAIL' if problems else 'pass'}: {summary}" + (f", faults: {len(problems)}" if problems else ""))
         failed += [rule] if problems else []
     print(f"floorplan: FAIL: {' '.join(failed)}" if failed else "floorplan: PASS")
     return 1 if failed else 0
