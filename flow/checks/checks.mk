@@ -1,6 +1,6 @@
 # Project checks on the final layout
 
-.PHONY: checks hold-buffers slvt-share outline clock-report scan-test layout-test eqcheck-synth eqcheck-final
+.PHONY: checks hold-buffers slvt-share outline clock-report scan-test layout-test eqcheck-synth eqcheck-final overview
 CHECKS := $(BUILD)/checks
 FINAL_SPEF ?= $(BUILD)/6_final.spef
 CHECK_READERS := flow/checks/read_layout.tcl flow/common.tcl flow/config.tcl
@@ -43,16 +43,22 @@ layout-test: $(BUILD)/6_final.def
 
 # Equivalence with the RTL
 eqcheck-synth: $(BUILD)/1_synth.v
-	bash tools/eqcheck/run.sh $< $(BUILD)/1_synth.f synth
+	EQ_HINTS=$(BUILD)/1_synth_hints EQ_WORK=$(CHECKS)/eq EQ_THREADS=3 sh tools/eqcheck/run.sh $< $(BUILD)/1_synth.f synth
 
 $(CHECKS)/6_final.v: $(BUILD)/6_final.odb flow/checks/write_netlist.tcl
 	@mkdir -p $(@D)
 	LAYOUT=$< NETLIST=$@ THREADS=$(THREADS) $(call PNR_RUN,flow/checks/write_netlist.tcl,$(CHECKS)/write_netlist.log)
 
 eqcheck-final: $(CHECKS)/6_final.v
-	bash tools/eqcheck/run.sh $< $(BUILD)/1_synth.f final
+	EQ_HINTS=$(BUILD)/1_synth_hints EQ_WORK=$(CHECKS)/eq EQ_THREADS=3 sh tools/eqcheck/run.sh $< $(BUILD)/1_synth.f final
 
 checks:
 	@failed=""; for check in hold-buffers slvt-share outline clock-report scan-test layout-test; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	[ -z "$$failed" ] || { echo "checks: missed:$$failed"; exit 1; }
+
+# Overview picture of the final layout for the README: macros, cell density, clk trunk
+# ImageMagick's convert draws the SVG; the PNG is committed as doc/layout.png.
+overview: $(BUILD)/6_final.def flow/overview.py
+	$(PYTHON) flow/overview.py $< $(CHECKS)/overview.svg
+	convert $(CHECKS)/overview.svg -resize 900x PNG8:doc/layout.png
