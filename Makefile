@@ -132,6 +132,15 @@ bench: $(BUILD)/bench.f $(BUILD)/bench.runs
 	echo "bench: $$passed passed, $$failed failed"; \
 	[ $$number -gt 0 ] && [ $$failed -eq 0 ]
 
+# Bench tests on bad inputs
+# The macro probes stop each planted macro fault, and the latency limit stops a run whose
+# vectors ask one cycle less than the first append takes.
+.PHONY: bench-tests
+bench-tests:
+	THREADS=$(THREADS) PROBES_BUILD=$(BUILD)/probes_test sh tb/afbin_probes_test.sh
+	BENCH_BUILD=$(BUILD)/bench_verilator THREADS=$(THREADS) bash tests/bench/run.sh
+	BENCH_BUILD=$(BUILD)/bench_verilator sh tests/bench/bad_limit.sh
+
 # Model tests
 model-test:
 	$(PYTHON) -m unittest discover -s model/tests -v
@@ -153,7 +162,9 @@ signoff-sources:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,goals -j 4 --out build/signoff/sources
 
 # Sign-off of the constraints before routing
-EARLY_INPUT ?= $(BUILD)/1_synth.v
+# On the final layout's DEF it also judges whether each exception and port constraint
+# matches real paths (the synthesised netlist has no scan chains yet).
+EARLY_INPUT ?= $(BUILD)/6_final.def
 signoff-early: $(EARLY_INPUT)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT) --out build/signoff/early
 
@@ -166,8 +177,9 @@ include flow/checks/signoff.mk
 # Every step runs, a failed one too. tests/known_misses.txt names each step that fails
 # today, with its reason: such a step must still fail, and every other step must pass,
 # so a miss is never hidden and a mended one must leave the list.
-TEST_STEPS := model-test unit-test bench signoff-sources synth signoff-early final \
-  hold-buffers slvt-share outline clock-report scan-test layout-test
+TEST_STEPS := model-test unit-test bench bench-tests signoff-sources synth eqcheck-synth eqcheck-test \
+  final eqcheck-final signoff-early signoff-layout hold-buffers slvt-share outline clock-report \
+  scan-test layout-test floorplan-check floorplan-test reset-x
 KNOWN_MISSES := $(shell sed -n 's/^\([a-z-]*\) .*/\1/p' tests/known_misses.txt 2>/dev/null)
 test:
 	@passed=0; failed=0; missed=""; listed=""; mended=""; \

@@ -1,6 +1,6 @@
 # Project checks on the final layout
 
-.PHONY: checks hold-buffers slvt-share outline clock-report scan-test layout-test eqcheck-synth eqcheck-final overview
+.PHONY: checks hold-buffers slvt-share outline clock-report scan-test layout-test eqcheck-synth eqcheck-final eqcheck-test overview
 CHECKS := $(BUILD)/checks
 FINAL_SPEF ?= $(BUILD)/6_final.spef
 CHECK_READERS := flow/checks/read_layout.tcl flow/common.tcl flow/config.tcl
@@ -48,6 +48,10 @@ eqcheck-synth: $(BUILD)/1_synth.v
 $(CHECKS)/6_final.v: $(BUILD)/6_final.odb flow/checks/write_netlist.tcl
 	@mkdir -p $(@D)
 	LAYOUT=$< NETLIST=$@ THREADS=$(THREADS) $(call PNR_RUN,flow/checks/write_netlist.tcl,$(CHECKS)/write_netlist.log)
+
+# The job fails on a netlist with one gate changed (AND3 to OR3)
+eqcheck-test: $(BUILD)/1_synth.v
+	EQ_WORK=$(CHECKS)/eq_bad EQ_HINTS=$(BUILD)/1_synth_hints sh tools/eqcheck/bad_input.sh $< $(BUILD)/1_synth.f
 
 eqcheck-final: $(CHECKS)/6_final.v
 	EQ_HINTS=$(BUILD)/1_synth_hints EQ_WORK=$(CHECKS)/eq EQ_THREADS=3 sh tools/eqcheck/run.sh $< $(BUILD)/1_synth.f final
