@@ -172,6 +172,8 @@ signoff-early: $(EARLY_INPUT)
 include flow/checks/checks.mk
 # Layout sign-off in CI, floorplan check, four-state reset runs and the whole sign-off
 include flow/checks/signoff.mk
+# Hand-off views of the final layout
+include flow/views/views.mk
 
 # Continuous integration
 # Every step runs, a failed one too. tests/known_misses.txt names each step that fails
