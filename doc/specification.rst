@@ -47,7 +47,8 @@ Sizes
      - A chunk holds five list entries and a next pointer.
    * - Input FIFO
      - 64 primitives
-     - Bypassed when empty, so an idle block adds 1 cycle.
+     - Bypassed when empty, so an idle block adds 1 cycle. The two macros hold 64; with the
+       4 staging flops in front of them the block takes 68 before ``geo_ready`` falls.
 
 Data flow
 ---------
