@@ -33,8 +33,9 @@ Each bench run named here passes on the RTL in the two-state and the four-state 
      - A reset of one domain alone makes a false commit or flush.
      - Serious
      - Crossing flops reset by either reset, and the buffer index held in the core only.
-     - Bench run resets, reset sweeps across the commit and flush handshakes in bench runs commit
-       and flush
+     - Bench run resets; ``presetn`` swept across the flush handshake at 37 points in bench run
+       flush; APB resets behind a held lane in bench run commit. No run sweeps ``rst_n`` across
+       a handshake.
    * - DR-05
      - A reset misses registers behind a closed clock gate.
      - Serious
