@@ -4,64 +4,202 @@ Archerfish-BIN (`afbin`) is the lens-matched multi-viewport primitive binner of 
 It takes clip-space triangles, projects each into up to eight lens-matched viewports (four
 quadrants per eye), and sorts them into per-bin lists that it releases to the rasterizer at
 batch end. It is one flat ASAP7 block with a 1.1 GHz core clock (`clk`) and a 100 MHz APB
-clock (`pclk`).
+clock (`pclk`): 384.912 x 174.960 um, 39 SRAM macros, 122,189 cells after routing.
 
-![Final layout, run r07](doc/layout.png)
+Release 1.0 is **signed off**: `make signoff` on a clean checkout of commit 861a947, with
+build/ empty, rebuilt synthesis, the layout to GDS and extraction, passed the project's seven
+layout checks and ended `SIGNOFF PASS` (run r11_release, runs/r11_release/signoff.txt).
+Commits after 861a947 add the equivalence jobs' fix, the hand-off views, CI steps, the
+overview picture, documents and run records, and change the printed text of two check
+scripts (a header line of the clock report, the fault count of the floorplan check); they
+leave the RTL, the bench, the constraints, the flow stages and the sign-off configuration as
+they were at 861a947.
 
-This tree is **not signed off**. The RTL is routed to GDS in run r07 (flow of commit
-f1806cf), and the whole `signoff run` on r07 ends SIGNOFF OPEN: 24 checks pass, and
-routing, drc, lvs and rtl stayed open; rtl passes since (below).
-runs/r07_final/signoff.txt holds its excerpt and runs/signoff.csv its figures. Each open item is below and in signoff/pending.
+![Layout of release 1.0: macros in blue, standard cells in grey by density, the clk trunk in orange](doc/layout.png)
+
+The picture shows the layout of run r11_release: the input FIFO and the plane table on the
+west edge, the lane's logic in the west half, the viewport tables, chunk pools and record
+store in five pairs of macro columns to the east, each pair facing its writers across a
+15 um channel, and the routed nets of the clock tree above its leaves. `make overview`
+draws it from the final DEF (flow/overview.py).
 
 ## Targets and results
 
-Figures come from run r07 (flow of commit f1806cf): the flow's own reports, the project's
-checks, and the whole sign-off run on it, as each row says. runs/README.rst records each
-run.
+Figures come from run r11_release: `make signoff` on a clean checkout of commit 861a947,
+with build/ empty (runs/r11_release, runs/signoff.csv). Its layout is byte-identical to run
+r10 (runs/README.rst) from synthesis to the final stage.
 
-| Target | Aim | Measured | Run |
+| Target | Aim | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 909 ps | WNS +10.0 ps, TNS 0 in the flow | r07 |
-| | | sign-off slack passes, 36 of 36 items; setup +17.5 ps at SS, hold +9.3 ps at FF | r07, whole sign-off |
-| Hold at FF | met | +6.5 ps in the flow | r07 |
-| Cells | about 85,000 | 103,969 synthesised (17,349 flops), 120,741 after routing | r07 |
-| Macros | 40 at 2 lanes | 39 at 1 lane | r07 |
-| Outline | 2.2:1 at 63% | die 384.912 x 174.96 um, core 380.592 x 170.64 um (64,944 um2), fixed at RTL freeze; 62.7% at the floorplan, 65.0% final | r07 |
-| SLVT share | at most 25% | 19.2% of final cells | r07 |
-| First append | at most 30 cycles | 30 (27 for the first issued pair) | r07, whole sign-off (goals) |
-| Pairs per lane per 1,000 cycles | at least 320 | 333 | r07, whole sign-off (goals) |
-| clk insertion | at most 380 ps | 306.4 to 383.6 ps at SS (14 pins over 380 ps), 203.9 to 263.6 at FF, 240.1 to 305.2 at TT | r07, clock report |
-| clk skew | at most 60 ps | 77.2 ps at SS, 59.7 ps at FF, 65.1 ps at TT, without derates | r07, clock report |
-| Hold buffers | under 7% | 2.20% of cell area | r07 |
-| Router DRC | 0 | 2,569 violations after the ECO; 2,531 in sign-off's routing check | r07 |
-| Coverage | 90% | lines 1392 of 1392, branches 631 of 631 | r07, whole sign-off |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; survivors 8, 16, 28, 102 | r07, whole sign-off |
-| Power | (estimate) | 251.1 mW on the sign-off workload | r07, whole sign-off |
+| Core clock | 909 ps (1.1 GHz) at SS | setup slack +18.4 ps at SS; slack 36 of 36 items in both modes | sign-off slack |
+| Hold | met at FF | +9.1 ps at FF | sign-off slack |
+| Cells | about 85,000 | 103,734 standard cells and 39 macros synthesised (17,351 flops), 122,189 cells after routing | sign-off size; flow |
+| Macros | 40 at 2 lanes | 39 at 1 lane | flow |
+| Outline | 2.2:1 at 63 % | die 384.912 x 174.960 um (67,344 um2, goal at most 67,345), 2.2000:1; 62.7 % at the floorplan, 65.2 % final | goals; `make outline` |
+| SLVT share | at most 25 % | 20.62 % of cells | `make slvt-share` |
+| Hold buffers | under 7 % of cell area | 2.40 % | `make hold-buffers` |
+| First append | at most 30 cycles | 30 (27 for the first issued pair) | goals (bench) |
+| Pairs per lane per 1,000 cycles | at least 320 | 333 | goals (bench) |
+| clk insertion | at most 380 ps | 291.9 to 339.1 ps at SS, 192.0 to 233.3 at FF, 227.1 to 268.8 at TT | `make clock-report` (runs/r11_release/clock_report.rst) |
+| clk skew | at most 60 ps | 47.1 ps at SS, 41.4 at FF, 41.7 at TT, without derates | `make clock-report` |
+| Router violations | 0 | 0 in the flow; sign-off routing 5 of 5 items (0 violations, 0 shorts, 0 opens, nothing above M7) | flow; sign-off routing |
+| DRC | no class beyond a stock block's | pass, 258 rules | sign-off drc |
+| LVS | clean | 0 shorts, 0 opens of 132,264 nets | sign-off lvs |
+| IR drop | at most 3 % | 0.78 % on VDD, 0.76 % on VSS | sign-off ir |
+| Coverage | 90 % | lines 1396 of 1396, branches 631 of 631 | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30 (3 more proved equivalent), 19 of 20 | sign-off mutants |
+| Gate-level runs | every run, both netlists | 24 of 24 | sign-off gatesim |
+| Equivalence | eqcheck exit 0 | synthesised netlist 209 s, final netlist 202 s, exit 0 (run r10, byte-identical netlists) | `make eqcheck-synth eqcheck-final` |
+| Power | (estimate) | 251.3 mW on the workload run at TT | sign-off power |
+
+## Release 1.0
+
+- Release 1.0 is commit 861a947. Its figures come from run r11_release (`make signoff` on a
+  clean checkout, build/ empty, 8 threads for the flow, `-j 4` for sign-off, 07:13 to 10:07
+  UTC on 2026-12-25). The verdict is `SIGNOFF PASS`, and `make signoff` reported 8 passed, 0
+  failed (the seven project checks and the whole sign-off run).
+- runs/r11_release holds its excerpt (`signoff.txt`), clock report, router violation table
+  and pictures; runs/signoff.csv holds its 18 recorded figures.
+- The hand-off views are built from its database with `make views VIEWS_FROM=...`; `make views-check` on it passes 11 of 12 checks. The func SDC at FF fails its check: with
+  the port delays as numbers, port-input hold slack reads 11.7 ps where `flow/afbin.sdc`
+  gives 10.5 ps, 1.2 ps optimistic against the check's 1 ps tolerance; the cause is not
+  found. The other 11 checks (GDS, LEF, both netlists, SPEF, the three Liberty models, func
+  at SS and TT, shift at SS, FF and TT) pass.
+- `signoff run signoff/afbin.toml --release` was started on the same database at 10:08 UTC
+  and had not ended when this README was written; its verdict line is not recorded here.
+
+## Closed and open
+
+Closed:
+- Specification (doc/specification.rst), interface (doc/interface.rst), integration notes
+  (doc/integration.rst), floorplan and clock plan (doc/floorplan.rst), design review
+  (doc/design_review.rst), reference model (53 unit tests pass).
+- RTL of every unit at full size; unit benches pass for the lane (bit-exact, 100,000 pairs),
+  walker, admission, crossbar, writers, release and output buffer. The 12 bench runs pass in
+  Verilator and in poppy, with the macro probes.
+- The second design review's cases: SR-5 (an APB reset behind a held lane) failed on the
+  frozen RTL and passes since commit 41b0096; SR-6 (whole-viewport box, corner bin only,
+  behind a rejected pair) measures 30 cycles against 30.
+- Whole sign-off of release 1.0: SIGNOFF PASS, 28 checks pass (table above).
+- SRAM pin access: the router's 2,569 violations of run r07 (2,281 at the
+  `fakeregfile_128x64` pin edges, where vias into the pins came 21 nm from the macros' own
+  M4 supply bars) went to 0 with a V4 keep-out along the pin edges, pin centres half a track
+  off the M5 grid, gaps between stacked and back-to-back macros, and blockages over those
+  slits (runs/README.rst, runs r08 to r10). The VDD-to-VSS short of r07 was the router's.
+- Clock: skew 77.2 ps at SS in r07 to 47.1 ps, with the trunk's spacing rule taken off and
+  a balance step in the ECO on extracted wires (flow/clock_balance.tcl).
+- Equivalence: eqcheck proves the synthesised and the final netlists equal to the RTL (exit
+  0, about 3.5 minutes each); make test runs both and shows the job fails on a netlist with
+  one gate changed.
+- CI (`make test`) judges the built layout with signoff's own checks and runs eqcheck, the
+  floorplan check and the four-state reset runs (section Use).
+
+Open:
+- Hand-off views: the func SDC at FF reads port-input hold slack 1.2 ps above that of
+  `flow/afbin.sdc` (11.7 against 10.5 ps), over the view check's 1 ps tolerance, on the
+  release database; cause not found. The other 11 view checks pass.
+- CI time: the aim is 30 minutes; the steps above add up to about 2 h 40 min on this
+  machine, under the 180-minute limit. The layout sign-off checks and the scan flush take
+  most of it.
+- Mutant survivors (run r11_release): 8 (`u_zr.top_b` matters only when 1/w' is infinite
+  or NaN, which sets outcode N, so the pair is extended or rejected and its record never
+  carries it); 16 and 102 (extra reads of a chunk pool and of an even head/tail table, whose
+  data the writer and the release use only in the cycle after their own reads); 28 (a
+  head/tail write half a cycle early, whose only same-cycle reader takes the bypass word);
+  17 (equivalent: an infinite input takes the power-of-two branch and gives the same signed
+  zero; its proof passed on run r07 and did not finish in this run). The macro probes
+  (tb/afbin_probes.sv) catch 16, 28 and 102 in `make bench`; sign-off's bench may not reach
+  inside the design, so its mutants check does not count them.
+- The lane unit bench never sends a pair that is not its primitive's last; only run
+  dr02_dr03 covers that case.
+- The cell count, 103,734 standard cells at synthesis, is 22 % over the planned 85,000.
+- Rules of the interface that no test checks are listed in doc/interface.rst (section Rules
+  without a check): a flush and an end-of-batch primitive in one cycle at block level, a
+  flush and a commit in one CTRL write, a status read in the cycle a snapshot arrives, a
+  configuration write while busy, `rst_n` while a flush toggle crosses, and a primitive
+  accepted just before `rst_n` takes effect.
+- `rast_ready` reaches the load enables of 273 flops through one gate; its port setup slack
+  is the least of the core ports (43.8 ps at SS in run r10, from a query outside sign-off).
+- duplicates: the router's repeated calls are written twice (flow/route.tcl and
+  flow/eco.tcl), and the reset runs' bench repeats the top bench's APB tasks; they stay, so
+  that the release's flow files are those of its commit.
+
+## Use
+
+Tools the project needs: the machine's synthesis, layout, simulation and equivalence tools
+(gatesyn, laypnr, poppy, eqcheck; tools/README.rst names their versions and commands),
+OpenROAD and OpenSTA, Verilator, KLayout's Python module, ImageMagick for the overview
+picture, Python 3, and `signoff`, which is the project's sign-off. Only SIGNOFF PASS is
+signed off.
+
+- `make test` is the test command of CI (`.ci/run`). Every step runs, a failed one too; a
+  step that fails today is named in tests/known_misses.txt with its reason (none today).
+  The steps, with their times on this machine:
+
+  | Step | What it runs | Time |
+  |---|---|---|
+  | `model-test` | 53 unit tests of the reference model | 6 s |
+  | `unit-test` | unit benches of the lane, front end and back end | 5 min |
+  | `bench`, `bench-tests` | the 12 bench runs in poppy with the macro probes; the probes and the latency limit on bad inputs | 3 min |
+  | `signoff-sources` | `signoff --only lock,design,bench,coverage,mutants,goals` | about 15 min |
+  | `synth`, `eqcheck-synth`, `eqcheck-test` | synthesis; eqcheck on its netlist and on a copy with one gate changed | 1 min, 3.5 min, 4 min |
+  | `final`, `eqcheck-final` | the layout to GDS; eqcheck on the final netlist | 17 min, 4.5 min |
+  | `signoff-early` | `signoff --early` on the final DEF: sdc, constrained, exceptions | about 20 min |
+  | `signoff-layout` | `signoff --only placement,macros,grid,routing,slack -j 8` | about 50 min (estimate: routing took 30 min of tile runs and slack 45 min in run r11_release) |
+  | `hold-buffers`, `slvt-share`, `outline`, `clock-report` | the project's layout checks | 3 min |
+  | `scan-test`, `layout-test` | scan flush of the 16 chains; the judges on bad inputs | 17 min, 9 min |
+  | `floorplan-check`, `floorplan-test`, `reset-x` | floorplan and scan targets, on 22 bad inputs; four-state reset runs | 3 min |
+
+  CI had 61 minutes for the steps before the layout sign-off checks (the last CI run of the
+  earlier tree). With them, the sum of the step times above is about 2 h 40 min, against the
+  aim of 30 minutes and the limit of 180 minutes.
+- `make final` builds the layout in build/afbin/ (about 17 minutes at 8 threads). Every
+  stage is redone only when the content of its inputs changes.
+- `make signoff` builds the layout, runs the project's checks (clock report, hold-buffer
+  share, SLVT share, outline, scan flush, floorplan check, four-state reset runs) and the
+  whole `signoff run signoff/afbin.toml -j 4 --record` (about 2 h 20 min here, about 30 GB
+  of memory at its peak), and fails if any of them fails.
+- `make views` writes the hand-off views into build/afbin/views/, and `make views-check`
+  reads each back with an open tool (doc/integration.rst, section Hand-off views):
+
+  | File | Contents |
+  |---|---|
+  | `afbin.gds` | the final GDS with the kit's cells; the 39 macros are empty cells of their masters, since the kit has no drawn SRAM layout |
+  | `afbin.lef` | abstract: 813 pins on their edges (M4 west and east, M5 north and south), VDD and VSS on the M7 straps, M1 to M7 blocked |
+  | `afbin_SS.lib`, `afbin_FF.lib`, `afbin_TT.lib` | timing models of the functional mode, each written in a session of its own, from constraints without `set_driving_cell` |
+  | `afbin.v`, `afbin_physical.v` | final netlist without and with fill, taps and supply pins |
+  | `afbin.spef` | parasitics of the platform's one set of extraction rules, which serves every corner |
+  | `afbin_func.sdc`, `afbin_shift.sdc` | constraints of each mode, self-contained, port delays as numbers |
+
+  None of these files is committed.
+
+## RTL freeze
+
+The RTL is frozen at commit 3d739fd. A later RTL change needs a reason from a report, a
+review or a failing test. Three changes followed:
+- Commit dbb8dd0 builds the test-mode reset mux of `afbin_dft` from instantiated AO22x1
+  cells, because the crossings check of the whole sign-off on run r05 found `rst_n` at the
+  unit reset registers through a term that synthesis had added.
+- Commit eb08f34 packs the slots of the crossbar's `order` array, because the rtl check of
+  the whole sign-off on run r07 paired its bits in reverse. The netlist does not change.
+- Commit 41b0096 adds a commit-busy bit to the status snapshot, because the bench run
+  `commit` (the second design review's case 5, an APB reset behind a held lane) failed in
+  both simulators: 48 PLANE writes landed in the buffer that a held pair still read.
+
+The outline comes from the frozen RTL (run r05): 15,899 um2 of cells after the scan swap,
+24,694 um2 of macros and 333 um2 of taps over a core of 64,944 um2 (380.592 x 170.64 um)
+give 63.0%; the die is 384.912 x 174.96 um (67,344 um2), 2.2:1, the locked goal
+`die_area_um2`. flow/config.tcl fixes it (`fp_frozen_die`), so later netlists keep it: run
+r11_release starts at 62.7%.
 
 ## Size
 
 Two lanes synthesised to 155,194 cells (a lane is about 48,000 cells and its walker about
 17,300), so `NUM_LANES` is 1, which comes nearest the planned 85,000. The first one-lane
 synthesis gave 90,371 cells (commit 0b0f068). The latency cut (commit 4578bed) added two
-edge-product units to the lane and 16 bin testers to the walker, and the frozen RTL gave
-105,969 cells (run r05). With the reset bypass as kit cells (commit dbb8dd0) synthesis
-gives 103,969. One lane takes one pair per 3 cycles, so the locked goal of 320 pairs per
-lane per 1,000 cycles applies unchanged.
-
-## RTL freeze
-
-The RTL is frozen at commit 3d739fd. A later RTL change needs a reason from a report, a
-review or a failing test. Two changes followed:
-- Commit dbb8dd0 builds the test-mode reset mux of `afbin_dft` from instantiated AO22x1
-  cells, because the crossings check of the whole sign-off on run r05 found `rst_n` at the
-  unit reset registers through a term that synthesis had added.
-- Commit eb08f34 packs the slots of the crossbar's `order` array, because the rtl check of
-  the whole sign-off on run r07 paired its bits in reverse. The netlist does not change.
-
-The outline comes from the frozen RTL (run r05): 15,899 um2 of cells after the scan swap,
-24,694 um2 of macros and 333 um2 of taps over a core of 64,944 um2 (380.592 x 170.64 um)
-give 63.0%; the die is 384.912 x 174.96 um (67,344 um2), 2.2:1. flow/config.tcl fixes it
-(`fp_frozen_die`), so later netlists keep it: run r07 starts at 62.7%.
+edge-product units to the lane and 16 bin testers to the walker; the RTL of release 1.0
+synthesises to 103,773 cells. One lane takes one pair per 3 cycles, so the locked goal of
+320 pairs per lane per 1,000 cycles applies unchanged.
 
 ## Layout of the tree
 
@@ -69,72 +207,12 @@ give 63.0%; the die is 384.912 x 174.96 um (67,344 um2), 2.2:1. flow/config.tcl 
 |---|---|
 | rtl/ | SystemVerilog, one module per file, package `afbin_pkg` |
 | model/ | bit-exact reference model and its unit tests, vector generator |
-| tb/ | top-level bench, macro simulation models, generated vectors |
+| tb/ | top-level bench, macro probes, macro simulation models |
+| tests/cases/ | the bench's stimulus and expectation files, written by model/gen_vectors.py |
 | tests/unit/ | unit benches of the lane, front end and back end |
-| tests/scan/, tests/layout/ | scan flush test of a layout's netlist; tests of the layout judges on bad inputs |
-| flow/ | constraints (`afbin.sdc`), the layout stages, and the layout checks in flow/checks/ |
-| tools/ | synthesis script, equivalence jobs and tool commands (see tools/README.rst) |
-| doc/ | specification, floorplan, design review |
+| tests/scan/, tests/layout/, tests/reset/, tests/views/, tests/bench/ | scan flush, layout judges and floorplan check on bad inputs, four-state reset runs, view checks on bad inputs, bench limit on a bad input |
+| flow/ | constraints (`afbin.sdc`), the layout stages, the clock balance, the views in flow/views/, the layout checks in flow/checks/ |
+| tools/ | synthesis script, equivalence jobs and tool commands (tools/README.rst) |
+| doc/ | specification, interface, integration, floorplan, design review |
 | signoff/ | sign-off configuration, locked limits, pending items |
-| runs/ | run table, pictures, clock report and sign-off excerpts |
-
-## Use
-
-Tools the project needs: the machine's synthesis, layout, simulation and equivalence tools
-(tools/README.rst), OpenROAD, Verilator, Python 3, and `signoff`, which is the project's
-sign-off. Only SIGNOFF PASS is signed off.
-
-- `make test` is the test command of CI. It runs the model tests, the unit benches, the
-  bench, `signoff run signoff/afbin.toml --only lock,design,bench,coverage,mutants,goals`,
-  synthesis, `signoff --early`, the layout to GDS (`make final`), and the project's layout
-  checks: hold-buffer share, SLVT share, outline, clock report, scan flush and the judges'
-  tests. A step that fails today is named in tests/known_misses.txt with its reason; such
-  a step must still fail and every other step must pass.
-- `make final` builds the layout in build/afbin/ (about 12 minutes at 8 threads);
-  `make checks` runs the layout checks on it.
-- `signoff run signoff/afbin.toml -j 4` is the whole sign-off (2 h 15 min here at 122,000
-  cells, about 30 GB of memory at its peak).
-
-## Closed and open
-
-Closed:
-- Specification (doc/specification.rst) and reference model (53 unit tests pass).
-- RTL of every unit at full size; unit benches pass for the lane (bit-exact, 100,000 pairs,
-  20 cycles), walker, admission, crossbar, writers, release and output buffer.
-- The top-level bench passes all 12 runs in Verilator and in poppy.
-- Latency 30 cycles and 333 pairs per lane per 1,000 cycles, both within the locked goals.
-- Whole sign-off on run r07: lock, size, structure, design, placement, coverage, bench,
-  crossings, equiv, grid, power, electrical, parasitics, slack, corners, ir, macros,
-  gatesim (24 of 24 runs, both netlists), exceptions, constrained, sdc, clocks, mutants
-  and goals pass. The run on r06 gave the same verdict for every check.
-- rtl: the whole run on r07 found 114 registers whose next state differed from the RTL
-  (the crossbar's `order` and `order_count`, the walker's hit queue, the writers'
-  `lookup_valid`). The crossbar's `order` array had an unpacked slot dimension, which
-  Yosys stores with slot 0 at the top of each word, the reverse of the netlist's
-  `order[v][s]` names. The slots are now packed into one word per viewport (commit
-  eb08f34). Synthesis gives a byte-identical netlist, so layout r07 stands, and
-  `signoff run --only lock,design,bench,coverage,rtl` on it passes rtl (7 of 8 items; the
-  eighth was the pending row, now gone), bench and coverage. Mutants were not run again on
-  that RTL; the sign-off of the sources in make test runs them.
-- The project's own checks on r07 pass: hold-buffer share 2.20%, SLVT share 19.22%,
-  outline 2.2000:1, scan flush of all 16 chains (17,349 flops) and the 23 judge tests;
-  each is seen to fail on a bad input.
-
-Open (each sign-off item is in signoff/pending):
-- Routing (r07): 2,531 router violations, most on M4 at the SRAM pin edges, where the
-  macros' pins are 24 nm squares 24 nm from their own supply bars; the rest are via
-  stacks and shorts on M4 and M6. DRC (r07, 141 of 702 windows): 97 markers beyond the
-  stock rules, in via stacks near those edges. LVS (r07): 89 shorts, one VDD to VSS.
-- Clock report (r07, tests/known_misses.txt): skew 77.2 ps at SS and 65.1 ps at TT against
-  60 ps, 14 pins at up to 383.6 ps against 380 ps. The latest pins are in the lane's gated
-  collect stages; the level-2 trunk net routes 300.9 um for a half perimeter of 164.1 um.
-  Sign-off's own clocks check passes on r07.
-- Equivalence by eqcheck: four runs on the synthesised and placed netlists gave no answer
-  (exit 2: the time budget); tools/eqcheck holds the jobs.
-- Mutant survivors that no port sequence can show, by reasoning: 8 (`u_zr.top_b` matters
-  only for an infinite or NaN 1/w', which always sets outcode N, so the pair never forms an
-  ordinary record); 16 and 102 (extra macro reads whose data nothing uses); 28 (a head/tail
-  write half a cycle early, whose only reader at that address takes the bypass word).
-- The lane unit bench never sends a pair that is not its primitive's last; only run
-  dr02_dr03 covers that case.
-- The cell count, 103,969 at synthesis, is 22% over the planned 85,000.
+| runs/ | run table and records, pictures, clock reports, router violation tables, sign-off excerpts |
