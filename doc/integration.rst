@@ -334,8 +334,14 @@ Open items
 The README (section Closed and open) and the sign-off pending list keep the open items.
 Those that matter for integration are these.
 
-- The whole sign-off of the release run decides whether the block is signed off. Run r10
-  itself ends with no router violation, and its clock report passes at every corner.
+- Release 1.0 is signed off: the whole sign-off of the release run (r11_release, the layout
+  of run r10 rebuilt from a clean checkout) ends SIGNOFF PASS, and its clock report passes
+  at every corner.
+- The functional SDC of the hand-off views, read at FF, gives the inputs 1.2 ps more hold
+  slack than ``flow/afbin.sdc`` (11.7 against 10.5 ps on the release database), over the
+  view check's 1 ps tolerance; the cause is not found. Keep 1.2 ps of hold margin at the
+  block's inputs when you time with the numeric port delays, or use ``flow/afbin.sdc`` with
+  its reference registers.
 - At one lane the block takes one primitive-viewport pair per 3 cycles (333 pairs per 1,000
   cycles in the ``workload`` run). Its 103,773 cells at synthesis (run r10) are 22 % over the
   planned 85,000, inside the fixed outline.
