@@ -65,8 +65,8 @@ r10 (runs/README.rst) from synthesis to the final stage.
   gives 10.5 ps, 1.2 ps optimistic against the check's 1 ps tolerance; the cause is not
   found. The other 11 checks (GDS, LEF, both netlists, SPEF, the three Liberty models, func
   at SS and TT, shift at SS, FF and TT) pass.
-- `signoff run signoff/afbin.toml --release` was started on the same database at 10:08 UTC
-  and had not ended when this README was written; its verdict line is not recorded here.
+- `signoff run signoff/afbin.toml --release` on the same database ended: `SIGNOFF PASS afbin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`
+  (runs/r11_release/release_verdict.txt).
 
 ## Closed and open
 
