@@ -161,7 +161,7 @@ unit-test:
 signoff-sources:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,goals -j 4 --out build/signoff/sources
 
-# Sign-off of the constraints before routing
+# Sign-off of the constraints (signoff --early)
 # On the final layout's DEF it also judges whether each exception and port constraint
 # matches real paths (the synthesised netlist has no scan chains yet).
 EARLY_INPUT ?= $(BUILD)/6_final.def

@@ -48,22 +48,13 @@ proc finish {name summary} {
   puts "VIEWS PASS: $name: $summary"
 }
 
-proc read_kit_lefs {} {
-  read_lef $::tech_lef
-  foreach lef [concat $::cell_lefs $::macro_lefs] {
-    read_lef $lef
-  }
-}
+source [file join [file dirname [file normalize [info script]]] kit.tcl]
 
-# Kit libraries of one corner, as the views were written with
+# A kit file that is missing fails the check
+rename corner_libs kit_corner_libs
 proc corner_libs {corner} {
-  set libs {}
-  foreach lib $::slow_libs {
-    set twin [string map [list _SS_ _${corner}_] $lib]
-    if {![file exists $twin]} {
-      check_fail "no $corner library $twin"
-    }
-    lappend libs $twin
+  if {[catch {kit_corner_libs $corner} libs]} {
+    check_fail $libs
   }
   return $libs
 }

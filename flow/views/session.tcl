@@ -2,30 +2,7 @@
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] common.tcl]
 
-# Kit libraries of one corner
-# Each slow file has a twin of the same release at the other corners; the macros have one
-# typical view, which serves every corner.
-proc corner_libs {corner} {
-  if {$corner ni {SS FF TT}} {
-    error "corner $corner is not SS, FF or TT"
-  }
-  set libs {}
-  foreach lib $::slow_libs {
-    set twin [string map [list _SS_ _${corner}_] $lib]
-    if {![file exists $twin]} {
-      error "no $corner library $twin"
-    }
-    lappend libs $twin
-  }
-  return $libs
-}
-
-proc read_lefs {} {
-  read_lef $::tech_lef
-  foreach lef [concat $::cell_lefs $::macro_lefs] {
-    read_lef $lef
-  }
-}
+source [file join [file dirname [file normalize [info script]]] kit.tcl]
 
 proc read_input {path} {
   if {![file isfile $path] || [file size $path] == 0} {

@@ -11,7 +11,7 @@ VIEWS_FROM ?= $(BUILD)
 VIEWS_DIR ?= $(VIEWS_FROM)/views
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS_LAYOUT := $(VIEWS_FROM)/6_final.odb
-VIEWS_SESSION := flow/views/session.tcl flow/common.tcl flow/config.tcl
+VIEWS_SESSION := flow/views/session.tcl flow/views/kit.tcl flow/common.tcl flow/config.tcl
 VIEW_MODES := func shift
 VIEW_CORNERS := SS FF TT
 
@@ -93,7 +93,7 @@ define views_run
 endef
 
 # Facts of the layout, read from its DEF
-$(VIEWS_FACTS): $(VIEWS_LAYOUT) flow/views/facts.tcl flow/views/check_common.tcl flow/config.tcl
+$(VIEWS_FACTS): $(VIEWS_LAYOUT) flow/views/facts.tcl flow/views/check_common.tcl flow/views/kit.tcl flow/config.tcl
 	@mkdir -p $(@D)
 	LAYOUT=$(VIEWS_FROM)/6_final.def FACTS=$@.tmp THREADS=$(VIEWS_CHECK_THREADS) \
 	  openroad -no_splash -threads $(VIEWS_CHECK_THREADS) -exit flow/views/facts.tcl > $(@D)/facts.log 2>&1
@@ -123,7 +123,7 @@ views-check-liberty: $(VIEWS_FACTS)
 # its own mean arrival leaves out the gated registers and is no reference: the shift port
 # delays must instead equal the functional ones, as both modes share the tree (sign-off took
 # the same reference registers in both modes of run r07).
-VIEWS_SDC_CHECK := flow/views/check_sdc.tcl flow/views/check_common.tcl flow/config.tcl $(SDC)
+VIEWS_SDC_CHECK := flow/views/check_sdc.tcl flow/views/check_common.tcl flow/views/kit.tcl flow/config.tcl $(SDC)
 VIEWS_SDC_RUNS := func-SS func-FF func-TT shift-SS shift-FF shift-TT
 
 $(VIEWS_CHECK_DIR)/sdc_func_%_source.txt: $(VIEWS_FACTS) $(VIEW_NETLIST) $(VIEW_SPEF) $(VIEWS_SDC_CHECK)

@@ -9,7 +9,7 @@ set output [stage_env MODEL]
 
 # Read the layout at its corner alone
 # With several corners loaded, a fast model takes slow clock-to-output times.
-read_lefs
+read_kit_lefs
 foreach lib [corner_libs $corner] {
   read_liberty $lib
 }

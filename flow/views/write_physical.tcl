@@ -6,7 +6,7 @@ set lef [stage_env LEF]
 set netlist [stage_env NETLIST]
 set physical_netlist [stage_env PHYSICAL_NETLIST]
 
-read_lefs
+read_kit_lefs
 foreach lib $slow_libs {
   read_liberty $lib
 }

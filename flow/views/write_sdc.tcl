@@ -27,7 +27,7 @@ switch -- $corner {
 }
 
 # Read the layout at one corner
-read_lefs
+read_kit_lefs
 foreach lib [corner_libs $corner] {
   read_liberty $lib
 }

@@ -97,10 +97,11 @@ Closed:
 Open:
 - Hand-off views: the func SDC at FF reads port-input hold slack 1.2 ps above that of
   `flow/afbin.sdc` (11.7 against 10.5 ps), over the view check's 1 ps tolerance, on the
-  release database; cause not found. The other 11 view checks pass.
+  release database; cause not found. The other 11 view checks pass. signoff/pending row
+  `views_sdc_func_FF`.
 - CI time: the aim is 30 minutes; the steps above add up to about 2 h 40 min on this
-  machine, under the 180-minute limit. The layout sign-off checks and the scan flush take
-  most of it.
+  machine (an estimate: no CI run of these steps yet), under the 180-minute limit. The
+  layout sign-off checks and the scan flush take most of it. signoff/pending row `ci_time`.
 - Mutant survivors (run r11_release): 8 (`u_zr.top_b` matters only when 1/w' is infinite
   or NaN, which sets outcode N, so the pair is extended or rejected and its record never
   carries it); 16 and 102 (extra reads of a chunk pool and of an even head/tail table, whose
@@ -134,7 +135,9 @@ signed off.
 
 - `make test` is the test command of CI (`.ci/run`). Every step runs, a failed one too; a
   step that fails today is named in tests/known_misses.txt with its reason (none today).
-  The steps, with their times on this machine:
+  The steps, with their times on this machine: measured in this session on the layouts of
+  runs r07 to r11_release, several of them under the load of other runs, and estimated where
+  the table says so:
 
   | Step | What it runs | Time |
   |---|---|---|
