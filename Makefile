@@ -157,9 +157,10 @@ unit-test:
 	[ -z "$$failed" ] || { echo "unit: failed:$$failed"; exit 1; }
 
 # Sign-off on the sources
-# Four cores keep the mutant runs within the machine's memory beside other work.
+# Four cores keep the mutant runs within the machine's memory beside other work. The goals
+# need the die area of the placement check, so they run in signoff-layout.
 signoff-sources:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,goals -j 4 --out build/signoff/sources
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/sources
 
 # Sign-off of the constraints (signoff --early)
 # On the final layout's DEF it also judges whether each exception and port constraint
