@@ -4,6 +4,7 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 source [file join $project_root flow corners.tcl]
 source [file join $project_root tools layout.tcl]
 source [file join $project_root flow clock_balance.tcl]
+source [file join $project_root flow detailed_route.tcl]
 
 # Read the routed design with its extracted wires
 # The SPEF comes from the routing stage. Extracting here would drop the router's patches
@@ -152,29 +153,7 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
 
   # Route the changed nets
   set drc_report [file join [stage_dir] reports eco_drc.rpt]
-  detailed_route -output_drc $drc_report \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer \
-    -verbose 1
-  if {![file exists $drc_report]} {
-    error "the router wrote no violation report $drc_report"
-  }
-  set stream [open $drc_report r]
-  set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-  puts "ECO detailed route: $drc_count DRC violations"
-  # Further calls go on from the router's own wires (DRT-9984): in run r10 one call a pass
-  # left 73 and then 209 violations.
-  for {set call 2} {$call <= $eco_route_calls && $drc_count > 0} {incr call} {
-    detailed_route -output_drc $drc_report \
-      -bottom_routing_layer $min_routing_layer \
-      -top_routing_layer $max_routing_layer \
-      -verbose 1
-    set stream [open $drc_report r]
-    set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
-    close $stream
-    puts "ECO detailed route, call $call: $drc_count DRC violations"
-  }
+  route_in_detail ECO $drc_report $eco_route_calls
   save_stage
 
   # Time on extracted wires

@@ -3,6 +3,7 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source [file join $project_root flow corners.tcl]
 source [file join $project_root tools layout.tcl]
+source [file join $project_root flow detailed_route.tcl]
 
 # Read the clock tree at SS and FF
 set ::clock_tree_built 1
@@ -115,32 +116,8 @@ puts "ROUTE antenna violations after global route: $antenna_violations"
 
 # Route in detail
 set drc_report [file join [stage_dir] reports route_drc.rpt]
-detailed_route -output_drc $drc_report \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
-  -verbose 1
-if {![file exists $drc_report]} {
-  error "the router wrote no violation report $drc_report"
-}
-set stream [open $drc_report r]
-set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
-close $stream
-puts "ROUTE detailed route: $drc_count DRC violations"
-
-# Call the router again while violations are left
-# The router goes on from its own wires in a further call (DRT-9984): in run r10 a second
-# call took 70 violations to 57.
 set route_calls 3
-for {set call 2} {$call <= $route_calls && $drc_count > 0} {incr call} {
-  detailed_route -output_drc $drc_report \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer \
-    -verbose 1
-  set stream [open $drc_report r]
-  set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-  puts "ROUTE detailed route, call $call: $drc_count DRC violations"
-}
+set drc_count [route_in_detail ROUTE $drc_report $route_calls]
 set def [save_stage]
 
 # Time on extracted wires
