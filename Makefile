@@ -150,7 +150,7 @@ lint:
 	$(call LINT_RUN,$(DESIGN),$(CELL_MODELS) $(wildcard tb/models/*.v),$(RTL_FILES))
 
 # Unit benches
-UNIT_BENCHES := tests/unit/lane/run.sh tests/unit/front/run.sh tests/unit/back/walk_adm_xbar/run.sh tests/unit/back/blw_rel/run.sh
+UNIT_BENCHES := tests/unit/lane/run.sh tests/unit/lane/bad_last.sh tests/unit/front/run.sh tests/unit/back/walk_adm_xbar/run.sh tests/unit/back/blw_rel/run.sh
 unit-test:
 	@failed=""; for bench in $(UNIT_BENCHES); do \
 	  echo "unit: $$bench"; bash $$bench || failed="$$failed $$bench"; done; \

@@ -50,6 +50,7 @@ module lane_bench;
   int    seed;
   int    take_percent;
   int    gap_max;
+  int    not_last_min;
   int    errors = 0;
 
   task automatic fail(string text);
@@ -59,8 +60,9 @@ module lane_bench;
     end
   endtask
 
-  // stimulus and expectations
+  // stimulus and expectations; sent_pairs keeps every pair for the checks on its result
   pair_t        pairs [$];
+  pair_t        sent_pairs [$];
   logic [5:0]   table_addresses [$];
   logic [63:0]  table_words [$];
   string        expected [$];
@@ -75,6 +77,7 @@ module lane_bench;
     int    probe;
     int    buffer;
     int    viewport;
+    int    last;
     int    flags;
     int    primitive_id;
     logic [5:0]  address;
@@ -98,10 +101,10 @@ module lane_bench;
         table_addresses.push_back(address);
         table_words.push_back(word);
       end else if (kind == "P") begin
-        fields = $sscanf(line, "P %d %d %d %d %h %h %h %h %h %h %h %h %h %h %h %h %h %h", null_pair, probe, buffer,
-                         viewport, flags, primitive_id, value[0], value[1], value[2], value[3], value[4], value[5],
-                         value[6], value[7], value[8], value[9], value[10], value[11]);
-        if (fields != 18) begin
+        fields = $sscanf(line, "P %d %d %d %d %d %h %h %h %h %h %h %h %h %h %h %h %h %h %h", null_pair, probe, buffer,
+                         viewport, last, flags, primitive_id, value[0], value[1], value[2], value[3], value[4],
+                         value[5], value[6], value[7], value[8], value[9], value[10], value[11]);
+        if (fields != 19) begin
           $fatal(1, "lane_bench: bad line %s", line);
         end
         next.null_pair = 1'(null_pair);
@@ -109,8 +112,7 @@ module lane_bench;
         next.table_buf = 1'(buffer);
         next.viewport = 3'(viewport);
         next.flags = 8'(flags);
-        // each pair is the last of its primitive; the top-level bench covers primitives of several pairs
-        next.last = 1'b1;
+        next.last = 1'(last);
         next.id = 16'(primitive_id);
         for (int vertex = 0; vertex < 3; vertex++) begin
           next.v[vertex].x = value[4*vertex];
@@ -119,6 +121,7 @@ module lane_bench;
           next.v[vertex].w = value[4*vertex+3];
         end
         pairs.push_back(next);
+        sent_pairs.push_back(next);
       end else if (kind != "X" && kind != "#") begin
         $fatal(1, "lane_bench: unknown line %s", line);
       end
@@ -138,8 +141,12 @@ module lane_bench;
     end
   endtask
 
+  // counts of the end-of-batch checks
+  int not_last_results = 0;
+  int eob_results = 0;
+
   // compare one result with its expected line
-  task automatic check_result(int number, setup_t got, string line);
+  task automatic check_result(int number, setup_t got, string line, pair_t sent, int at_cycle);
     int probe;
     int extended;
     int eob;
@@ -151,14 +158,29 @@ module lane_bench;
     logic [50:0] edge_c [3];
     logic [511:0] record;
     int fields;
+    string where;
+
+    where = $sformatf("cycle %0d: result %0d (primitive %04h, viewport %0d, last %0d, flags %02h)", at_cycle, number,
+                      sent.id, sent.viewport, sent.last, sent.flags);
+
+    // End of batch belongs to the primitive's last pair only, whatever the expectation says.
+    if (!sent.last) begin
+      not_last_results++;
+    end
+    if (got.eob === 1'b1) begin
+      eob_results++;
+    end
+    if (!sent.last && got.eob !== 1'b0) begin
+      fail($sformatf("%s: end of batch %b on a pair that is not its primitive's last", where, got.eob));
+    end
 
     if (line.substr(0, 0) == "N") begin
       if ($sscanf(line, "N %d %d %d", probe, eob, viewport) != 3) begin
         $fatal(1, "lane_bench: bad expected line %s", line);
       end
       if (!got.null_pair || got.probe !== 1'(probe) || got.eob !== 1'(eob) || got.viewport !== 3'(viewport)) begin
-        fail($sformatf("result %0d: want null probe %0d eob %0d viewport %0d, got null %b probe %b eob %b viewport %0d extended %b",
-                       number, probe, eob, viewport, got.null_pair, got.probe, got.eob, got.viewport, got.extended));
+        fail($sformatf("%s: want null probe %0d eob %0d viewport %0d, got null %b probe %b eob %b viewport %0d extended %b",
+                       where, probe, eob, viewport, got.null_pair, got.probe, got.eob, got.viewport, got.extended));
       end
       return;
     end
@@ -170,24 +192,24 @@ module lane_bench;
     end
     if (got.null_pair !== 1'b0 || got.extended !== 1'(extended) || got.probe !== 1'(probe) || got.eob !== 1'(eob)
         || got.viewport !== 3'(viewport)) begin
-      fail($sformatf("result %0d: want pair extended %0d probe %0d eob %0d viewport %0d, got null %b extended %b probe %b eob %b viewport %0d",
-                     number, extended, probe, eob, viewport, got.null_pair, got.extended, got.probe, got.eob, got.viewport));
+      fail($sformatf("%s: want pair extended %0d probe %0d eob %0d viewport %0d, got null %b extended %b probe %b eob %b viewport %0d",
+                     where, extended, probe, eob, viewport, got.null_pair, got.extended, got.probe, got.eob, got.viewport));
       return;
     end
     if ({got.bx0, got.bx1, got.by0, got.by1} !== {box[0], box[1], box[2], box[3]} || got.reserve !== reserve) begin
-      fail($sformatf("result %0d: box %h %h %h %h reserve %0d, want %h %h %h %h reserve %0d", number, got.bx0, got.bx1,
+      fail($sformatf("%s: box %h %h %h %h reserve %0d, want %h %h %h %h reserve %0d", where, got.bx0, got.bx1,
                      got.by0, got.by1, got.reserve, box[0], box[1], box[2], box[3], reserve));
     end
     for (int edge_index = 0; edge_index < 3; edge_index++) begin
       if (got.edge_a[edge_index] !== edge_a[edge_index] || got.edge_b[edge_index] !== edge_b[edge_index]
           || got.edge_c[edge_index] !== edge_c[edge_index]) begin
-        fail($sformatf("result %0d: edge %0d got %h %h %h, want %h %h %h", number, edge_index, got.edge_a[edge_index],
+        fail($sformatf("%s: edge %0d got %h %h %h, want %h %h %h", where, edge_index, got.edge_a[edge_index],
                        got.edge_b[edge_index], got.edge_c[edge_index], edge_a[edge_index], edge_b[edge_index],
                        edge_c[edge_index]));
       end
     end
     if (got.record !== record) begin
-      fail($sformatf("result %0d: record\n  got  %h\n  want %h", number, got.record, record));
+      fail($sformatf("%s: record\n  got  %h\n  want %h", where, got.record, record));
     end
   endtask
 
@@ -329,7 +351,7 @@ module lane_bench;
         if (received >= expected.size()) begin
           fail($sformatf("cycle %0d: result beyond the last pair", cycle));
         end else begin
-          check_result(received, setup, expected[received]);
+          check_result(received, setup, expected[received], sent_pairs[received], cycle);
         end
         received++;
         if (received % 1000 == 0) begin
@@ -354,6 +376,9 @@ module lane_bench;
     if (!$value$plusargs("gap=%d", gap_max)) begin
       gap_max = 0;
     end
+    if (!$value$plusargs("not_last_min=%d", not_last_min)) begin
+      not_last_min = 0;
+    end
     void'($urandom(seed));
     read_files();
     $display("lane_bench: %0d pairs, take %0d%%, gaps up to %0d cycles, seed %0d", pairs.size(), take_percent, gap_max, seed);
@@ -374,6 +399,12 @@ module lane_bench;
     end
     $display("lane_bench: %0d pairs sent, %0d results checked, latency %0d to %0d cycles, %0d cycles from first to last acceptance",
              sent, received, latency_least, latency_most, accept_cycle[accept_cycle.size()-1] - accept_cycle[0]);
+    $display("lane_bench: %0d results of pairs that are not their primitive's last, %0d results with end of batch",
+             not_last_results, eob_results);
+    // a run of whole primitives must have checked its pairs that are not last
+    if (not_last_results < not_last_min) begin
+      fail($sformatf("%0d results of pairs that are not last, expected at least %0d", not_last_results, not_last_min));
+    end
     // a result that never waited comes 20 cycles after acceptance, the lane's latency line
     if (latency_least != 20) begin
       fail($sformatf("least latency %0d cycles, expected 20", latency_least));
