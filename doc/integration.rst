@@ -318,11 +318,14 @@ views is committed.
      - ``views-check-spef``, in OpenSTA
    * - ``afbin_func.sdc``, ``afbin_shift.sdc``
      - Constraints of each mode, with no other file sourced. Each port delay is the budget
-       of ``flow/afbin.sdc`` plus the clock arrival at the reference register that sign-off
-       takes, late at SS for ``-max`` and early at FF for ``-min``, so it counts from the
-       ideal clock edge at the clock port.
+       of ``flow/afbin.sdc`` plus the clock arrival at the register nearest the mean clock
+       arrival, late at SS for ``-max`` and early at FF for ``-min``, so it counts from the
+       ideal clock edge at the clock port. OpenROAD writes them from ``afbin.v`` and
+       ``afbin.spef``, with sign-off's own procedures behind ``flow/afbin.sdc``. The shift
+       file takes every port delay from the functional one: both modes share the tree, and
+       sign-off takes the same reference registers in both modes.
      - ``views-check-sdc-func-SS``, ``-FF`` and ``-TT``, ``views-check-sdc-shift-SS``,
-       ``-FF`` and ``-TT``, in OpenSTA
+       ``-FF`` and ``-TT``, in OpenROAD
    * - ``afbin_model.sdc``
      - ``afbin_func.sdc`` without its ``set_driving_cell`` lines, the constraints of the
        timing models
@@ -337,11 +340,14 @@ Those that matter for integration are these.
 - Release 1.0 is signed off: the whole sign-off of the release run (r11_release, the layout
   of run r10 rebuilt from a clean checkout) ends SIGNOFF PASS, and its clock report passes
   at every corner.
-- The functional SDC of the hand-off views, read at FF, gives the inputs 1.2 ps more hold
-  slack than ``flow/afbin.sdc`` (11.7 against 10.5 ps on the release database), over the
-  view check's 1 ps tolerance; the cause is not found. Keep 1.2 ps of hold margin at the
-  block's inputs when you time with the numeric port delays, or use ``flow/afbin.sdc`` with
-  its reference registers.
+- The numeric port delays of the hand-off SDC rest on the register nearest the mean clock
+  arrival in ``afbin.spef``. Sign-off extracts its own parasitics and took other registers
+  in run r11_release (``g_lane[0].u_lane.u_r.half_q3[29]`` at FF,
+  ``u_ifq.hold_prim[21]`` at SS). On ``afbin.spef`` their arrivals lie 0.6 ps (early, FF)
+  and 3.2 ps (late, SS) from those of the view's references
+  (``g_lane[0].u_lane.x_at[3][31]``, 191.0 ps; ``g_lane[0].u_lane.z_at[8][0]``, 331.6 ps).
+  The view's port slacks equal those of ``flow/afbin.sdc`` on the same netlist and
+  parasitics within 0.1 ps (``make views-check``, release database).
 - At one lane the block takes one primitive-viewport pair per 3 cycles (333 pairs per 1,000
   cycles in the ``workload`` run). Its 103,773 cells at synthesis (run r10) are 22 % over the
   planned 85,000, inside the fixed outline.

@@ -112,6 +112,9 @@ if {!$source} {
 }
 
 # Read the netlist view at the corner
+# openroad, as in sign-off and in the writer: sign-off's procedures behind flow/afbin.sdc leave
+# the SRAM macros out of the mean clock arrival only where they find the LEF masters.
+must_read "kit LEF files" read_kit_lefs
 foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
@@ -200,10 +203,10 @@ foreach line [lrange $summary 0 3] wanted $expected {
 }
 
 # Compare with the flow's own constraints
-# Each session's timer takes its own register nearest the mean arrival; those found for
-# run r07 lay within 0.5 ps of each other.
+# The writer and this check read the same netlist and parasitics in the same tool, so both
+# take the same reference register; the tolerance covers the 4-digit rounding of the view.
 if {$slacks_path ne ""} {
-  set tolerance 1.0
+  set tolerance 0.1
   set reference_lines [split [string trim [read_text $slacks_path]] \n]
   if {[llength $reference_lines] != [llength $summary]} {
     problem "[llength $summary] summary lines against [llength $reference_lines] from the flow's constraints"

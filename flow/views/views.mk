@@ -53,16 +53,22 @@ $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) &: $(VIEWS_LAYOUT) flow/vie
 
 # Constraints of each mode
 # Early port delays come from a session at FF, late ones from a session at SS.
-VIEW_SDC_INPUTS := $(VIEWS_LAYOUT) $(VIEW_SPEF) $(SDC) flow/views/write_sdc.tcl $(VIEWS_SESSION)
+# The sessions run in openroad on the netlist view, as sign-off's timer reads the layout.
+VIEW_SDC_INPUTS := $(VIEW_NETLIST) $(VIEW_SPEF) $(SDC) flow/views/write_sdc.tcl $(VIEWS_SESSION)
+# $(call view_sdc_run,mode,corner,extra variables,log)
+view_sdc_run = NETLIST=$(VIEW_NETLIST) SPEF=$(VIEW_SPEF) MODE=$(1) CORNER=$(2) $(3) THREADS=$(THREADS) \
+  openroad -no_splash -threads $(THREADS) -exit flow/views/write_sdc.tcl > $(4) 2>&1 || { tail -n 5 $(4); exit 1; }
 
-$(VIEWS_DIR)/work/$(DESIGN)_%_FF.sdc: $(VIEW_SDC_INPUTS)
+$(VIEWS_DIR)/work/$(DESIGN)_func_FF.sdc: $(VIEW_SDC_INPUTS)
 	@mkdir -p $(VIEWS_DIR)/logs
-	LAYOUT=$(VIEWS_LAYOUT) SPEF=$(VIEW_SPEF) MODE=$* CORNER=FF SDC=$@ THREADS=$(THREADS) \
-	  $(call PNR_RUN,flow/views/write_sdc.tcl,$(VIEWS_DIR)/logs/sdc_$*_FF.log)
+	$(call view_sdc_run,func,FF,SDC=$@,$(VIEWS_DIR)/logs/sdc_func_FF.log)
 
-$(VIEW_SDCS): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/work/$(DESIGN)_%_FF.sdc $(VIEW_SDC_INPUTS)
-	LAYOUT=$(VIEWS_LAYOUT) SPEF=$(VIEW_SPEF) MODE=$* CORNER=SS EARLY=$< SDC=$@ THREADS=$(THREADS) \
-	  $(call PNR_RUN,flow/views/write_sdc.tcl,$(VIEWS_DIR)/logs/sdc_$*_SS.log)
+$(VIEWS_DIR)/$(DESIGN)_func.sdc: $(VIEWS_DIR)/work/$(DESIGN)_func_FF.sdc $(VIEW_SDC_INPUTS)
+	$(call view_sdc_run,func,SS,EARLY=$< SDC=$@,$(VIEWS_DIR)/logs/sdc_func_SS.log)
+
+# Shift mode takes its port delays from the functional file (flow/views/write_sdc.tcl says why).
+$(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEW_SDC_INPUTS)
+	$(call view_sdc_run,shift,SS,FUNC=$< SDC=$@,$(VIEWS_DIR)/logs/sdc_shift_SS.log)
 
 # Constraints of the timing models
 # A driving cell on the clock port would count into every arc of the models.
@@ -128,21 +134,21 @@ VIEWS_SDC_RUNS := func-SS func-FF func-TT shift-SS shift-FF shift-TT
 
 $(VIEWS_CHECK_DIR)/sdc_func_%_source.txt: $(VIEWS_FACTS) $(VIEW_NETLIST) $(VIEW_SPEF) $(VIEWS_SDC_CHECK)
 	MODE=func CORNER=$* SOURCE=1 NETLIST=$(VIEW_NETLIST) SPEF=$(VIEW_SPEF) FACTS=$(VIEWS_FACTS) SLACKS=$@.tmp \
-	  sta -no_splash -threads $(VIEWS_CHECK_THREADS) -exit flow/views/check_sdc.tcl > $(@D)/sdc_func_$*_source.log 2>&1
+	  openroad -no_splash -threads $(VIEWS_CHECK_THREADS) -exit flow/views/check_sdc.tcl > $(@D)/sdc_func_$*_source.log 2>&1
 	@test -s $@.tmp || { echo "views-check: no slacks from the flow's constraints, see $(@D)/sdc_func_$*_source.log"; exit 1; }
 	mv $@.tmp $@
 
 views-check-sdc-func-SS views-check-sdc-func-FF: views-check-sdc-func-%: $(VIEWS_CHECK_DIR)/sdc_func_%_source.txt
 	$(call views_run,MODE=func CORNER=$* VIEW=$(VIEWS_DIR)/$(DESIGN)_func.sdc NETLIST=$(VIEW_NETLIST) SPEF=$(VIEW_SPEF) \
-	  FACTS=$(VIEWS_FACTS) SLACKS=$< sta -no_splash -threads $(VIEWS_CHECK_THREADS) -exit flow/views/check_sdc.tcl,$(VIEWS_CHECK_DIR)/sdc_func_$*.log)
+	  FACTS=$(VIEWS_FACTS) SLACKS=$< openroad -no_splash -threads $(VIEWS_CHECK_THREADS) -exit flow/views/check_sdc.tcl,$(VIEWS_CHECK_DIR)/sdc_func_$*.log)
 
 views-check-sdc-func-TT: $(VIEWS_FACTS)
 	$(call views_run,MODE=func CORNER=TT VIEW=$(VIEWS_DIR)/$(DESIGN)_func.sdc NETLIST=$(VIEW_NETLIST) FACTS=$(VIEWS_FACTS) \
-	  sta -no_splash -exit flow/views/check_sdc.tcl,$(VIEWS_CHECK_DIR)/sdc_func_TT.log)
+	  openroad -no_splash -threads $(VIEWS_CHECK_THREADS) -exit flow/views/check_sdc.tcl,$(VIEWS_CHECK_DIR)/sdc_func_TT.log)
 
 views-check-sdc-shift-SS views-check-sdc-shift-FF views-check-sdc-shift-TT: views-check-sdc-shift-%: $(VIEWS_FACTS)
 	$(call views_run,MODE=shift CORNER=$* VIEW=$(VIEWS_DIR)/$(DESIGN)_shift.sdc NETLIST=$(VIEW_NETLIST) FACTS=$(VIEWS_FACTS) \
-	  SAME_DELAYS=$(VIEWS_DIR)/$(DESIGN)_func.sdc sta -no_splash -exit flow/views/check_sdc.tcl,$(VIEWS_CHECK_DIR)/sdc_shift_$*.log)
+	  SAME_DELAYS=$(VIEWS_DIR)/$(DESIGN)_func.sdc openroad -no_splash -threads $(VIEWS_CHECK_THREADS) -exit flow/views/check_sdc.tcl,$(VIEWS_CHECK_DIR)/sdc_shift_$*.log)
 
 # Every check runs, a failed one too
 # Each runs in a make of the same top makefile as this one.

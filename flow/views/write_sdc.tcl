@@ -1,7 +1,7 @@
 # Self-contained constraints of one mode
 
 source [file join [file dirname [file normalize [info script]]] session.tcl]
-set layout [read_input [stage_env LAYOUT]]
+set netlist [read_input [stage_env NETLIST]]
 set spef [read_input [stage_env SPEF]]
 set mode [stage_env MODE]
 set corner [stage_env CORNER]
@@ -13,25 +13,43 @@ if {$mode ni {func shift}} {
 # Port delays count from the clock arrival at a register near the mean, which sign-off finds
 # afresh at each corner. Here too each corner has a session: FF gives the early (-min) delays,
 # then SS the late (-max) ones, and SS writes the file.
+# Shift mode shares the tree and the port budgets of the functional mode, and sign-off takes
+# the same reference registers in both modes (run r11_release). The timer here stops the
+# clock at a clock gate whose test enable is held at 1, so its own shift-mode mean would
+# leave out the gated registers: the shift file takes every port delay from the functional
+# file (FUNC) instead, in one session at SS.
 switch -- $corner {
   SS {
     set side max
-    set early_path [read_input [stage_env EARLY]]
+    if {$mode eq "func"} {
+      set early_path [read_input [stage_env EARLY]]
+    } else {
+      set func_path [read_input [stage_env FUNC]]
+    }
   }
   FF {
     set side min
+    if {$mode eq "shift"} {
+      error "shift mode takes its port delays from the functional file, in a session at SS"
+    }
   }
   default {
     error "corner $corner is not SS or FF"
   }
 }
 
-# Read the layout at one corner
+# Read the netlist view at one corner
+# The session runs in openroad, as sign-off's timer does. The port budgets of flow/afbin.sdc
+# then take the register nearest the mean arrival as sign-off's own procedures choose it:
+# openroad leaves the SRAM macros out of the mean. laypnr takes a simpler procedure, and sta
+# finds no macro to leave out; on the release layout each chose another register at FF, up
+# to 1.2 ps apart.
 read_kit_lefs
 foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
-read_db $layout
+read_verilog $netlist
+link_design $design
 read_spef $spef
 
 # Read the constraints as sign-off does
@@ -59,21 +77,35 @@ proc delay_key {command clock delay_side ports} {
   return [join [list $command $clock $delay_side $ports] " "]
 }
 
-# Early delays of the FF session
-set early {}
-set early_header {}
-if {$side eq "max"} {
-  set stream [open $early_path]
+# Resolved port delays of another file: {key line}, and its header lines on references
+proc resolved_delays {path sides} {
+  set delays {}
+  set header {}
+  set stream [open $path]
   foreach line [split [read $stream] \n] {
-    if {[regexp $resolved_delay $line -> command kind delay clock_words clock delay_side add ports] && $delay_side eq "min"} {
-      dict set early [delay_key $command $clock min $ports] $line
-    } elseif {[string match "#   * at FF, at *" $line]} {
-      lappend early_header $line
+    if {[regexp $::resolved_delay $line -> command kind delay clock_words clock delay_side add ports] && $delay_side in $sides} {
+      dict set delays [delay_key $command $clock $delay_side $ports] $line
+    } elseif {[regexp {^#   \S+: [0-9.]+ ps at (SS|FF), at } $line]} {
+      lappend header $line
     }
   }
   close $stream
-  if {[dict size $early] == 0} {
-    error "$early_path holds no early port delay"
+  if {[dict size $delays] == 0} {
+    error "$path holds no resolved port delay"
+  }
+  return [list $delays $header]
+}
+
+# Early delays of the FF session, or every delay of the functional file
+set early {}
+set early_header {}
+if {$side eq "max"} {
+  if {$mode eq "func"} {
+    lassign [resolved_delays $early_path min] early early_header
+    set taken_from $early_path
+  } else {
+    lassign [resolved_delays $func_path {min max}] early early_header
+    set taken_from $func_path
   }
 }
 
@@ -88,12 +120,12 @@ foreach line $lines {
     if {![regexp $port_delay $line -> command kind delay clock_words clock delay_side add pin_name ports]} {
       error "unexpected port delay: $line"
     }
-    if {$delay_side ne $side} {
-      # The other corner's session gives this delay.
+    if {$delay_side ne $side || $mode eq "shift"} {
+      # The other corner's session, or the functional file, gives this delay.
       if {$side eq "max"} {
-        set key [delay_key $command $clock min $ports]
+        set key [delay_key $command $clock $delay_side $ports]
         if {![dict exists $early $key]} {
-          error "$early_path lacks the early delay of: $line"
+          error "$taken_from lacks the resolved delay of: $line"
         }
         lappend body [dict get $early $key]
         dict unset early $key
@@ -128,14 +160,14 @@ foreach line $lines {
   lappend body $line
 }
 if {$side eq "max" && [dict size $early] > 0} {
-  error "[dict size $early] early delays of $early_path match no delay here"
+  error "[dict size $early] resolved delays of $taken_from match no delay here"
 }
 puts "views: $resolved port delays at $corner written as numbers"
 
 # Header
 set header {}
 lappend header "# Archerfish-BIN constraints, mode $mode"
-lappend header "# Written by flow/views/write_sdc.tcl from flow/afbin.sdc on $layout."
+lappend header "# Written by flow/views/write_sdc.tcl from flow/afbin.sdc on [file tail $netlist] and [file tail $spef]."
 lappend header "# Units are ps and fF. Clocks are propagated."
 lappend header "# Port delays count from the ideal clock edge at the clock port. Each is the budget"
 lappend header "# of flow/afbin.sdc plus the clock arrival at the reference register that sign-off"
@@ -146,5 +178,9 @@ dict for {pin_name reference} $references {
   lappend header [format "#   %s: %.1f ps at %s, at %s" $clock $arrival $corner $pin_name]
 }
 lappend header {*}$early_header
+if {$mode eq "shift"} {
+  lappend header "# Shift mode shares the tree and the port budgets of the functional mode: each port"
+  lappend header "# delay here is that of [file tail $func_path]."
+}
 write_text $output "[join $header \n]\n[join $body \n]\n"
 puts "views: wrote $output"

@@ -40,7 +40,7 @@ expect() {
   fi
 }
 
-for file in $design.gds $design.lef $design.v $design.spef ${design}_func.sdc ${design}_SS.lib ${design}_FF.lib ${design}_TT.lib \
+for file in $design.gds $design.lef $design.v $design.spef ${design}_func.sdc ${design}_shift.sdc ${design}_SS.lib ${design}_FF.lib ${design}_TT.lib \
     check/facts.txt check/sdc_func_SS_source.txt; do
   case $file in
     check/*) path=$check/${file#check/} ;;
@@ -102,22 +102,30 @@ expect spef_missing_net "loads and no parasitics" \
   env VIEW="$bad/$design.spef" NETLIST="$views/$design.v" sta -no_splash -threads "$threads" -exit flow/views/check_spef.tcl
 
 # SDC: a sourced file, a library name, and output delays with the clock arrival added
+# The SDC checks run in openroad, as the writer does (flow/views/check_sdc.tcl says why).
 { echo "source /opt/signoff/sdc.tcl"; cat "$views/${design}_func.sdc"; } > "$bad/sources.sdc"
 expect sdc_sources_file "is no command of a self-contained SDC" \
   env MODE=func CORNER=TT VIEW="$bad/sources.sdc" NETLIST="$views/$design.v" FACTS="$facts" \
-  sta -no_splash -exit flow/views/check_sdc.tcl
+  openroad -no_splash -threads "$threads" -exit flow/views/check_sdc.tcl
 
 sed 's/^set_driving_cell -lib_cell/set_driving_cell -library asap7sc7p5t_INVBUF_RVT_SS_nldm_211120 -lib_cell/' \
   "$views/${design}_func.sdc" > "$bad/library.sdc"
 expect sdc_library_name "library name" \
   env MODE=func CORNER=FF VIEW="$bad/library.sdc" NETLIST="$views/$design.v" FACTS="$facts" \
-  sta -no_splash -exit flow/views/check_sdc.tcl
+  openroad -no_splash -threads "$threads" -exit flow/views/check_sdc.tcl
 
 awk '/^set_output_delay .*get_clocks \{clk\}\] -max / {$2 = sprintf("%.4f", 730 - $2)} {print}' \
   "$views/${design}_func.sdc" > "$bad/output_sign.sdc"
 expect sdc_output_sign "the flow's constraints give" \
   env MODE=func CORNER=SS VIEW="$bad/output_sign.sdc" NETLIST="$views/$design.v" SPEF="$views/$design.spef" FACTS="$facts" \
-  SLACKS="$check/sdc_func_SS_source.txt" sta -no_splash -threads "$threads" -exit flow/views/check_sdc.tcl
+  SLACKS="$check/sdc_func_SS_source.txt" openroad -no_splash -threads "$threads" -exit flow/views/check_sdc.tcl
+
+# SDC: a shift-mode file whose early input delays differ from the functional ones by 1 ps
+awk '/^set_input_delay .*get_clocks \{clk\}\] -min / {$2 = sprintf("%.4f", $2 + 1)} {print}' \
+  "$views/${design}_shift.sdc" > "$bad/shift_delay.sdc"
+expect sdc_shift_delay "differs in" \
+  env MODE=shift CORNER=FF VIEW="$bad/shift_delay.sdc" NETLIST="$views/$design.v" FACTS="$facts" \
+  SAME_DELAYS="$views/${design}_func.sdc" openroad -no_splash -threads "$threads" -exit flow/views/check_sdc.tcl
 
 echo "views-bad: $passed failed as expected, $failed missed"
 [ "$failed" -eq 0 ]

@@ -60,11 +60,11 @@ r10 (runs/README.rst) from synthesis to the final stage.
   failed (the seven project checks and the whole sign-off run).
 - runs/r11_release holds its excerpt (`signoff.txt`), clock report, router violation table
   and pictures; runs/signoff.csv holds its 18 recorded figures.
-- The hand-off views are built from its database with `make views VIEWS_FROM=...`; `make views-check` on it passes 11 of 12 checks. The func SDC at FF fails its check: with
-  the port delays as numbers, port-input hold slack reads 11.7 ps where `flow/afbin.sdc`
-  gives 10.5 ps, 1.2 ps optimistic against the check's 1 ps tolerance; the cause is not
-  found. The other 11 checks (GDS, LEF, both netlists, SPEF, the three Liberty models, func
-  at SS and TT, shift at SS, FF and TT) pass.
+- The hand-off views are built from its database with `make views VIEWS_FROM=...`. With the
+  SDC writer of this tree (openroad on the netlist view, the timer that sign-off runs),
+  `make views-check` passes 12 of 12 checks on it (GDS, LEF, both netlists, SPEF, the three
+  Liberty models, func and shift at SS, FF and TT), and `make views-bad-inputs` makes each check fail on its corrupted copy (11 of 11)
+  corrupted copies (build/views_r11, commit after e275cd2).
 - `signoff run signoff/afbin.toml --release` on the same database ended: `SIGNOFF PASS afbin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`
   (runs/r11_release/release_verdict.txt).
 
@@ -95,10 +95,6 @@ Closed:
   floorplan check and the four-state reset runs (section Use).
 
 Open:
-- Hand-off views: the func SDC at FF reads port-input hold slack 1.2 ps above that of
-  `flow/afbin.sdc` (11.7 against 10.5 ps), over the view check's 1 ps tolerance, on the
-  release database; cause not found. The other 11 view checks pass. signoff/pending row
-  `views_sdc_func_FF`.
 - CI time: the aim is 30 minutes; the steps above add up to about 2 h 40 min on this
   machine (an estimate: no CI run of these steps yet), under the 180-minute limit. The
   layout sign-off checks and the scan flush take most of it. signoff/pending row `ci_time`.
