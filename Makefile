@@ -133,13 +133,15 @@ bench: $(BUILD)/bench.f $(BUILD)/bench.runs
 	[ $$number -gt 0 ] && [ $$failed -eq 0 ]
 
 # Bench tests on bad inputs
-# The macro probes stop each planted macro fault, and the latency limit stops a run whose
-# vectors ask one cycle less than the first append takes.
+# The macro probes stop each planted macro fault, the latency limit stops a run whose
+# vectors ask one cycle less than the first append takes, and each interface-rule step of
+# the flush, commit and resets runs stops on a forbidden outcome.
 .PHONY: bench-tests
 bench-tests:
 	THREADS=$(THREADS) PROBES_BUILD=$(BUILD)/probes_test sh tb/afbin_probes_test.sh
 	BENCH_BUILD=$(BUILD)/bench_verilator THREADS=$(THREADS) bash tests/bench/run.sh
 	BENCH_BUILD=$(BUILD)/bench_verilator sh tests/bench/bad_limit.sh
+	BENCH_BUILD=$(BUILD)/bench_verilator sh tests/bench/bad_rules.sh
 
 # Model tests
 model-test:

@@ -15,7 +15,9 @@ read from the RTL and compared with the specification. Where a table names a che
 bench run (``+test=NAME`` of the top-level testbench), unit bench check or RTL assertion that
 fails when the rule is broken. The FIFO and register unit benches are ``ifq_tb`` and
 ``regs_tb`` in ``tests/unit/front``, and the writer unit bench is ``tb_blw`` in
-``tests/unit/back``. Rules that nothing checks are collected at the end.
+``tests/unit/back``. Rules where requests meet are checked by steps at the end of the runs
+``flush``, ``commit`` and ``resets``, named in `Meeting requests`_. Rules that nothing checks
+are collected at the end.
 
 Ports
 =====
@@ -162,7 +164,8 @@ offer that has not been accepted. ``geo_ready`` is 0 in each of these cases.
        flops.
    * - The core is in reset.
      - Low from the fourth ``clk`` edge after ``rst_n`` falls (the fifth if ``rst_n`` falls
-       too close to the first). The bench checks it from the eighth.
+       too close to the first). The bench checks it from the eighth, and run ``resets``
+       (primitive before a core reset) fails on a primitive taken at the sixth or later.
 
 .. list-table:: ``geo_data`` layout (specification, section Primitive input)
    :header-rows: 1
@@ -547,8 +550,10 @@ the outcome, or that the order is free.
      - The token goes behind every primitive accepted up to and including the cycle the
        request reaches the FIFO. The primitive's batch closes, then the token closes an empty
        batch, which gives one empty beat.
-     - FIFO unit bench, check ``flush`` (token order, 21 tokens). Run ``flush`` (flush
-       after an end of batch). No block-level check in the same cycle.
+     - Run ``flush``, flush and end of batch in one cycle. Each round offers the primitive
+       at a different cycle of the flush write and judges the beats by where it was taken
+       against the first low ``geo_ready``. The run fails unless some round takes it in the
+       request's cycle. FIFO unit bench, check ``flush`` (token order, 21 tokens)
    * - Flush request while primitives flow
      - Token in order behind the primitives accepted before the request arrived.
      - Run ``flush``, flush during traffic (three rounds)
@@ -561,7 +566,10 @@ the outcome, or that the order is free.
      - Run ``flush`` (together with disable)
    * - Flush and commit in one CTRL write
      - Both are carried out. The order of the token and the swap is free.
-     - None
+     - Run ``flush``, flush and commit in one CTRL write: on an idle block, then three rounds
+       during traffic. Any token point and swap point, in either order, is accepted. A record
+       that is lost, doubled or projected from two buffers fails the run, and so does an
+       index that does not change
    * - Enable write 0 while a primitive is offered
      - At most one more primitive is accepted after the core sees enable = 0.
      - FIFO unit bench, check ``accept_enable``
@@ -575,8 +583,11 @@ the outcome, or that the order is free.
      - Not applicable at one lane
    * - Read of STATUS, PROBE_CYCLES or a counter in the cycle a snapshot arrives
      - Returns the snapshot that stood in the setup cycle, whole.
-     - No check aims at that cycle. Run ``commit`` polls PROBE_CYCLES during binning and
-       fails if a valid count changes.
+     - Run ``commit``, reads in a snapshot's cycle: BEATS, STATUS and PROBE_CYCLES read
+       during a release of one beat per cycle. A BEATS value must miss no beat sent more than
+       7 ``pclk`` cycles before the setup cycle and count none sent less than 2 before it.
+       The reads meet all four phases of the refresh. Run ``commit`` also polls PROBE_CYCLES
+       during binning and fails if a valid count changes.
    * - The STATUS read that makes the index known
      - Returns [3] = 0. Later reads return 1.
      - Register unit bench, check ``status_enable``. Every bench run learns the index this
@@ -603,7 +614,10 @@ the outcome, or that the order is free.
    * - ``rst_n`` while a flush request crosses
      - The flush is lost with the open batch. No flush follows the reset.
      - Run ``resets`` (core reset after an odd number of flushes). Register unit bench,
-       check ``random_resets``. Neither resets while a toggle is in flight.
+       check ``random_resets``. Run ``resets``, core reset across a flush: ``rst_n`` falls
+       from 4 ``clk`` cycles before to 2 after the flush write's access edge, after an even
+       and an odd number of flushes. No beat of the open batch and no empty beat may follow,
+       and BATCHES reads 1 after the next batch.
    * - ``presetn`` while the core holds a commit it has not finished
      - The core still swaps and drains. The first snapshot after the reset shows the commit
        busy, so STATUS[2] reads 1 and PLANE writes are refused until the core acknowledges.
@@ -621,10 +635,20 @@ the outcome, or that the order is free.
        after it)
    * - ``geo_*`` handshake in the cycles before ``rst_n`` takes effect
      - The primitive is accepted and then lost with the open batch.
-     - None
+     - Run ``resets``, primitive before a core reset: offers for the first to the sixth
+       ``clk`` edge after ``rst_n`` falls. No beat of a taken primitive may follow the reset
    * - Access in the first cycle after each reset
      - Served, with PLANE writes refused.
      - Run ``resets`` after every reset, alone and together, and in ``test_mode``
+
+The five rule steps named above (flush and end of batch in one cycle, flush and commit in
+one CTRL write, reads in a snapshot's cycle, core reset across a flush and primitive before a
+core reset) run at the end of their runs. Each starts from both resets and a vector file of
+its own: ``flush_eob``, ``flush_commit`` and ``snapshot``, and ``after_core_reset`` for the two
+core-reset steps, which replay it after each of their core resets. The script
+``tests/bench/bad_rules.sh`` runs the steps alone (``+rules_only``). It shows that each step
+fails when it expects an outcome that this table forbids (``+wrong=NAME``), and that the run
+``flush`` fails when one record bit of ``flush_commit.exp`` changes.
 
 The RTL also asserts that the probed primitive's first append comes within 27 cycles of its
 acceptance whenever no unit is stalled. Each of its own pairs that waited for the lane moves
@@ -633,12 +657,8 @@ the start of those 27 cycles to that pair's acceptance by the lane.
 Rules without a check
 =====================
 
-No bench run, unit bench or assertion checks these rules.
+No bench run, unit bench or assertion checks this rule.
 
-- A flush request and an end-of-batch primitive in the same cycle at block level. The
-  FIFO unit bench checks the token order only.
-- A flush and a commit in one CTRL write. The order of the token and the swap is free.
-- A read of STATUS, PROBE_CYCLES or a counter in the ``pclk`` cycle that a snapshot arrives.
-- A configuration write while busy. The specification forbids it.
-- ``rst_n`` while a flush toggle is inside a synchroniser.
-- A primitive accepted in the cycles before ``rst_n`` takes effect is lost.
+- A configuration write (GUARD_X, GUARD_Y or PROBE_ID) while busy. The specification forbids
+  it and gives it no error response, so the block takes the write like any other and there
+  is no outcome at the ports to check.

@@ -1112,7 +1112,9 @@ APB commands run one after another, and each transfer starts in the ``pclk`` cyc
 previous one ends, so an ``E`` directly after a commit write is deterministic. ``NAME.exp``
 holds one expected ``rast_data`` beat per line, 68 hex digits, in order, after the comment line.
 The bench applies ``rast_ready`` back-pressure from its own plusargs. Runs that need resets or
-timing checks add directed code in the bench.
+timing checks add directed code in the bench. Their directed steps may play further vector files of their own
+(``flush_eob``, ``flush_commit``, ``snapshot``, ``after_core_reset``), and may play one file
+more than once in a run: ``after_core_reset`` follows each core reset of its step.
 
 Bench runs
 ----------
@@ -1121,8 +1123,9 @@ Every vector run starts by reading STATUS twice, writing all eight viewports of 
 committing, and ends with reads of the four counters and STATUS. Prims, Beats and Batches count
 the vectors as ``python3 model/gen_vectors.py`` prints them. Cycles is the run's
 ``FIGURE cycles`` line, measured by the bench in poppy on the RTL of commit 41b0096 at
-``NUM_LANES`` = 1 with the plusargs of ``tests/bench/runs.txt``. The runs ``commit``,
-``flush`` and ``resets`` add directed steps, and their cycles include them.
+``NUM_LANES`` = 1 with the plusargs of ``tests/bench/runs.txt``; the cycles of ``commit``,
+``flush`` and ``resets`` come from the bench with the interface-rule steps. The runs
+``commit``, ``flush`` and ``resets`` add directed steps, and their cycles include them.
 
 .. list-table::
    :header-rows: 1
@@ -1195,12 +1198,13 @@ the vectors as ``python3 model/gen_vectors.py`` prints them. Cycles is the run's
        commits during traffic (three rounds), the register map, PROBE_CYCLES polled while
        binning and past 16 bits, the commit handshake, ``presetn`` at 82 points and ``rst_n``
        at 28 points across a commit, a commit behind a held lane (three rounds) and
-       ``presetn`` behind a held lane (three rounds of 48 PLANE writes). In all 1,000
-       primitives and 2,583 beats.
+       ``presetn`` behind a held lane (three rounds of 48 PLANE writes), and 77 reads of
+       BEATS, STATUS and PROBE_CYCLES during a release of 2,048 beats (``snapshot``
+       vectors). In all 1,004 primitives and 4,632 beats.
      - 40
      - 1695
      - 2
-     - 186,136
+     - 191,805
    * - ``random``
      - Random masks, sizes, depths, flags (reserved bits too), NaN and denormal vertices,
        random gaps, several batches. Special FP32 values, guard-band ties, 16.8 saturation and
@@ -1212,22 +1216,26 @@ the vectors as ``python3 model/gen_vectors.py`` prints them. Cycles is the run's
    * - ``flush``
      - Vectors: flush on an empty batch, behind a few and behind queued primitives, after an
        end of batch, back to back, and together with disable. Directed steps: flush during
-       traffic (three rounds) and ``presetn`` at 37 points across a flush. In all 637
-       primitives and 410 beats.
+       traffic (three rounds), ``presetn`` at 37 points across a flush, a flush and an end
+       of batch in one cycle (``flush_eob`` vectors, 14 rounds), and a flush and a commit in
+       one CTRL write (``flush_commit`` vectors, idle and three rounds during traffic). In
+       all 820 primitives and 432 beats.
      - 48
      - 352
      - 9
-     - 39,313
+     - 50,793
    * - ``resets``
      - No vectors. The ``geo_ready`` rule on enable and committed tables, ``rst_n`` alone and
        ``presetn`` alone each when idle, during traffic and during a release, both resets
        during traffic, during a release, after a commit write and after a flush write, and
        both resets in ``test_mode``. Each reset lasts 16 ``pclk`` cycles and is followed by an
-       access in the first cycle after it. In all 483 primitives and 606 beats.
+       access in the first cycle after it. Then ``rst_n`` at 14 points across a flush write,
+       and a primitive offered at each of the first six ``clk`` edges after ``rst_n`` falls
+       (``after_core_reset`` vectors after each reset). In all 601 primitives and 657 beats.
      -
      -
      -
-     - 31,288
+     - 58,633
 
 Design review
 =============

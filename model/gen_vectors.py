@@ -900,6 +900,95 @@ def run_flush():
     return run
 
 
+def run_flush_eob():
+    run = Run("flush_eob")
+    run.prologue()
+    generator = random.Random(1012)
+    plane = run.planes[0]
+
+    run.comment("end-of-batch primitive, then a flush write right behind it")
+    for index in range(3):
+        run.primitive(one_bin_primitive(generator, plane, 4 + index, 6, 0x500 + index, 0x01),
+                      expect=["ordinary"])
+    run.primitive(one_bin_primitive(generator, plane, 8, 6, 0x503, 0x01, EOB), expect=["ordinary"])
+    run.flush()
+    run.quiesce()
+
+    run.comment("flush on the empty batch, then an end-of-batch primitive 64 cycles later")
+    run.flush()
+    run.delay(0x40)
+    run.primitive(one_bin_primitive(generator, plane, 9, 6, 0x504, 0x01, EOB), expect=["ordinary"])
+    run.epilogue()
+    assert run.causes() == ["eob", "flush", "flush", "eob"], run.causes()
+    return run
+
+
+def run_flush_commit():
+    run = Run("flush_commit")
+    run.prologue()
+    generator = random.Random(1013)
+    second = [lane.make_plane(0.0, 0.0, 480.0, 500.0, 530.0 + viewport, 490.0)
+              for viewport in range(8)]
+
+    run.comment("second tables into the shadow buffer of viewports 0 and 1")
+    run.load_tables(second, viewports=[0, 1])
+    run.comment("open batch on the first tables, then flush and commit in one CTRL write")
+    for index in range(4):
+        run.primitive(one_bin_primitive(generator, run.planes[0], 3 + 2 * index, 7, 0x600 + index,
+                                        0x03), expect=["ordinary", "ordinary"])
+    run.delay(0x40)
+    run.accepted_write(am.CTRL, am.CTRL_ENABLE | am.CTRL_FLUSH | am.CTRL_COMMIT)
+    run.model.complete_commit()
+    run.lines.append("C %x" % run.model.active)
+    run.cycles += 150
+    run.read(am.STATUS, 0x2F)
+
+    run.comment("batch on the second tables")
+    for index in range(4):
+        run.primitive(one_bin_primitive(generator, second[0], 3 + 2 * index, 9, 0x604 + index, 0x03,
+                                        EOB if index == 3 else 0), expect=["ordinary", "ordinary"])
+    run.epilogue()
+    assert run.causes() == ["flush", "eob"], run.causes()
+    assert run.model.active == 0
+    return run
+
+
+def run_snapshot():
+    run = Run("snapshot")
+    run.prologue()
+    run.comment("extended pairs in viewports 0 to 3 hit every bin, so the release sends 2048 beats")
+    run.accepted_write(am.PROBE_ID, 0x700)
+    run.delay(0x40)
+    run.primitive(near_primitive(0x700, 0x0F, EOB), expect=["extended"] * 4)
+    assert all(len(pair.hits) == 256 for pair in run.model.last_pairs)
+    run.quiesce()
+    run.read(am.PROBE_CYCLES, 0x80000000)
+    run.epilogue()
+    assert len(run.model.beats) == 2048
+    return run
+
+
+def run_after_core_reset():
+    """Replayed after each core reset of the reset rules, so it writes viewport 0 alone."""
+    run = Run("after_core_reset")
+    run.comment("run after_core_reset, after a core reset with the APB side kept")
+    run.delay(0x100)
+    run.read(am.STATUS, 0x2F)
+    run.read(am.STATUS, 0x2F)
+    run.load_tables(run.planes, viewports=[0])
+    run.commit()
+    run.comment("one batch; the counters show that it is the only one since the reset")
+    generator = random.Random(1014)
+    for index in range(3):
+        run.primitive(one_bin_primitive(generator, run.planes[0], 5 + index, 5, 0x800 + index, 0x01,
+                                        EOB if index == 2 else 0), expect=["ordinary"])
+    run.quiesce()
+    run.read(am.STATUS, 0x3F)
+    run.lines.append("X")
+    assert run.causes() == ["eob"]
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -912,6 +1001,10 @@ RUNS = {
     "commit": run_commit,
     "random": run_random,
     "flush": run_flush,
+    "flush_eob": run_flush_eob,
+    "flush_commit": run_flush_commit,
+    "snapshot": run_snapshot,
+    "after_core_reset": run_after_core_reset,
 }
 
 

@@ -76,6 +76,12 @@ module afbin_tb;
   real period_ns = 0.909;
   bit options_read = 1'b0;
 
+  // +rules_only skips the run's earlier steps and runs its interface-rule steps alone.
+  // +wrong=NAME makes one rule step expect an outcome that the interface forbids, so that
+  // tests/bench/bad_rules.sh can show that the step fails on it.
+  bit rules_only;
+  string wrong_outcome;
+
   // run state
   longint cycle = 0;
   longint progress_cycle = 0;
@@ -134,6 +140,7 @@ module afbin_tb;
   // rast_ready back-pressure; hold_rast holds it low for a directed step
   int long_stall_left = 0;
   bit hold_rast = 1'b0;
+  bit open_rast = 1'b0;
   initial begin
     wait (options_read);
     void'($urandom(seed * 7 + 1));
@@ -141,6 +148,8 @@ module afbin_tb;
       @(negedge clk);
       if (hold_rast) begin
         rast_ready = 1'b0;
+      end else if (open_rast) begin
+        rast_ready = 1'b1;
       end else if (long_stall_left > 0) begin
         long_stall_left--;
         rast_ready = 1'b0;
@@ -275,6 +284,25 @@ module afbin_tb;
     end
   end
 
+  // Paced offers: one primitive at a time, pace_gap clk cycles after each acceptance, so the
+  // FIFO stays nearly empty and a few primitives are accepted per APB transfer.
+  // It sleeps on the posted count, so it costs nothing in the cycles of other runs.
+  logic [415:0] paced_queue[$];
+  int pace_gap = 0;
+  int paced_posted = 0;
+  int paced_taken = 0;
+  initial begin : pacer
+    forever begin
+      wait (paced_taken != paced_posted);
+      @(negedge clk);
+      while (geo_queue.size() != 0) @(negedge clk);
+      geo_queue.push_back(paced_queue.pop_front());
+      paced_taken++;
+      while (geo_queue.size() != 0) @(negedge clk);
+      repeat (pace_gap) @(negedge clk);
+    end
+  end
+
   // drop what is offered; the beat at the next edge, if any, counts as accepted
   function automatic void geo_clear();
     geo_queue.delete();
@@ -288,6 +316,10 @@ module afbin_tb;
   int received = 0;
   longint beats_total = 0;
 
+  // times of the beats since record_beats was set, for the snapshot reads
+  bit record_beats = 1'b0;
+  realtime beat_times[$];
+
   // Gate-level runs start from random flop states, so the output is judged only once the
   // first core reset has been released; the reset monitor checks rast_valid low before that.
   bit first_reset_done = 1'b0;
@@ -299,6 +331,7 @@ module afbin_tb;
     if (rast_valid === 1'b1 && rast_ready === 1'b1 && first_reset_done) begin
       beats_total++;
       mark_progress();
+      if (record_beats) beat_times.push_back($realtime);
       if (capture) begin
         captured.push_back(rast_data);
       end else if (received >= expected.size()) begin
@@ -342,6 +375,7 @@ module afbin_tb;
   realtime apb_done_time = -1.0;
   bit apb_start_now = 1'b0;
   int apb_setup_count = 0;
+  realtime apb_setup_edge = 0.0;
 
   // checks of one completed access; what names the check, if any
   function automatic void apb_check(apb_request_t request, string what, logic [31:0] rdata, logic error);
@@ -376,6 +410,7 @@ module afbin_tb;
       apb_pwdata = request.write ? request.data : 32'h0;
       apb_setup_count++;
       @(posedge pclk);
+      apb_setup_edge = $realtime;
       @(negedge pclk);
       apb_penable = 1'b1;
       waits = 0;
@@ -411,8 +446,11 @@ module afbin_tb;
     return apb_posted;
   endfunction
 
+  // Wait on a change of the count, which all callers share, rather than on a condition of each
+  // caller's ticket: Verilator builds a task into every caller and tests each such condition on
+  // every scheduler pass. Both forms resume in the time step of the change.
   task automatic apb_wait(int ticket);
-    wait (apb_served >= ticket);
+    while (apb_served < ticket) @(apb_served);
   endtask
 
   task automatic apb_write(logic [11:0] address, logic [31:0] data);
@@ -432,10 +470,11 @@ module afbin_tb;
     apb_wait(apb_post(1'b0, APB_COMPARE, address, value, mask, what));
   endtask
 
-  // vectors
+  // vectors; vector_base is the number of beats expected before the file was loaded
   string stim_lines[$];
   int stim_numbers[$];
   int probe_values[$];
+  int vector_base = 0;
 
   task automatic load_vectors(string name);
     int handle;
@@ -443,6 +482,9 @@ module afbin_tb;
     int number;
     string line;
     logic [271:0] beat;
+    stim_lines.delete();
+    stim_numbers.delete();
+    vector_base = expected.size();
 
     // stimulus
     handle = $fopen({vector_folder, "/", name, ".stim"}, "r");
@@ -474,7 +516,7 @@ module afbin_tb;
       expected.push_back(beat);
     end
     $fclose(handle);
-    $display("progress: %s has %0d stimulus lines and %0d expected beats", name, stim_lines.size(), expected.size());
+    $display("progress: %s has %0d stimulus lines and %0d expected beats", name, stim_lines.size(), expected.size() - vector_base);
   endtask
 
   // Wait until the beats the stimulus announced have arrived and STATUS says the block is idle,
@@ -529,7 +571,7 @@ module afbin_tb;
     int beats_so_far;
     probe_read = 32'h0;
     load_vectors(name);
-    beats_so_far = 0;
+    beats_so_far = vector_base;
     finished = 1'b0;
     for (int index = 0; index < stim_lines.size() && !finished; index++) begin
       string line;
@@ -537,7 +579,7 @@ module afbin_tb;
       phase = $sformatf("%s.stim line %0d", name, stim_numbers[index]);
       mark_progress();
       if (line[0] == "#") begin
-        if ($sscanf(line, "# expect %d beats", count) == 1) beats_so_far = count;
+        if ($sscanf(line, "# expect %d beats", count) == 1) beats_so_far = vector_base + count;
         continue;
       end
       word = "";
@@ -549,7 +591,7 @@ module afbin_tb;
           next = index;
           while (next < stim_lines.size() && (stim_lines[next][0] == "G" || stim_lines[next][0] == "#")) begin
             if (stim_lines[next][0] == "#" && $sscanf(stim_lines[next], "# expect %d beats", count) == 1) begin
-              beats_so_far = count;
+              beats_so_far = vector_base + count;
             end
             if (stim_lines[next][0] == "G") begin
               token = "";
@@ -611,6 +653,26 @@ module afbin_tb;
     $display("progress: %s vectors done, %0d beats matched", name, received);
   endtask
 
+  // One process plays every vector file. Verilator builds a task's waits into every place that
+  // calls it and then tests each of them on every scheduler pass, so the vector code is called
+  // from here alone.
+  string vector_request;
+  int vectors_asked = 0;
+  int vectors_done = 0;
+  initial begin : vector_player
+    forever begin
+      wait (vectors_done != vectors_asked);
+      run_vectors(vector_request);
+      vectors_done = vectors_asked;
+    end
+  end
+
+  task automatic play_vectors(string name);
+    vector_request = name;
+    vectors_asked++;
+    while (vectors_done != vectors_asked) @(vectors_done);
+  endtask
+
   // wait for every expected beat, then a quiet spell that would show an extra one
   task automatic wait_expected(string what);
     longint start;
@@ -642,6 +704,8 @@ module afbin_tb;
   localparam int HELP_ITEMS = 1;
   localparam int HELP_OFFER = 2;
   localparam int HELP_TABLE = 3;
+  localparam int HELP_PACE = 4;
+  localparam int HELP_SEARCH = 5;
 
   int help_kind = HELP_PREDICT;
   item_list_t help_items;
@@ -652,6 +716,15 @@ module afbin_tb;
   logic [63:0] help_words[24];
   int help_asked = 0;
   int help_done = 0;
+
+  // swap and flush point search: a whole search is one request, because Verilator allows only
+  // 100 exchanges between processes in one time step
+  beat_list_t search_got;
+  logic [7:0][3:0] search_old_sets;
+  logic [7:0][3:0] search_new_sets;
+  int search_swap_limit = 0;
+  int search_split = -1;
+  int search_swap = -1;
 
   // In Verilator 5.046 a variable that only one process uses moves into that process and loses
   // its declared initial value, so the maker is set here.
@@ -668,6 +741,25 @@ module afbin_tb;
           end
         end
         HELP_OFFER: for (int i = help_first; i < help_last; i++) geo_queue.push_back(item_data(help_items[i]));
+        HELP_PACE: begin
+          for (int i = help_first; i < help_last; i++) paced_queue.push_back(item_data(help_items[i]));
+          paced_posted += help_last - help_first;
+        end
+        HELP_SEARCH: begin
+          search_split = -1;
+          search_swap = -1;
+          for (int swap = 0; swap <= search_swap_limit && search_split < 0; swap++) begin
+            foreach (help_items[i]) help_items[i].table_sets = (i < swap) ? search_old_sets : search_new_sets;
+            for (int split = help_first; split <= help_last && search_split < 0; split++) begin
+              help_beats = predict(help_items, help_flag ? split : -1, guard_x, guard_y);
+              if (first_difference(help_beats, search_got) < 0) begin
+                search_split = split;
+                search_swap = swap;
+              end
+              if (!help_flag) break;
+            end
+          end
+        end
         default: for (int i = 0; i < 24; i++) help_words[i] = table_word(help_first, i / 3, i % 3);
       endcase
       help_done = help_asked;
@@ -680,7 +772,7 @@ module afbin_tb;
     help_last = last;
     help_flag = flag;
     help_asked++;
-    wait (help_done == help_asked);
+    while (help_done != help_asked) @(help_done);
   endtask
 
   // beats of items, with a flush token in front of item flush_position (none if negative)
@@ -700,6 +792,16 @@ module afbin_tb;
   task automatic offer_items(item_list_t items, int first, int last);
     help_items = items;
     help(HELP_OFFER, first, last, 1'b0);
+  endtask
+
+  // offer items first to last - 1 through the pacer
+  task automatic pace_items(item_list_t items, int first, int last);
+    help_items = items;
+    help(HELP_PACE, first, last, 1'b0);
+  endtask
+
+  task automatic wait_paced_drained();
+    while (paced_taken != paced_posted || geo_queue.size() != 0) @(posedge clk);
   endtask
 
   // offer items and expect their beats; a batch closes on its end-of-batch item
@@ -1298,7 +1400,16 @@ module afbin_tb;
     item_list_t probed;
     phase = "probe count past 16 bits";
     $display("progress: %s", phase);
-    make_items(3, 1'b1, first);
+
+    // Six hits in viewport 0 make sure the stalled release holds beats beyond the two that the
+    // output buffer takes; random primitives can all be culled.
+    make_items(6, 1'b1, first);
+    foreach (first[i]) begin
+      first[i].mask = 8'h01;
+      first[i].flags[2:1] = 2'b00;
+      first[i].qx = {12'd2100, 12'd2300, 12'd2100};
+      first[i].qy = {12'd2300, 12'd2100, 12'd2100};
+    end
     make_hit_item(probed);
     arm_probe(probed[0].id);
     hold_rast = 1'b1;
@@ -1718,6 +1829,438 @@ module afbin_tb;
     flush_apb_reset_sweep(60);
   endtask
 
+  // Interface rules that meet on one resource. Each step starts from both resets and a vector
+  // file of its own, then drives the case at the ports and accepts only the outcomes that the
+  // interface allows. The snapshot step reads while its vectors release their batch.
+  localparam int STEP_FLUSH_EOB = 0;
+  localparam int STEP_FLUSH_COMMIT = 1;
+  localparam int STEP_SNAPSHOT = 2;
+  localparam int STEP_CORE_RESET = 3;
+
+  task automatic rules_reset(int step);
+    item_list_t none;
+    string name;
+    name = "after_core_reset";
+    if (step == STEP_FLUSH_EOB) name = "flush_eob";
+    if (step == STEP_FLUSH_COMMIT) name = "flush_commit";
+    if (step == STEP_SNAPSHOT) name = "snapshot";
+    phase = $sformatf("both resets, then vectors %s", name);
+    $display("progress: %s", phase);
+    wait_expected(phase);
+    pulse_reset(1'b1, 1'b1, none);
+    forbid_acceptance = 1'b0;
+    guard_x = GUARD_RESET;
+    guard_y = GUARD_RESET;
+    active_index = 0;
+    buffer_sets[0] = {8{4'(SET_UNKNOWN)}};
+    buffer_sets[1] = {8{4'(SET_UNKNOWN)}};
+    beat_times.delete();
+    record_beats = step == STEP_SNAPSHOT;
+    open_rast = step == STEP_SNAPSHOT;
+    fork
+      play_vectors(name);
+      if (step == STEP_SNAPSHOT) snapshot_reads();
+    join
+    record_beats = 1'b0;
+    open_rast = 1'b0;
+    ctrl_value = 32'h1;
+  endtask
+
+  // the rule steps of this run
+  task automatic run_rule_steps();
+    int first;
+    int last;
+    first = test_name == "flush" ? STEP_FLUSH_EOB : (test_name == "commit" ? STEP_SNAPSHOT : STEP_CORE_RESET);
+    last = test_name == "flush" ? STEP_FLUSH_COMMIT : first;
+    for (int step = first; step <= last; step++) begin
+      rules_reset(step);
+      case (step)
+        STEP_FLUSH_EOB: flush_eob_step();
+        STEP_FLUSH_COMMIT: flush_commit_step();
+        STEP_CORE_RESET: core_reset_step();
+        default: begin
+        end
+      endcase
+    end
+  endtask
+
+  // first clk edge with geo_ready low while gap_watch is set
+  bit gap_watch = 1'b0;
+  longint gap_cycle = -1;
+  always @(posedge clk) begin
+    if (gap_watch && gap_cycle < 0 && geo_ready === 1'b0) gap_cycle = cycle;
+  end
+
+  // Flush request and an end-of-batch primitive P in one cycle. geo_ready is low from the cycle
+  // after the request reaches the FIFO, so on an idle block the first low edge marks that cycle.
+  // P taken at the edge before it was taken in the request's cycle, and the token must follow
+  // it. Two open primitives ahead of P tell the outcomes apart. The token behind P gives the
+  // batch {open, P} and an empty batch, and the token ahead of P gives {open} and {P}.
+  task automatic flush_eob_round(int delay, inout int same_cycle, inout int ahead, inout int behind, output int offset);
+    item_list_t items;
+    item_list_t closing;
+    beat_list_t want;
+    beat_list_t got;
+    int setups;
+    int ticket;
+    longint accepted_before;
+    longint accepted_at;
+    bit token_behind;
+    string side;
+    string kind;
+    phase = $sformatf("flush and end of batch, primitive offered %0d clk cycles into the flush write", delay);
+    make_items(2, 1'b0, items);
+    make_hit_item(closing);
+    items.push_back(closing[0]);
+    capture = 1'b1;
+    captured.delete();
+    offer_items(items, 0, 2);
+    wait_geo_drained();
+    while (cycle - geo_accept_cycle < 40) @(posedge clk);
+
+    // the write's access edge comes 1.5 pclk cycles after its setup starts
+    accepted_before = geo_accepted;
+    gap_cycle = -1;
+    setups = apb_setup_count;
+    ticket = apb_post(1'b1, APB_ACCEPTED, ADDR_CTRL, ctrl_value | (32'h1 << CTRL_FLUSH), 32'h0, "flush write");
+    while (apb_setup_count <= setups) @(apb_setup_count);
+    gap_watch = 1'b1;
+    repeat (delay) @(negedge clk);
+    offer_items(items, 2, 3);
+    apb_wait(ticket);
+    flushes_since_reset++;
+    for (int waited = 0; waited < 200 && (geo_queue.size() != 0 || gap_cycle < 0); waited++) @(posedge clk);
+    gap_watch = 1'b0;
+    if (gap_cycle < 0) fail($sformatf("%s: geo_ready never fell after the flush write, so no token was inserted", phase));
+    if (geo_accepted != accepted_before + 1) fail($sformatf("%s: the end-of-batch primitive was not accepted", phase));
+    accepted_at = geo_accept_cycle;
+    offset = int'(accepted_at - gap_cycle);
+
+    // judge the beats
+    token_behind = accepted_at < gap_cycle;
+    if (accepted_at == gap_cycle - 1) same_cycle++;
+    else if (token_behind) behind++;
+    else ahead++;
+    if (accepted_at == gap_cycle - 1 && wrong_outcome == "flush_eob") token_behind = 1'b0;
+    predict_beats(items, token_behind ? 3 : 2, want);
+    wait_captured(2, phase);
+    capture = 1'b0;
+    got = captured_beats();
+    captured.delete();
+    if (first_difference(want, got) >= 0) begin
+      side = "after";
+      if (accepted_at < gap_cycle) side = "before";
+      kind = "token order fixed";
+      if (accepted_at == gap_cycle - 1) kind = "same cycle as the request";
+      report_difference($sformatf("%s, accepted %0d clk cycles %s the first low geo_ready (%s)", phase,
+                                  accepted_at < gap_cycle ? gap_cycle - accepted_at : accepted_at - gap_cycle, side, kind),
+                        want, got);
+    end
+  endtask
+
+  // Flush and commit in one CTRL write during traffic. The token may stand in front of any
+  // primitive accepted from the write's start to 20 clk cycles after it, and the swap in front
+  // of any primitive accepted before the acknowledge, in either order. Every primitive must be
+  // projected whole from one buffer, so a record lost, doubled or mixed from two buffers fits
+  // no pair of points. Round 0 paces the input so that the FIFO stays empty and round 2 keeps
+  // it full, so the token waits behind queued primitives while the swap does not.
+  task automatic flush_commit_round(int round);
+    item_list_t items;
+    beat_list_t want;
+    beat_list_t got;
+    logic [7:0][3:0] old_sets;
+    logic [7:0][3:0] new_sets;
+    logic [31:0] status;
+    longint base;
+    int target;
+    int expect_index;
+    int lower;
+    int upper_flush;
+    int upper_swap;
+    int found_split;
+    int found_swap;
+    bit with_flush;
+    string order;
+    phase = $sformatf("flush and commit in one CTRL write, round %0d", round);
+    $display("progress: %s", phase);
+    old_sets = buffer_sets[active_index];
+    new_sets = buffer_sets[1 - active_index];
+    target = 1 - active_index;
+    make_items(40, 1'b1, items);
+    capture = 1'b1;
+    captured.delete();
+    base = geo_accepted;
+    pace_gap = round == 0 ? 6 : (round == 1 ? 2 : 0);
+    pace_items(items, 0, items.size());
+    while (geo_accepted < base + longint'($urandom_range(2, 8))) @(posedge clk);
+    @(posedge pclk);
+    lower = int'(geo_accepted - base);
+    apb_write(ADDR_CTRL, ctrl_value | (32'h1 << CTRL_FLUSH) | (32'h1 << CTRL_COMMIT));
+    flushes_since_reset++;
+    commits_since_reset++;
+    repeat (20) @(posedge clk);
+    upper_flush = int'(geo_accepted - base);
+    status = 32'h1 << STATUS_COMMIT_PENDING;
+    for (int attempt = 0; attempt < 400 && status[STATUS_COMMIT_PENDING]; attempt++) apb_read(ADDR_STATUS, status);
+    if (status[STATUS_COMMIT_PENDING]) fail($sformatf("%s: commit not acknowledged", phase));
+    upper_swap = int'(geo_accepted - base);
+    wait_paced_drained();
+    wait_captured(2, phase);
+    capture = 1'b0;
+    got = captured_beats();
+    captured.delete();
+
+    // one swap point and one flush point must fit the beats
+    with_flush = wrong_outcome != "flush_commit_flush";
+    help_items = items;
+    search_got = got;
+    search_old_sets = old_sets;
+    search_new_sets = new_sets;
+    search_swap_limit = upper_swap;
+    help(HELP_SEARCH, lower, upper_flush, with_flush);
+    found_split = search_split;
+    found_swap = search_swap;
+    if (found_split < 0) begin
+      foreach (items[i]) items[i].table_sets = (i < lower) ? old_sets : new_sets;
+      predict_beats(items, with_flush ? lower : -1, want);
+      report_difference($sformatf("%s, no flush point from %0d to %0d and swap point up to %0d fit", phase, lower,
+                                  upper_flush, upper_swap), want, got);
+    end
+    order = "either order";
+    if (found_swap < found_split) order = "swap first";
+    if (found_swap > found_split) order = "token first";
+    $display("progress: token in front of primitive %0d (%0d to %0d allowed), swap in front of primitive %0d (%0d at most), %s",
+             found_split, lower, upper_flush, found_swap, upper_swap, order);
+
+    // the commit took effect as well
+    expect_index = wrong_outcome == "flush_commit_swap" ? active_index : target;
+    apb_read(ADDR_STATUS, status);
+    if (status[STATUS_INDEX] !== expect_index[0] || status[STATUS_TABLES_VALID] !== 1'b1 || status[STATUS_COMMIT_PENDING] !== 1'b0) begin
+      fail($sformatf("%s: STATUS %h after the write, expected index %0d, tables valid, no commit pending", phase, status,
+                     expect_index));
+    end
+    active_index = target;
+  endtask
+
+  // Move the primitive across the flush write in 11 rounds, then aim at the request's cycle from
+  // the last measured offset until four rounds have met it.
+  task automatic flush_eob_step();
+    int same_cycle;
+    int ahead;
+    int behind;
+    int offset;
+    int delay;
+    phase = "flush and end of batch: tables";
+    learn_index(phase);
+    write_tables(4, 8'h01);
+    commit_tables(phase);
+    same_cycle = 0;
+    ahead = 0;
+    behind = 0;
+    delay = 13;
+    for (int round = 0; round < 23 && (round < 11 || same_cycle < 4); round++) begin
+      flush_eob_round(delay, same_cycle, ahead, behind, offset);
+      if (round < 10) delay++;
+      else delay = delay - 1 - offset;
+      if (delay < 8 || delay > 28) delay = 18;
+    end
+    $display("progress: flush and end of batch: %0d rounds in the request's cycle, %0d before it, %0d after it",
+             same_cycle, behind, ahead);
+    if (same_cycle == 0) fail("flush and end of batch: no round accepted the primitive in the cycle the request reached the FIFO");
+  endtask
+
+  task automatic flush_commit_step();
+    phase = "flush and commit: tables";
+    learn_index(phase);
+    write_tables(2, 8'h0F);
+    commit_tables(phase);
+    write_tables(5, 8'h0F);
+    for (int round = 0; round < 3; round++) flush_commit_round(round);
+    send_batch(8);
+    wait_expected("batch after the flush and commit rounds");
+  endtask
+
+  // Reads of BEATS, STATUS and PROBE_CYCLES while a release sends one beat per cycle. The
+  // snapshot that stood in a read's setup cycle had loaded by the edge that starts that cycle,
+  // and its acknowledge had passed a two-flop synchroniser in pclk before that, so the core took
+  // it more than 2 pclk cycles before the setup cycle. A read that returned the snapshot that
+  // arrives in its setup cycle would count a beat sent after that point. It must also be no older
+  // than the standing snapshot, which a refresh every 4 pclk cycles bounds at 7 pclk cycles. With
+  // beats every cycle, the age of the newest counted beat falls into four classes 1 pclk cycle
+  // apart, one for each phase of the read against the 4-cycle refresh. Seeing all four shows that
+  // some read had the snapshot arrive in its setup cycle and some in its access cycle.
+  task automatic snapshot_reads();
+    realtime period;
+    realtime setup_start;
+    realtime age;
+    logic [31:0] value;
+    logic [31:0] probe_value;
+    logic [31:0] status_value;
+    logic [11:0] address;
+    int ticket;
+    int total;
+    int count;
+    int bound;
+    int classes[10];
+    int distinct;
+    int reads;
+    period = 2.0 * PCLK_HALF_NS;
+    bound = wrong_outcome == "snapshot" ? 3 : 2;
+    foreach (classes[i]) classes[i] = 0;
+    probe_value = 32'h0;
+    status_value = 32'h0;
+    reads = 0;
+    while (beat_times.size() < 8) @(posedge clk);
+    total = expected.size() - vector_base;
+    for (int k = 0; beat_times.size() < total - 64 && k < 1000; k++) begin
+      address = (k % 5 == 3) ? ADDR_STATUS : ((k % 5 == 4) ? ADDR_PROBE_CYCLES : ADDR_BEATS);
+      ticket = apb_post(1'b0, APB_ACCEPTED, address, 32'h0, 32'h0, "read during the release");
+      apb_wait(ticket);
+      value = apb_read_data;
+      setup_start = apb_setup_edge - period;
+      reads++;
+      if (address == ADDR_BEATS) begin
+        count = int'(value);
+        if (count > beat_times.size()) begin
+          fail($sformatf("BEATS read %0d with %0d beats sent", count, beat_times.size()));
+        end else begin
+          if (count >= 1 && beat_times[count - 1] >= setup_start - real'(bound) * period) begin
+            fail($sformatf("BEATS read %0d counts a beat sent %0.3f ns before the setup cycle, under %0d pclk cycles",
+                           count, setup_start - beat_times[count - 1], bound));
+          end
+          if (count < beat_times.size() && beat_times[count] <= setup_start - 7.0 * period) begin
+            fail($sformatf("BEATS read %0d misses a beat sent %0.3f ns before the setup cycle: a stale snapshot",
+                           count, setup_start - beat_times[count]));
+          end
+          if (count >= 1 && count < beat_times.size() && beat_times[count] - beat_times[count - 1] < 1.5 * period_ns) begin
+            age = setup_start - beat_times[count - 1];
+            classes[$rtoi(age / period + 0.5) % 10]++;
+          end
+        end
+      end else if (address == ADDR_STATUS) begin
+        if (value[5:1] !== 5'b11101 || (status_value[5] === 1'b1 && value[0] !== status_value[0])) begin
+          fail($sformatf("STATUS read %h during the release, expected busy, enabled, index known, no commit pending, tables valid, one index", value));
+        end
+        status_value = value;
+      end else begin
+        if (value[31] !== 1'b1 || (probe_value[31] === 1'b1 && value !== probe_value)) begin
+          fail($sformatf("PROBE_CYCLES read %h during the release, after %h", value, probe_value));
+        end
+        probe_value = value;
+      end
+      if (k % 3 == 2) @(posedge pclk);
+    end
+    distinct = 0;
+    foreach (classes[i]) distinct += int'(classes[i] != 0);
+    $display("progress: %0d reads during the release; BEATS reads by pclk cycles from the newest counted beat: 2 %0d, 3 %0d, 4 %0d, 5 %0d, 6 %0d, 7 %0d",
+             reads, classes[2], classes[3], classes[4], classes[5], classes[6], classes[7]);
+    if (distinct < 4) fail($sformatf("snapshot reads met %0d of the 4 phases of the refresh", distinct));
+  endtask
+
+  // wrong outcome of the reset rules: an empty beat after the reset
+  task automatic expect_empty_beat(string what);
+    expected.push_back({5'b10100, 3'd0, 8'd0, 256'd0});
+    for (int waited = 0; waited < 2000 && received < expected.size(); waited++) @(posedge clk);
+    if (received < expected.size()) fail($sformatf("%s: no empty beat in 2000 clk cycles after the reset", what));
+  endtask
+
+  // rst_n while a flush toggle crosses: the reset falls from 4 clk cycles before to 2 after the
+  // write's access edge, after an even and after an odd number of flushes, so the toggle in
+  // flight rises or falls. The open batch and the flush are lost, and the vectors after the reset
+  // show no flush: their beats come without an empty batch, and BATCHES reads 1.
+  task automatic reset_flush_round(int offset, bit odd);
+    item_list_t items;
+    item_list_t none;
+    int setups;
+    int ticket;
+    phase = $sformatf("core reset %0d clk cycles from a flush write's access edge, after %0d flushes", offset, int'(odd));
+    $display("progress: %s", phase);
+    if (odd) begin
+      expected.push_back({5'b10100, 3'd0, 8'd0, 256'd0});
+      apb_write(ADDR_CTRL, 32'h1 | (32'h1 << CTRL_FLUSH));
+      wait_expected(phase);
+    end
+    make_items(3, 1'b0, items);
+    offer_items(items, 0, items.size());
+    wait_geo_drained();
+    while (cycle - geo_accept_cycle < 40) @(posedge clk);
+    setups = apb_setup_count;
+    ticket = apb_post(1'b1, APB_ACCEPTED, ADDR_CTRL, 32'h1 | (32'h1 << CTRL_FLUSH), 32'h0, "flush write");
+    while (apb_setup_count <= setups) @(apb_setup_count);
+    #(3.0 * PCLK_HALF_NS + real'(offset) * period_ns + real'($urandom_range(50, 850)) / 1000.0 * period_ns);
+    pulse_reset(1'b1, 1'b0, none);
+    apb_wait(ticket);
+    forbid_acceptance = 1'b0;
+    if (wrong_outcome == "reset_flush") expect_empty_beat(phase);
+    play_vectors("after_core_reset");
+  endtask
+
+  // A primitive offered so that its handshake falls on the first to the sixth clk edge after
+  // rst_n falls. geo_ready is low from the fourth edge (the fifth if rst_n falls close to the
+  // first), so a handshake at the sixth or later fails. A primitive taken before that is lost
+  // with the open batch. Every other round offers a mask-0 end-of-batch primitive, which would
+  // give an empty beat after the reset if it survived.
+  task automatic reset_accept_round(int offer, inout int taken);
+    item_list_t items;
+    item_list_t lost;
+    item_list_t none;
+    longint accepted_before;
+    longint fall_cycle;
+    int handshake_edge;
+    bit null_kind;
+    bit accepted;
+    string what;
+    phase = $sformatf("primitive offered for the clk edge %0d after rst_n falls", offer + 2);
+    $display("progress: %s", phase);
+    make_items(2, 1'b0, items);
+    offer_items(items, 0, items.size());
+    wait_geo_drained();
+    while (cycle - geo_accept_cycle < 40) @(posedge clk);
+    make_hit_item(lost);
+    null_kind = (offer + 1) % 2 == 1;
+    if (null_kind) lost[0].mask = 8'h00;
+    accepted_before = geo_accepted;
+    fall_cycle = 0;
+    @(posedge clk);
+    fork
+      begin
+        repeat (offer + 2) @(negedge clk);
+        offer_items(lost, 0, 1);
+      end
+      begin
+        @(posedge clk);
+        #(real'($urandom_range(50, 850)) / 1000.0 * period_ns);
+        fall_cycle = cycle;
+        pulse_reset(1'b1, 1'b0, none);
+      end
+    join
+    accepted = geo_accepted > accepted_before;
+    handshake_edge = int'(geo_accept_cycle - fall_cycle) + 1;
+    if (accepted && handshake_edge > 5) fail($sformatf("%s: accepted at clk edge %0d after rst_n fell", phase, handshake_edge));
+    if (accepted && handshake_edge >= 1) taken++;
+    what = null_kind ? "mask-0 primitive" : "primitive";
+    if (accepted) $display("progress: %s accepted at clk edge %0d after rst_n fell", what, handshake_edge);
+    else $display("progress: %s not accepted", what);
+    forbid_acceptance = 1'b0;
+    if (wrong_outcome == "reset_accept" && accepted && null_kind) expect_empty_beat(phase);
+    play_vectors("after_core_reset");
+  endtask
+
+  // The open batches before the resets take random primitives in viewport 0, whose beats never
+  // come, so any table set serves to make them.
+  task automatic core_reset_step();
+    int taken;
+    buffer_sets[0] = {{7{4'(SET_UNKNOWN)}}, 4'd0};
+    buffer_sets[1] = {{7{4'(SET_UNKNOWN)}}, 4'd0};
+    for (int odd = 0; odd < 2; odd++) begin
+      for (int offset = -4; offset <= 2; offset++) reset_flush_round(offset, odd[0]);
+    end
+    taken = 0;
+    for (int offer = -1; offer <= 4; offer++) reset_accept_round(offer, taken);
+    $display("progress: %0d primitives accepted after rst_n fell and lost", taken);
+    if (taken == 0) fail("no primitive was accepted between rst_n falling and the core reset taking effect");
+  endtask
+
   // options and the first reset
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
@@ -1727,6 +2270,9 @@ module afbin_tb;
     void'($value$plusargs("stall_long=%d", stall_long));
     void'($value$plusargs("keep_going=%d", keep_going));
     void'($value$plusargs("period_ns=%f", period_ns));
+    rules_only = $test$plusargs("rules_only");
+    wrong_outcome = "";
+    void'($value$plusargs("wrong=%s", wrong_outcome));
     void'($urandom(seed));
     options_read = 1'b1;
     $display("progress: test %s seed %0d stall %0d%% long stalls %0d clk %0.3f ns", test_name, seed, stall_percent,
@@ -1742,13 +2288,22 @@ module afbin_tb;
     mark_progress();
     $display("progress: reset released at clk cycle %0d", cycle);
 
-    if (test_name == "resets") begin
-      run_resets();
-    end else begin
-      run_vectors(test_name);
+    if (wrong_outcome != "" && wrong_outcome != "flush_eob" && wrong_outcome != "flush_commit_flush"
+        && wrong_outcome != "flush_commit_swap" && wrong_outcome != "snapshot" && wrong_outcome != "reset_flush"
+        && wrong_outcome != "reset_accept") begin
+      fail($sformatf("unknown +wrong=%s", wrong_outcome));
     end
-    if (test_name == "commit") run_commit_directed();
-    if (test_name == "flush") run_flush_directed();
+    if (!rules_only) begin
+      if (test_name == "resets") begin
+        run_resets();
+      end else begin
+        play_vectors(test_name);
+      end
+      if (test_name == "commit") run_commit_directed();
+      if (test_name == "flush") run_flush_directed();
+    end
+    if (test_name == "flush" || test_name == "commit" || test_name == "resets") run_rule_steps();
+    else if (rules_only) fail("this run has no interface-rule steps");
 
     // end of run
     phase = "end of run";
