@@ -187,10 +187,12 @@ TEST_STEPS := model-test unit-test bench bench-tests signoff-sources synth eqche
   scan-test layout-test floorplan-check floorplan-test reset-x
 KNOWN_MISSES := $(shell sed -n 's/^\([a-z-]*\) .*/\1/p' tests/known_misses.txt 2>/dev/null)
 test:
-	@passed=0; failed=0; missed=""; listed=""; mended=""; \
+	@passed=0; failed=0; missed=""; listed=""; mended=""; began=$$(date +%s); \
 	for step in $(TEST_STEPS); do \
-	  echo "test: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  echo "test: $$step"; started=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then status=0; else status=1; fi; \
+	  echo "test: $$step took $$(($$(date +%s) - started)) s"; \
+	  if [ $$status -eq 0 ]; then \
 	    case " $(KNOWN_MISSES) " in *" $$step "*) mended="$$mended $$step"; echo "test: $$step passed but is listed as a miss";; \
 	      *) passed=$$((passed + 1));; esac; \
 	  else \
@@ -201,7 +203,7 @@ test:
 	[ -z "$$listed" ] || echo "test: listed misses:$$listed (see tests/known_misses.txt)"; \
 	[ -z "$$mended" ] || echo "test: passed but listed:$$mended; take them off tests/known_misses.txt"; \
 	[ -z "$$missed" ] || echo "test: missed:$$missed"; \
-	echo "test: $$passed passed, $$failed failed, $$(echo $$listed | wc -w) listed misses"; \
+	echo "test: $$passed passed, $$failed failed, $$(echo $$listed | wc -w) listed misses, $$(($$(date +%s) - began)) s"; \
 	[ $$failed -eq 0 ] && [ -z "$$mended" ]
 
 clean:
