@@ -10,10 +10,12 @@ Release 1.0 is **signed off**: `make signoff` on a clean checkout of commit 861a
 build/ empty, rebuilt synthesis, the layout to GDS and extraction, passed the project's seven
 layout checks and ended `SIGNOFF PASS` (run r11_release, runs/r11_release/signoff.txt).
 Commits after 861a947 add the equivalence jobs' fix, the hand-off views, CI steps, the
-overview picture, documents and run records, and change the printed text of two check
-scripts (a header line of the clock report, the fault count of the floorplan check); they
-leave the RTL, the bench, the constraints, the flow stages and the sign-off configuration as
-they were at 861a947.
+overview picture, documents and run records; they change the printed text of two check
+scripts, move the router calls of the route and ECO stages into one procedure (the rebuilt
+layout is byte-identical, run r12_rebuild), make the views' SDC writer run in openroad, add
+bench steps for five interface rules and pairs that are not their primitive's last in the
+lane unit bench. The RTL, the constraints and the sign-off configuration are as they were
+at 861a947.
 
 ![Layout of release 1.0: macros in blue, standard cells in grey by density, the clk trunk in orange](doc/layout.png)
 
@@ -61,10 +63,10 @@ r10 (runs/README.rst) from synthesis to the final stage.
 - runs/r11_release holds its excerpt (`signoff.txt`), clock report, router violation table
   and pictures; runs/signoff.csv holds its 18 recorded figures.
 - The hand-off views are built from its database with `make views VIEWS_FROM=...`. With the
-  SDC writer of this tree (openroad on the netlist view, the timer that sign-off runs),
+  SDC writer of commit 249ee9b (openroad on the netlist view, as sign-off times the layout),
   `make views-check` passes 12 of 12 checks on it (GDS, LEF, both netlists, SPEF, the three
-  Liberty models, func and shift at SS, FF and TT), and `make views-bad-inputs` makes each check fail on its corrupted copy (11 of 11)
-  corrupted copies (build/views_r11, commit after e275cd2).
+  Liberty models, func and shift at SS, FF and TT), and each check fails on its corrupted
+  copy in `make views-bad-inputs` (11 of 11).
 - `signoff run signoff/afbin.toml --release` on the same database ended: `SIGNOFF PASS afbin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`
   (runs/r11_release/release_verdict.txt).
 
@@ -74,9 +76,21 @@ Closed:
 - Specification (doc/specification.rst), interface (doc/interface.rst), integration notes
   (doc/integration.rst), floorplan and clock plan (doc/floorplan.rst), design review
   (doc/design_review.rst), reference model (53 unit tests pass).
-- RTL of every unit at full size; unit benches pass for the lane (bit-exact, 100,000 pairs),
+- RTL of every unit at full size; unit benches pass for the lane (bit-exact, 160,006 pairs),
   walker, admission, crossbar, writers, release and output buffer. The 12 bench runs pass in
   Verilator and in poppy, with the macro probes.
+- The lane unit bench sends whole primitives of 0 to 8 pairs in three of its eight runs
+  (seeds 6 to 8, about 20,000 pairs each, 15,524 to 15,557 of them not their primitive's
+  last, 40 % of the primitives with end of batch). Every result matches the model, and end
+  of batch appears only on a primitive's last pair. tests/unit/lane/bad_last.sh shows the
+  bench fail on a wrong expectation and on a lane copy that ignores the last-pair mark.
+- Interface rules where requests meet: steps of the runs `flush`, `commit` and `resets`
+  check a flush and an end of batch in one cycle, a flush and a commit in one CTRL write,
+  reads in the cycle a snapshot arrives, `rst_n` across a flush write and a primitive taken
+  just before `rst_n` (doc/interface.rst, section Meeting requests). tests/bench/bad_rules.sh
+  shows each step fail on a forbidden outcome.
+- Hand-off views: `make views-check` passes 12 of 12 on the release database (section
+  Release 1.0).
 - The second design review's cases: SR-5 (an APB reset behind a held lane) failed on the
   frozen RTL and passes since commit 41b0096; SR-6 (whole-viewport box, corner bin only,
   behind a rejected pair) measures 30 cycles against 30.
@@ -95,9 +109,9 @@ Closed:
   floorplan check and the four-state reset runs (section Use).
 
 Open:
-- CI time: the aim is 30 minutes; the steps above add up to about 2 h 40 min on this
-  machine (an estimate: no CI run of these steps yet), under the 180-minute limit. The
-  layout sign-off checks and the scan flush take most of it. signoff/pending row `ci_time`.
+- CI time: the aim is 30 minutes. `.ci/run` took 120 min on this machine (commit 249ee9b,
+  section Use), and the last CI run on record 107 min; the limit is 180. The layout to GDS
+  and the layout sign-off checks take 55 min of it. signoff/pending row `ci_time`.
 - Mutant survivors (run r11_release): 8 (`u_zr.top_b` matters only when 1/w' is infinite
   or NaN, which sets outcode N, so the pair is extended or rejected and its record never
   carries it); 16 and 102 (extra reads of a chunk pool and of an even head/tail table, whose
@@ -107,19 +121,13 @@ Open:
   zero; its proof passed on run r07 and did not finish in this run). The macro probes
   (tb/afbin_probes.sv) catch 16, 28 and 102 in `make bench`; sign-off's bench may not reach
   inside the design, so its mutants check does not count them.
-- The lane unit bench never sends a pair that is not its primitive's last; only run
-  dr02_dr03 covers that case.
 - The cell count, 103,734 standard cells at synthesis, is 22 % over the planned 85,000.
-- Rules of the interface that no test checks are listed in doc/interface.rst (section Rules
-  without a check): a flush and an end-of-batch primitive in one cycle at block level, a
-  flush and a commit in one CTRL write, a status read in the cycle a snapshot arrives, a
-  configuration write while busy, `rst_n` while a flush toggle crosses, and a primitive
-  accepted just before `rst_n` takes effect.
+- One interface rule has no check (doc/interface.rst, section Rules without a check): a
+  configuration write while busy, which the specification forbids and gives no response at
+  the ports.
 - `rast_ready` reaches the load enables of 273 flops through one gate; its port setup slack
   is the least of the core ports (43.8 ps at SS in run r10, from a query outside sign-off).
-- duplicates: the router's repeated calls are written twice (flow/route.tcl and
-  flow/eco.tcl), and the reset runs' bench repeats the top bench's APB tasks; they stay, so
-  that the release's flow files are those of its commit.
+- duplicates: the reset runs' bench repeats the top bench's APB tasks.
 
 ## Use
 
@@ -131,27 +139,28 @@ signed off.
 
 - `make test` is the test command of CI (`.ci/run`). Every step runs, a failed one too; a
   step that fails today is named in tests/known_misses.txt with its reason (none today).
-  The steps, with their times on this machine: measured in this session on the layouts of
-  runs r07 to r11_release, several of them under the load of other runs, and estimated where
-  the table says so:
+  Each step prints its time, and the last line the total. Times below come from `.ci/run` on
+  a clean checkout of commit 249ee9b with build/ empty and an empty HOME, on this machine
+  (15 cores, 47 GB), 15:23 to 17:23 UTC on 2026-12-25, beside other runs for its first hour:
+  21 steps passed, 0 failed, 120 min in all.
 
   | Step | What it runs | Time |
   |---|---|---|
-  | `model-test` | 53 unit tests of the reference model | 6 s |
-  | `unit-test` | unit benches of the lane, front end and back end | 5 min |
-  | `bench`, `bench-tests` | the 12 bench runs in poppy with the macro probes; the probes and the latency limit on bad inputs | 3 min |
-  | `signoff-sources` | `signoff --only lock,design,bench,coverage,mutants,goals` | about 15 min |
-  | `synth`, `eqcheck-synth`, `eqcheck-test` | synthesis; eqcheck on its netlist and on a copy with one gate changed | 1 min, 3.5 min, 4 min |
-  | `final`, `eqcheck-final` | the layout to GDS; eqcheck on the final netlist | 17 min, 4.5 min |
-  | `signoff-early` | `signoff --early` on the final DEF: sdc, constrained, exceptions | about 20 min |
-  | `signoff-layout` | `signoff --only placement,macros,grid,routing,slack -j 8` | about 50 min (estimate: routing took 30 min of tile runs and slack 45 min in run r11_release) |
-  | `hold-buffers`, `slvt-share`, `outline`, `clock-report` | the project's layout checks | 3 min |
-  | `scan-test`, `layout-test` | scan flush of the 16 chains; the judges on bad inputs | 17 min, 9 min |
-  | `floorplan-check`, `floorplan-test`, `reset-x` | floorplan and scan targets, on 22 bad inputs; four-state reset runs | 3 min |
+  | `model-test`, `unit-test` | 53 unit tests of the reference model; unit benches of the lane (with `bad_last.sh`), front end and back end | 5 min |
+  | `bench`, `bench-tests` | the 12 bench runs in poppy with the macro probes; the probes, the latency limit and the interface-rule steps on bad inputs | 2 min |
+  | `signoff-sources` | `signoff --only lock,design,bench,coverage,mutants -j 4` | 10 min |
+  | `synth`, `eqcheck-synth`, `eqcheck-test` | synthesis; eqcheck on its netlist and on a copy with one gate changed | 7 min |
+  | `final`, `eqcheck-final` | the layout to GDS; eqcheck on the final netlist | 19 min |
+  | `signoff-early` | `signoff --early` on the final DEF: sdc, constrained, exceptions | 11 min |
+  | `signoff-layout` | `signoff --only placement,macros,grid,routing,slack,bench,goals -j 8`; goals needs the die area of placement and the bench's figures | 36 min |
+  | `hold-buffers`, `slvt-share`, `outline`, `clock-report` | the project's layout checks | 1 min |
+  | `scan-test`, `layout-test` | scan flush of the 16 chains; the judges on bad inputs | 14 min, 12 min |
+  | `floorplan-check`, `floorplan-test`, `reset-x` | floorplan and scan targets, on 22 bad inputs; four-state reset runs | 2 min |
 
-  CI had 61 minutes for the steps before the layout sign-off checks (the last CI run of the
-  earlier tree). With them, the sum of the step times above is about 2 h 40 min, against the
-  aim of 30 minutes and the limit of 180 minutes.
+  The last CI run on record, of the tree before the goals moved to `signoff-layout`, took
+  6,392 s (107 min) and failed only on the goals. The aim is 30 minutes and the limit 180:
+  the layout to GDS and the layout sign-off checks alone take 55 minutes here
+  (signoff/pending row `ci_time`).
 - `make final` builds the layout in build/afbin/ (about 17 minutes at 8 threads). Every
   stage is redone only when the content of its inputs changes.
 - `make signoff` builds the layout, runs the project's checks (clock report, hold-buffer
