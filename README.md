@@ -218,7 +218,7 @@ synthesises to 103,773 cells. One lane takes one pair per 3 cycles, so the locke
 | tb/ | top-level bench, macro probes, macro simulation models |
 | tests/cases/ | the bench's stimulus and expectation files, written by model/gen_vectors.py |
 | tests/unit/ | unit benches of the lane, front end and back end |
-| tests/scan/, tests/layout/, tests/reset/, tests/views/, tests/bench/ | scan flush, layout judges and floorplan check on bad inputs, four-state reset runs, view checks on bad inputs, bench limit on a bad input |
+| tests/scan/, tests/layout/, tests/reset/, tests/views/, tests/bench/ | scan flush, layout judges and floorplan check on bad inputs, four-state reset runs, view checks on bad inputs, bench limit and interface-rule steps on bad inputs |
 | flow/ | constraints (`afbin.sdc`), the layout stages, the clock balance, the views in flow/views/, the layout checks in flow/checks/ |
 | tools/ | synthesis script, equivalence jobs and tool commands (tools/README.rst) |
 | doc/ | specification, interface, integration, floorplan, design review |
