@@ -109,9 +109,9 @@ Closed:
   floorplan check and the four-state reset runs (section Use).
 
 Open:
-- CI time: the aim is 30 minutes. `.ci/run` took 120 min on this machine (commit 249ee9b,
+- CI time: the aim is 30 minutes. `.ci/run` took 106 min on this machine (commit 1fa2d02,
   section Use), and the last CI run on record 107 min; the limit is 180. The layout to GDS
-  and the layout sign-off checks take 55 min of it. signoff/pending row `ci_time`.
+  and the layout sign-off checks take 46 min of it. signoff/pending row `ci_time`.
 - Mutant survivors (run r11_release): 8 (`u_zr.top_b` matters only when 1/w' is infinite
   or NaN, which sets outcode N, so the pair is extended or rejected and its record never
   carries it); 16 and 102 (extra reads of a chunk pool and of an even head/tail table, whose
@@ -139,27 +139,27 @@ signed off.
 
 - `make test` is the test command of CI (`.ci/run`). Every step runs, a failed one too; a
   step that fails today is named in tests/known_misses.txt with its reason (none today).
-  Each step prints its time, and the last line the total. Times below come from `.ci/run` on
-  a clean checkout of commit 249ee9b with build/ empty and an empty HOME, on this machine
-  (15 cores, 47 GB), 15:23 to 17:23 UTC on 2026-12-25, beside other runs for its first hour:
-  21 steps passed, 0 failed, 120 min in all.
+  Each step prints its time, and the last line the total. Times below are those printed by
+  `.ci/run` on a clean checkout of commit 1fa2d02 with build/ empty and an empty HOME, on
+  this machine (15 cores, 47 GB), 17:29 to 19:15 UTC on 2026-12-25: 21 steps passed, 0
+  failed, 6,358 s (106 min) in all.
 
   | Step | What it runs | Time |
   |---|---|---|
-  | `model-test`, `unit-test` | 53 unit tests of the reference model; unit benches of the lane (with `bad_last.sh`), front end and back end | 5 min |
-  | `bench`, `bench-tests` | the 12 bench runs in poppy with the macro probes; the probes, the latency limit and the interface-rule steps on bad inputs | 2 min |
-  | `signoff-sources` | `signoff --only lock,design,bench,coverage,mutants -j 4` | 10 min |
-  | `synth`, `eqcheck-synth`, `eqcheck-test` | synthesis; eqcheck on its netlist and on a copy with one gate changed | 7 min |
-  | `final`, `eqcheck-final` | the layout to GDS; eqcheck on the final netlist | 19 min |
-  | `signoff-early` | `signoff --early` on the final DEF: sdc, constrained, exceptions | 11 min |
-  | `signoff-layout` | `signoff --only placement,macros,grid,routing,slack,bench,goals -j 8`; goals needs the die area of placement and the bench's figures | 36 min |
-  | `hold-buffers`, `slvt-share`, `outline`, `clock-report` | the project's layout checks | 1 min |
-  | `scan-test`, `layout-test` | scan flush of the 16 chains; the judges on bad inputs | 14 min, 12 min |
-  | `floorplan-check`, `floorplan-test`, `reset-x` | floorplan and scan targets, on 22 bad inputs; four-state reset runs | 2 min |
+  | `model-test`, `unit-test` | 53 unit tests of the reference model; unit benches of the lane (with `bad_last.sh`), front end and back end | 5 s, 289 s |
+  | `bench`, `bench-tests` | the 12 bench runs in poppy with the macro probes; the probes, the latency limit and the interface-rule steps on bad inputs | 25 s, 113 s |
+  | `signoff-sources` | `signoff --only lock,design,bench,coverage,mutants -j 4` | 666 s |
+  | `synth`, `eqcheck-synth`, `eqcheck-test` | synthesis; eqcheck on its netlist and on a copy with one gate changed | 39 s, 158 s, 229 s |
+  | `final`, `eqcheck-final` | the layout to GDS; eqcheck on the final netlist | 651 s, 148 s |
+  | `signoff-early` | `signoff --early` on the final DEF: sdc, constrained, exceptions | 395 s |
+  | `signoff-layout` | `signoff --only placement,macros,grid,routing,slack,bench,goals -j 8`; goals needs the die area of placement and the bench's figures | 2,094 s |
+  | `hold-buffers`, `slvt-share`, `outline`, `clock-report` | the project's layout checks | 44 s |
+  | `scan-test`, `layout-test` | scan flush of the 16 chains; the judges on bad inputs | 779 s, 580 s |
+  | `floorplan-check`, `floorplan-test`, `reset-x` | floorplan and scan targets, on 22 bad inputs; four-state reset runs | 9 s, 127 s, 7 s |
 
   The last CI run on record, of the tree before the goals moved to `signoff-layout`, took
   6,392 s (107 min) and failed only on the goals. The aim is 30 minutes and the limit 180:
-  the layout to GDS and the layout sign-off checks alone take 55 minutes here
+  the layout to GDS and the layout sign-off checks alone take 46 minutes here
   (signoff/pending row `ci_time`).
 - `make final` builds the layout in build/afbin/ (about 17 minutes at 8 threads). Every
   stage is redone only when the content of its inputs changes.
