@@ -556,6 +556,20 @@ module afbin_tb;
     while (geo_queue.size() != 0) @(posedge clk);
   endtask
 
+  // the offered primitives are all taken and the input has been quiet for 40 clk cycles
+  task automatic wait_geo_quiet();
+    wait_geo_drained();
+    while (cycle - geo_accept_cycle < 40) @(posedge clk);
+  endtask
+
+  // post a CTRL write and return once its setup cycle has begun
+  task automatic post_ctrl_at_setup(input logic [31:0] value, input string what, output int ticket);
+    int setups;
+    setups = apb_setup_count;
+    ticket = apb_post(1'b1, APB_ACCEPTED, ADDR_CTRL, value, 32'h0, what);
+    while (apb_setup_count <= setups) @(apb_setup_count);
+  endtask
+
   task automatic run_vectors(string name);
     string word;
     string token;
@@ -1901,7 +1915,6 @@ module afbin_tb;
     item_list_t closing;
     beat_list_t want;
     beat_list_t got;
-    int setups;
     int ticket;
     longint accepted_before;
     longint accepted_at;
@@ -1915,15 +1928,12 @@ module afbin_tb;
     capture = 1'b1;
     captured.delete();
     offer_items(items, 0, 2);
-    wait_geo_drained();
-    while (cycle - geo_accept_cycle < 40) @(posedge clk);
+    wait_geo_quiet();
 
     // the write's access edge comes 1.5 pclk cycles after its setup starts
     accepted_before = geo_accepted;
     gap_cycle = -1;
-    setups = apb_setup_count;
-    ticket = apb_post(1'b1, APB_ACCEPTED, ADDR_CTRL, ctrl_value | (32'h1 << CTRL_FLUSH), 32'h0, "flush write");
-    while (apb_setup_count <= setups) @(apb_setup_count);
+    post_ctrl_at_setup(ctrl_value | (32'h1 << CTRL_FLUSH), "flush write", ticket);
     gap_watch = 1'b1;
     repeat (delay) @(negedge clk);
     offer_items(items, 2, 3);
@@ -2000,9 +2010,7 @@ module afbin_tb;
     commits_since_reset++;
     repeat (20) @(posedge clk);
     upper_flush = int'(geo_accepted - base);
-    status = 32'h1 << STATUS_COMMIT_PENDING;
-    for (int attempt = 0; attempt < 400 && status[STATUS_COMMIT_PENDING]; attempt++) apb_read(ADDR_STATUS, status);
-    if (status[STATUS_COMMIT_PENDING]) fail($sformatf("%s: commit not acknowledged", phase));
+    wait_commit_done(phase);
     upper_swap = int'(geo_accepted - base);
     wait_paced_drained();
     wait_captured(2, phase);
@@ -2171,7 +2179,6 @@ module afbin_tb;
   task automatic reset_flush_round(int offset, bit odd);
     item_list_t items;
     item_list_t none;
-    int setups;
     int ticket;
     phase = $sformatf("core reset %0d clk cycles from a flush write's access edge, after %0d flushes", offset, int'(odd));
     $display("progress: %s", phase);
@@ -2182,11 +2189,8 @@ module afbin_tb;
     end
     make_items(3, 1'b0, items);
     offer_items(items, 0, items.size());
-    wait_geo_drained();
-    while (cycle - geo_accept_cycle < 40) @(posedge clk);
-    setups = apb_setup_count;
-    ticket = apb_post(1'b1, APB_ACCEPTED, ADDR_CTRL, 32'h1 | (32'h1 << CTRL_FLUSH), 32'h0, "flush write");
-    while (apb_setup_count <= setups) @(apb_setup_count);
+    wait_geo_quiet();
+    post_ctrl_at_setup(32'h1 | (32'h1 << CTRL_FLUSH), "flush write", ticket);
     #(3.0 * PCLK_HALF_NS + real'(offset) * period_ns + real'($urandom_range(50, 850)) / 1000.0 * period_ns);
     pulse_reset(1'b1, 1'b0, none);
     apb_wait(ticket);
@@ -2214,8 +2218,7 @@ module afbin_tb;
     $display("progress: %s", phase);
     make_items(2, 1'b0, items);
     offer_items(items, 0, items.size());
-    wait_geo_drained();
-    while (cycle - geo_accept_cycle < 40) @(posedge clk);
+    wait_geo_quiet();
     make_hit_item(lost);
     null_kind = (offer + 1) % 2 == 1;
     if (null_kind) lost[0].mask = 8'h00;
