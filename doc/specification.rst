@@ -1124,7 +1124,8 @@ committing, and ends with reads of the four counters and STATUS. Prims, Beats an
 the vectors as ``python3 model/gen_vectors.py`` prints them. Cycles is the run's
 ``FIGURE cycles`` line, measured by the bench in poppy on the RTL of commit 41b0096 at
 ``NUM_LANES`` = 1 with the plusargs of ``tests/bench/runs.txt``; the cycles of ``commit``,
-``flush`` and ``resets`` come from the bench with the interface-rule steps. The runs
+``flush`` and ``resets`` come from the bench of commit 941265a, with the interface-rule
+steps (``make bench``, run b01_bench). The runs
 ``commit``, ``flush`` and ``resets`` add directed steps, and their cycles include them.
 
 .. list-table::

@@ -10,12 +10,15 @@ Release 1.0 is **signed off**: `make signoff` on a clean checkout of commit 861a
 build/ empty, rebuilt synthesis, the layout to GDS and extraction, passed the project's seven
 layout checks and ended `SIGNOFF PASS` (run r11_release, runs/r11_release/signoff.txt).
 Commits after 861a947 add the equivalence jobs' fix, the hand-off views, CI steps, the
-overview picture, documents and run records; they change the printed text of two check
-scripts, move the router calls of the route and ECO stages into one procedure (the rebuilt
-layout is byte-identical, run r12_rebuild), make the views' SDC writer run in openroad, add
-bench steps for five interface rules and pairs that are not their primitive's last in the
-lane unit bench. The RTL, the constraints and the sign-off configuration are as they were
-at 861a947.
+overview picture, documents and run records. They also:
+- change the printed text of two check scripts;
+- move the router calls of the route and ECO stages into one procedure (the rebuilt layout
+  is byte-identical, run r12_rebuild);
+- run the views' SDC writer in openroad;
+- add bench steps for five interface rules, and lane unit-bench runs with pairs that are
+  not their primitive's last (sign-off's source checks on the new bench: run b01_bench).
+
+The RTL, the constraints and the sign-off configuration are as they were at 861a947.
 
 ![Layout of release 1.0: macros in blue, standard cells in grey by density, the clk trunk in orange](doc/layout.png)
 
@@ -48,9 +51,9 @@ r10 (runs/README.rst) from synthesis to the final stage.
 | DRC | no class beyond a stock block's | pass, 258 rules | sign-off drc |
 | LVS | clean | 0 shorts, 0 opens of 132,264 nets | sign-off lvs |
 | IR drop | at most 3 % | 0.78 % on VDD, 0.76 % on VSS | sign-off ir |
-| Coverage | 90 % | lines 1396 of 1396, branches 631 of 631 | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30 (3 more proved equivalent), 19 of 20 | sign-off mutants |
-| Gate-level runs | every run, both netlists | 24 of 24 | sign-off gatesim |
+| Coverage | 90 % | lines 1396 of 1396, branches 631 of 631 (the same in run b01_bench, new bench steps) | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30 (3 more proved equivalent), 19 of 20; run b01_bench: 27 of 30 (4 equivalent), 19 of 20 | sign-off mutants |
+| Gate-level runs | every run, both netlists | 24 of 24 (also in run b01_bench) | sign-off gatesim |
 | Equivalence | eqcheck exit 0 | synthesised netlist 209 s, final netlist 202 s, exit 0 (run r10, byte-identical netlists) | `make eqcheck-synth eqcheck-final` |
 | Power | (estimate) | 251.3 mW on the workload run at TT | sign-off power |
 
@@ -120,7 +123,8 @@ Open:
   17 (equivalent: an infinite input takes the power-of-two branch and gives the same signed
   zero; its proof passed on run r07 and did not finish in this run). The macro probes
   (tb/afbin_probes.sv) catch 16, 28 and 102 in `make bench`; sign-off's bench may not reach
-  inside the design, so its mutants check does not count them.
+  inside the design, so its mutants check does not count them. The bench with the
+  interface-rule steps leaves the same survivors (run b01_bench).
 - The cell count, 103,734 standard cells at synthesis, is 22 % over the planned 85,000.
 - One interface rule has no check (doc/interface.rst, section Rules without a check): a
   configuration write while busy, which the specification forbids and gives no response at
@@ -161,8 +165,8 @@ signed off.
   6,392 s (107 min) and failed only on the goals. The aim is 30 minutes and the limit 180:
   the layout to GDS and the layout sign-off checks alone take 46 minutes here
   (signoff/pending row `ci_time`).
-- `make final` builds the layout in build/afbin/ (about 17 minutes at 8 threads). Every
-  stage is redone only when the content of its inputs changes.
+- `make final` builds the layout in build/afbin/ at 8 threads (651 s in the `.ci/run` of
+  commit 1fa2d02). Every stage is redone only when the content of its inputs changes.
 - `make signoff` builds the layout, runs the project's checks (clock report, hold-buffer
   share, SLVT share, outline, scan flush, floorplan check, four-state reset runs) and the
   whole `signoff run signoff/afbin.toml -j 4 --record` (about 2 h 20 min here, about 30 GB
