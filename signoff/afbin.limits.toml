@@ -16,6 +16,7 @@ macro_mw.fakeram_256x128 = 1.5
 macro_mw.fakeregfile_128x64 = 0.8
 macro_mw.fakeregfile_64x64 = 0.8
 macro_mw.fakeram7_64x256 = 0.8
+workload = "test=workload"           # the bench's workload run gives the activity (the bench is locked with its cases)
 
 [[timing.clock]]                    # core clock, 1.1 GHz at SS 0.63 V 100 C
 name = "clk"
@@ -71,3 +72,7 @@ min = 320
 [[goal]]                            # outline fixed at RTL freeze: 384.912 x 174.960 um, 2.2:1, 63% starting utilization
 figure = "die_area_um2"
 max = 67345
+
+[[goal]]                            # release 1.1: power on the workload run at most half of release 1.0's 251.3 mW
+figure = "power_mw"
+max = 125
