@@ -13,6 +13,7 @@
     "rtl/afbin_fp_mul.sv",
     "rtl/afbin_fp_rcp.sv",
     "rtl/afbin_icg.sv",
+    "rtl/afbin_icg_ram.sv",
     "rtl/afbin_ifq.sv",
     "rtl/afbin_lane.sv",
     "rtl/afbin_out.sv",

@@ -234,6 +234,7 @@ module afbin
       .setup_take  (setup_take[i]),
       .setup       (setup[i]),
       .pclk        (pclk),
+      .prst        (prst),
       .table_wen   (table_wen),
       .table_waddr (table_waddr),
       .table_wdata (table_wdata),
@@ -329,6 +330,7 @@ module afbin
   afbin_rec u_rec (
     .clk        (clk),
     .rst        (reset_rec),
+    .scan_en    (scan_en),
     .we         (rec_we),
     .write_id   (rec_write_id),
     .write_data (rec_write_data),

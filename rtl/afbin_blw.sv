@@ -127,6 +127,8 @@ module afbin_blw
 
   afbin_ram_headtail u_even_table (
     .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
     .read_enable   (even_read_enable),
     .read_address  (table_read_address),
     .read_data     (even_read_data),
@@ -137,6 +139,8 @@ module afbin_blw
 
   afbin_ram_headtail u_odd_table (
     .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
     .read_enable   (odd_read_enable),
     .read_address  (table_read_address),
     .read_data     (odd_read_data),
@@ -208,6 +212,8 @@ module afbin_blw
 
   afbin_ram_pool u_pool0 (
     .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
     .enable     (pool0_enable),
     .write      (chunk_write & ~current.tail[8]),
     .address    (pool_address),
@@ -217,6 +223,8 @@ module afbin_blw
 
   afbin_ram_pool u_pool1 (
     .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
     .enable     (pool1_enable),
     .write      (chunk_write & current.tail[8]),
     .address    (pool_address),

@@ -212,21 +212,25 @@ module afbin_ifq
 
   // two macros: primitive bits [207:0] with the probe bit, and [415:208]
   afbin_ram_fifo u_ram_low (
-    .clk   (clk),
-    .ce    (ce),
-    .we    (mem_write),
-    .addr  (mem_addr),
-    .wdata ({47'b0, write_probe, write_prim[207:0]}),
-    .rdata (rdata_low)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .ce      (ce),
+    .we      (mem_write),
+    .addr    (mem_addr),
+    .wdata   ({47'b0, write_probe, write_prim[207:0]}),
+    .rdata   (rdata_low)
   );
 
   afbin_ram_fifo u_ram_high (
-    .clk   (clk),
-    .ce    (ce),
-    .we    (mem_write),
-    .addr  (mem_addr),
-    .wdata ({48'b0, write_prim[415:208]}),
-    .rdata (rdata_high)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .ce      (ce),
+    .we      (mem_write),
+    .addr    (mem_addr),
+    .wdata   ({48'b0, write_prim[415:208]}),
+    .rdata   (rdata_high)
   );
 
   assign prim_valid = out_valid;

@@ -18,6 +18,7 @@ module afbin_lane
   output setup_t      setup,
   // plane-table macro write port, on pclk (from the APB block)
   input  logic        pclk,
+  input  logic        prst,           // APB-domain synchronous reset
   input  logic        table_wen,
   input  logic [5:0]  table_waddr,
   input  logic [63:0] table_wdata,
@@ -112,10 +113,13 @@ module afbin_lane
 
   afbin_ram_table u_table (
     .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
     .read_enable(read_enable),
     .read_address(read_address),
     .read_data(read_data),
     .pclk(pclk),
+    .prst(prst),
     .write_enable(table_wen),
     .write_address(table_waddr),
     .write_data(table_wdata),

@@ -1,6 +1,8 @@
 // Record store macro
 module afbin_ram_record (
   input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -8,8 +10,19 @@ module afbin_ram_record (
   output logic [127:0] read_data
 );
 
+  // Clock only the cycles with an access
+  // The macro holds its read data while its clock is stopped.
+  logic macro_clk;
+
+  afbin_icg_ram u_clock_gate (
+    .clk       (clk),
+    .enable    (enable | rst),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -1,22 +1,45 @@
 // Plane-table macro wrapper
 module afbin_ram_table (
   input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
   output logic [63:0] read_data,
   input  logic        pclk,
+  input  logic        prst,
   input  logic        write_enable,
   input  logic [5:0]  write_address,
   input  logic [63:0] write_data,
   input  logic [63:0] write_mask
 );
 
+  // Clock each port only in the cycles with an access
+  // The read port holds its data while its clock is stopped. The write port's gate is on pclk and
+  // opens with the APB reset.
+  logic read_clk;
+  logic write_clk;
+
+  afbin_icg_ram u_read_gate (
+    .clk       (clk),
+    .enable    (read_enable | rst),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  afbin_icg_ram u_write_gate (
+    .clk       (pclk),
+    .enable    (write_enable | prst),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk(clk),
+    .rclk(read_clk),
     .ren_in(read_enable),
     .raddr_in(read_address),
     .rdata_out(read_data),
-    .wclk(pclk),
+    .wclk(write_clk),
     .wen_in(write_enable),
     .waddr_in(write_address),
     .wdata_in(write_data),

@@ -4,6 +4,7 @@ module afbin_rec
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         we,
   input  logic [8:0]   write_id,
   input  logic [255:0] write_data,
@@ -37,6 +38,8 @@ module afbin_rec
 
   afbin_ram_record u_bank0_low (
     .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
     .enable     (bank0_enable),
     .write      (bank0_write),
     .address    (address),
@@ -46,6 +49,8 @@ module afbin_rec
 
   afbin_ram_record u_bank0_high (
     .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
     .enable     (bank0_enable),
     .write      (bank0_write),
     .address    (address),
@@ -55,6 +60,8 @@ module afbin_rec
 
   afbin_ram_record u_bank1_low (
     .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
     .enable     (bank1_enable),
     .write      (bank1_write),
     .address    (address),
@@ -64,6 +71,8 @@ module afbin_rec
 
   afbin_ram_record u_bank1_high (
     .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
     .enable     (bank1_enable),
     .write      (bank1_write),
     .address    (address),

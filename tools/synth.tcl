@@ -26,6 +26,11 @@ foreach vt $vts {
 }
 read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_[lindex $vts 0]_SS_nldm_*.lib]
 
+# Read the SLVT sequential cells for the SRAM clock gate alone
+# The RTL instantiates ICGx8DC_ASAP7_75t_SL at each SRAM clock pin. Mapping takes no cell of this file.
+read_liberty -dont_use {DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL} \
+    [glob $lib_dir/asap7sc7p5t_SEQ_SLVT_SS_nldm_*.lib]
+
 # Read the macros last
 # Their Liberty is in ns and pF, so it must not come first.
 set macros {fakeram7_64x256 fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
@@ -45,7 +50,7 @@ flow_source $platform/setRC.tcl
 
 # Bar cells
 # The platform bars the smallest cells for pin access. DFFHQx4 and the asynchronous flop have
-# no scan twin. Scan flops come in at the scan swap. ICGx1 is the only clock gate.
+# no scan twin. Scan flops come in at the scan swap. ICGx1 is the only inferred clock gate.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
 # Keep the registers of the source

@@ -21,4 +21,5 @@ LINT_RUN = gatesyn lint --rules chip --top $(1) --gate ICGx1_ASAP7_75t_R --black
 
 # Kit cell models for simulation and lint
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+  tests/models/ICGx8DC_ASAP7_75t_SL.sv

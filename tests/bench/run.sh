@@ -10,6 +10,8 @@ mkdir -p "$build"
 # design files from design.json, the macro models and the kit's clock-gate and AO22 cells, read where they lie
 design=${AFBIN_DESIGN:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tb/models/*.v}
 cells="-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
+# The SRAM clock gate is an SLVT cell, which has no model in the kit.
+cells="$cells tests/models/ICGx8DC_ASAP7_75t_SL.sv"
 bench="tb/afbin_tb_pkg.sv tb/afbin_tb.sv"
 
 # build once, timed

@@ -54,6 +54,7 @@ python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]
   || fail "design.json not read"
 ls tb/models/*.v >> "$build/rtl.f"
 ls "$cells"/asap7sc7p5t_SEQ_RVT_*.v "$cells"/asap7sc7p5t_AO_RVT_*.v >> "$build/rtl.f"
+echo tests/models/ICGx8DC_ASAP7_75t_SL.sv >> "$build/rtl.f"
 echo tests/reset/afbin_reset_tb.sv >> "$build/rtl.f"
 
 # Netlist: the kit's models serve RVT; LVT and SLVT take copies under their own names

@@ -8,7 +8,7 @@ mkdir -p "$build"
 rtl=$root/rtl
 common="$rtl/afbin_pkg.sv $rtl/afbin_sync.sv"
 declare -A sources
-sources[ifq_tb]="$common $rtl/afbin_ifq.sv $rtl/afbin_ram_fifo.sv $root/tb/models/fakeram7_64x256.v"
+sources[ifq_tb]="$common $rtl/afbin_ifq.sv $rtl/afbin_ram_fifo.sv $rtl/afbin_icg_ram.sv $root/tests/models/ICGx8DC_ASAP7_75t_SL.sv $root/tb/models/fakeram7_64x256.v"
 # The reset bypass instantiates the kit's AO22 cell, so its model comes from the kit.
 cells=${FLOW_HOME:?FLOW_HOME names the flow and its asap7 platform}/platforms/asap7/verilog/stdcell
 sources[regs_tb]="$common $cells/asap7sc7p5t_AO_RVT_TT_201020.v $rtl/afbin_rst.sv $rtl/afbin_dft.sv $rtl/afbin_regs_apb.sv $rtl/afbin_regs_core.sv $rtl/afbin_regs.sv"

@@ -57,8 +57,8 @@ echo "bad last: building the lane bench on the copy"
 if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j "$jobs" --top-module lane_bench \
      -Mdir "$cases/lane_build" -o lane_bench "$root/rtl/afbin_pkg.sv" "$root/rtl/afbin_fp_mul.sv" \
      "$root/rtl/afbin_fp_add.sv" "$root/rtl/afbin_fp_rcp.sv" "$root/rtl/afbin_fp_fix.sv" "$root/rtl/afbin_fp_cmp.sv" \
-     "$root/rtl/afbin_edge_product.sv" "$root/rtl/afbin_ram_table.sv" "$root/rtl/afbin_icg.sv" \
-     "$cases/rtl/afbin_lane.sv" "$root/tb/models/fakeregfile_64x64.v" "$here/icg_model.sv" "$here/lane_bench.sv" \
+     "$root/rtl/afbin_edge_product.sv" "$root/rtl/afbin_ram_table.sv" "$root/rtl/afbin_icg.sv" "$root/rtl/afbin_icg_ram.sv" \
+     "$cases/rtl/afbin_lane.sv" "$root/tb/models/fakeregfile_64x64.v" "$here/icg_model.sv" "$root/tests/models/ICGx8DC_ASAP7_75t_SL.sv" "$here/lane_bench.sv" \
      > "$cases/lane_build.log" 2>&1; then
   echo "bad last: FAIL, the bench on the copy did not build ($cases/lane_build.log)"
   exit 1

@@ -38,6 +38,7 @@ module lane_bench;
     .setup_take(setup_take),
     .setup(setup),
     .pclk(pclk),
+    .prst(rst),
     .table_wen(table_wen),
     .table_waddr(table_waddr),
     .table_wdata(table_wdata),

@@ -33,8 +33,8 @@ echo "lane unit: running the FP32 bench"
 # whole lane against the model, with back-pressure and gaps
 echo "lane unit: building the lane bench"
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j "$jobs" --top-module lane_bench -Mdir "$out/lane_build" \
-  -o lane_bench $rtl "$root/rtl/afbin_edge_product.sv" "$root/rtl/afbin_ram_table.sv" "$root/rtl/afbin_icg.sv" \
-  "$root/rtl/afbin_lane.sv" "$root/tb/models/fakeregfile_64x64.v" "$here/icg_model.sv" "$here/lane_bench.sv" > "$out/lane_build.log"
+  -o lane_bench $rtl "$root/rtl/afbin_edge_product.sv" "$root/rtl/afbin_ram_table.sv" "$root/rtl/afbin_icg.sv" "$root/rtl/afbin_icg_ram.sv" \
+  "$root/rtl/afbin_lane.sv" "$root/tb/models/fakeregfile_64x64.v" "$here/icg_model.sv" "$root/tests/models/ICGx8DC_ASAP7_75t_SL.sv" "$here/lane_bench.sv" > "$out/lane_build.log"
 
 # The last three runs send whole primitives of 0 to 8 pairs, so most pairs are not their primitive's
 # last, and 40 % of the primitives carry end of batch.

@@ -11,9 +11,10 @@ mkdir -p "$build"
 # Macro and clock-gate cell models
 # The project's macro models come from tb/models. The kit's clock-gate model is a UDP that Verilator
 # cannot build, so the bench has its own.
-models="tb/models/fakeregfile_128x64.v tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v $here/ICGx1_ASAP7_75t_R.sv"
+models="tb/models/fakeregfile_128x64.v tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v $here/ICGx1_ASAP7_75t_R.sv
+        tests/models/ICGx8DC_ASAP7_75t_SL.sv"
 rtl="rtl/afbin_pkg.sv rtl/afbin_blw.sv rtl/afbin_rel.sv rtl/afbin_rel_queue.sv rtl/afbin_rec.sv rtl/afbin_out.sv
-     rtl/afbin_icg.sv rtl/afbin_ram_headtail.sv rtl/afbin_ram_pool.sv rtl/afbin_ram_record.sv"
+     rtl/afbin_icg.sv rtl/afbin_icg_ram.sv rtl/afbin_ram_headtail.sv rtl/afbin_ram_pool.sv rtl/afbin_ram_record.sv"
 
 passed=0
 failed=0

@@ -15,6 +15,7 @@ module tb_rec;
   afbin_rec dut (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (1'b0),
     .we         (we),
     .write_id   (write_id),
     .write_data (write_data),

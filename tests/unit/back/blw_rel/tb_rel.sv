@@ -63,6 +63,7 @@ module tb_rel;
   afbin_rec u_rec (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (1'b0),
     .we         (rec_we),
     .write_id   (rec_write_id),
     .write_data (rec_write_data),
