@@ -233,6 +233,11 @@ proc balance_speed {net high} {
   }
   set before [balance_span_now $net]
   set master_name [[$driver getMaster] getName]
+  # An SRAM clock gate keeps its size; it can only hang on another net.
+  if {$master_name eq $::balance_sram_gate} {
+    balance_rehang $driver $net $high
+    return
+  }
   # The SLVT twin of an RVT or LVT driver first: same size, faster.
   set twin [regsub {_ASAP7_75t_[RL]$} $master_name _ASAP7_75t_SL]
   if {$twin ne $master_name && [[ord::get_db] findMaster $twin] ne "NULL"} {
@@ -272,19 +277,16 @@ proc balance_speed {net high} {
     lassign [balance_span_now $net] new_low new_high
     puts [format "BALANCE speed %s, %s to %s: %.1f to %.1f ps, then %.1f to %.1f ps" [$net getName] \
       $master_name [[$driver getMaster] getName] {*}$before $new_low $new_high]
-    if {$new_high > $high && [string match clk_sram_buffer_* [$driver getName]]} {
-      balance_rehang $driver $net $high
-    }
     return
   }
 }
 
-# Hang a late SRAM clock buffer on another net of the ungated tree
-# Each net whose driver stands within balance_reach of the buffer is tried; the one that
+# Hang a late SRAM clock gate on another net of the ungated tree
+# Each net whose driver stands within balance_reach of the gate is tried; the one that
 # brings the pin nearest the middle of the window is kept, if the whole tree's span does not
 # grow by it.
 proc balance_rehang {driver net high} {
-  set input [$driver findITerm A]
+  set input [$driver findITerm CLK]
   set input_net [$input getNet]
   lassign [$driver getLocation] x y
   set middle [expr {0.5 * ($::balance_low + $high)}]
@@ -353,13 +355,20 @@ proc balance_skew {} {
 proc balance_clock {width} {
   balance_masters
   set ::balance_touched {}
+  # The SRAM clock gates are held against repair; this step moves them but never resizes them.
+  set sram_gates [lmap inst [[block] getInsts] {
+    expr {[[$inst getMaster] getName] eq $::balance_sram_gate ? $inst : [continue]}
+  }]
+  foreach gate $sram_gates {
+    $gate setDoNotTouch 0
+  }
   unset_timing_derate
   set arrivals [balance_arrivals]
   set root [balance_tree $arrivals]
   lassign [balance_window $arrivals $width] low high inside total
   puts [format "BALANCE window %.1f to %.1f ps holds %d of %d clk sinks" $low $high $inside $total]
   set ::balance_low $low
-  # Nets of the ungated tree that drive buffers: places to hang an SRAM clock buffer
+  # Nets of the ungated tree that drive buffers: places to hang an SRAM clock gate
   set ::balance_ungated {}
   foreach net $::balance_order {
     if {[llength [dict get $::balance_children $net]] == 0} {
@@ -394,6 +403,9 @@ proc balance_clock {width} {
   if {$inside < $::balance_least_share * $total} {
     puts [format "BALANCE left out: the window holds %.1f %% of the sinks, under %.0f %%" \
       [expr {100.0 * $inside / $total}] [expr {100.0 * $::balance_least_share}]]
+    foreach gate $sram_gates {
+      $gate setDoNotTouch 1
+    }
     load_constraints
     return 0
   }
@@ -407,6 +419,9 @@ proc balance_clock {width} {
   foreach net $late {
     balance_speed $net $high
   }
+  foreach gate $sram_gates {
+    $gate setDoNotTouch 1
+  }
   load_constraints
   return [expr {[llength $early] + [llength $late]}]
 }
@@ -415,8 +430,9 @@ proc balance_clock {width} {
 set balance_least_share 0.95
 set balance_most_late 200
 
-# Largest distance from an SRAM clock buffer to the driver of a net it may hang on, in um
+# Largest distance from an SRAM clock gate to the driver of a net it may hang on, in um
 set balance_reach 60.0
+set balance_sram_gate ICGx8DC_ASAP7_75t_SL
 
 # Delay cells, fastest first; sizes of each family, smallest first
 # Only masters that the kit has are kept, once the libraries are read (balance_clock).

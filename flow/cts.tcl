@@ -56,27 +56,40 @@ set_dont_touch [get_cells $port_buffers]
 detailed_placement
 puts "CTS [llength $port_buffers] port buffers"
 
-# Take the SRAM clock pins off the core clock
-# The tree builder would put them on a macro tree of their own, clocked well before the
-# flops. They go on leaves of the register tree once that is built.
+# Take the SRAM clock gates off the core clock
+# Each SRAM clock pin has its own gate in its RAM wrapper. The tree builder would balance the
+# gates' inputs to the register leaves, so every macro pin would come one gate delay late. The
+# gates go on the tree once it is built, each at its macro's pin edge. The plane table's write
+# gate stays on pclk.
+set sram_gate_master ICGx8DC_ASAP7_75t_SL
 set core_clock_net [[[block] findBTerm clk] getNet]
-set sram_clock_pins [dict create]
+set sram_gates {}
+set sram_gate_names {}
 foreach inst [[block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] ne $sram_gate_master} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $core_clock_net} {
-      dict lappend sram_clock_pins $inst $iterm
-      $iterm disconnect
+  lappend sram_gate_names [$inst getName]
+  set clock_input [$inst findITerm CLK]
+  if {[$clock_input getNet] ne $core_clock_net} {
+    continue
+  }
+  set macro_pin ""
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro_pin $iterm
     }
   }
+  if {$macro_pin eq ""} {
+    error "SRAM clock gate [$inst getName] drives no macro"
+  }
+  $clock_input disconnect
+  lappend sram_gates [list $inst $macro_pin]
 }
-set sram_pin_count 0
-dict for {inst pins} $sram_clock_pins {
-  incr sram_pin_count [llength $pins]
+if {[llength $sram_gates] == 0} {
+  error "no SRAM clock gate ($sram_gate_master) on clk"
 }
-puts "CTS $sram_pin_count SRAM clock pins of [dict size $sram_clock_pins] macros taken off clk"
+puts "CTS [llength $sram_gate_names] SRAM clock gates found, [llength $sram_gates] of them taken off clk"
 
 # Build the clk and pclk trees
 # The tree is 11 to 13 levels deep behind 897 clock gates. With LVT buffers its latency was
@@ -108,9 +121,8 @@ puts [format "CTS mean register clock arrival %.1f ps at SS" $target_arrival]
 
 # Collect the nets of the ungated tree
 # Each net keeps its driver's place and arrival. Only nets with the polarity of clk count,
-# and nets behind clock gates never do, so no SRAM clock is gated. The delay of a leaf
-# buffer, from its input to its registers, stands for the delay of an SRAM's own buffer
-# until that is measured.
+# and nets behind the registers' clock gates never do. The delay of a leaf buffer, from its
+# input to its registers, stands for the delay of an SRAM clock gate until that is measured.
 proc tree_cell {master_name} {
   return [regexp {^(BUF|INV|HB)} $master_name]
 }
@@ -176,7 +188,7 @@ if {[llength $leaf_delays] == 0} {
 }
 
 # Keep the nets that drive leaf buffers
-# An SRAM buffer on such a net sits at a leaf's level and slows no register.
+# An SRAM clock gate on such a net sits at a leaf's level and slows no register.
 set tree_nets {}
 foreach net $branch_nets {
   foreach iterm [$net getITerms] {
@@ -190,11 +202,11 @@ set leaf_delay [expr {[tcl::mathop::+ {*}$leaf_delays] / [llength $leaf_delays]}
 puts [format "CTS %d nets above the leaves of the ungated clk tree, %d leaves, leaf delay %.1f ps" \
   [llength $tree_nets] [llength $leaf_delays] $leaf_delay]
 
-# Hang each SRAM clock pin on its own buffer
-# The buffer stands at the macro's pin edge, so a long wire would carry only its input.
-# The tree net is taken whose arrival, plus a leaf delay, comes nearest the mean register
-# arrival. Each micron of the driver's distance beyond the reach counts as 1 ps of error.
-set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+# Hang each SRAM clock gate on the tree at its macro's pin edge
+# The gate stands at the pin edge, so a long wire would carry only its input. The tree net is
+# taken whose arrival, plus the gate's delay, comes nearest the mean register arrival. Each
+# micron of the driver's distance beyond the reach counts as 1 ps of error. The gate's delay
+# is first taken as a leaf's, then measured.
 set sram_reach 25.0
 proc best_tree_net {pin_x pin_y delay} {
   set best ""
@@ -210,37 +222,31 @@ proc best_tree_net {pin_x pin_y delay} {
   }
   return $best
 }
-set sram_buffers {}
-set number 0
-dict for {inst pins} $sram_clock_pins {
-  set box [$inst getBBox]
-  foreach iterm $pins {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    lassign [best_tree_net $pin_x $pin_y $leaf_delay] input_net arrival length
-    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
-      set buffer_x [expr {[$box xMin] - [dbu 1.5]}]
-    } else {
-      set buffer_x [expr {[$box xMax] + [dbu 0.5]}]
-    }
-    set buffer [odb::dbInst_create [block] [find_master $sram_clock_buffer] "clk_sram_buffer_$number"]
-    set net [odb::dbNet_create [block] "clk_sram_$number"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $input_net
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation [expr {int($buffer_x)}] [expr {int($pin_y)}]
-    $buffer setPlacementStatus PLACED
-    lappend sram_buffers [list $buffer $iterm $pin_x $pin_y]
-    incr number
+set placed_gates {}
+foreach entry $sram_gates {
+  lassign $entry gate iterm
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [best_tree_net $pin_x $pin_y $leaf_delay] input_net arrival length
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set gate_x [expr {[$box xMin] - [dbu 1.5]}]
+  } else {
+    set gate_x [expr {[$box xMax] + [dbu 0.5]}]
   }
+  [$gate findITerm CLK] connect $input_net
+  $gate setLocation [expr {int($gate_x)}] [expr {int($pin_y)}]
+  $gate setPlacementStatus PLACED
+  lappend placed_gates [list $gate $iterm $pin_x $pin_y]
 }
+puts "CTS [llength $placed_gates] SRAM clock gates placed at their pin edges"
 detailed_placement
 estimate_parasitics -placement
 
-# Move each SRAM buffer to the net that its measured delay calls for
-foreach entry $sram_buffers {
-  lassign $entry buffer iterm pin_x pin_y
-  set input [$buffer findITerm A]
+# Move each SRAM clock gate to the net that its measured delay calls for
+set tapped 0
+foreach entry $placed_gates {
+  lassign $entry gate iterm pin_x pin_y
+  set input [$gate findITerm CLK]
   set pin_arrival [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
   set delay [expr {$pin_arrival - [get_property [sta::find_pin [$input getName]] arrival_max_rise]}]
   lassign [best_tree_net $pin_x $pin_y $delay] input_net arrival length
@@ -248,9 +254,15 @@ foreach entry $sram_buffers {
     $input disconnect
     $input connect $input_net
   }
-  puts [format "CTS %s: %.1f ps, then on %s, %.1f um away, %.1f ps expected" \
-    [$iterm getName] $pin_arrival [$input_net getName] $length [expr {$arrival + $delay}]]
+  incr tapped
+  puts [format "CTS %s: %.1f ps, gate delay %.1f ps, then on %s, %.1f um away, %.1f ps expected" \
+    [$iterm getName] $pin_arrival $delay [$input_net getName] $length [expr {$arrival + $delay}]]
 }
+puts "CTS $tapped SRAM clock gates tapped on the ungated clk tree"
+
+# Hold the gates' size
+# The x8 gate drives a 25 fF macro pin within 2 ps of a BUFx12f; repair may not resize it.
+set_dont_touch [get_cells $sram_gate_names]
 
 # Even out the tree with the SRAM pins on it
 set balance_max_skew 40
