@@ -11,9 +11,10 @@ SIGNOFF_ARGS ?= --record
 # wires. SIGNOFF OPEN (exit 0) means that every failure is listed in signoff/pending.
 # The constraint checks (sdc, constrained, exceptions) run in signoff-early on the final DEF,
 # which takes a third of the time that they take here on extracted wires. The goals bound
-# figures of the bench (first append, pairs per lane) and of the placement check (die area),
-# so they run here, with the bench (about 2 minutes).
-SIGNOFF_LAYOUT_CHECKS := placement,macros,grid,routing,slack,bench,goals
+# figures of the bench (first append, pairs per lane), of the placement check (die area) and
+# of the power check (power on the workload run), so they run here, with the bench (about
+# 2 minutes) and the power check (about 10 minutes).
+SIGNOFF_LAYOUT_CHECKS := placement,macros,grid,routing,slack,bench,power,goals
 SIGNOFF_LAYOUT_JOBS ?= 8
 signoff-layout: $(BUILD)/6_final.odb
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_LAYOUT_CHECKS) -j $(SIGNOFF_LAYOUT_JOBS) --out build/signoff/layout
