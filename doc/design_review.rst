@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed by reading the requirements and the plan, and a second round of
-cases was raised later. The table keeps each finding, its fix and the test that covers it.
-"Model" means a unit test of the reference model that passes. Bench runs are listed by name.
-Each bench run named here passes on the RTL in the two-state and the four-state simulator.
+cases was raised later. The tables keep each finding, its fix and the test that covers it.
+"Model" means a unit test of the reference model that passes. Bench runs are listed by
+name. Each bench run named here passes on the RTL in the two-state and the four-state
+simulator.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +34,13 @@ Each bench run named here passes on the RTL in the two-state and the four-state 
      - A reset of one domain alone makes a false commit or flush.
      - Serious
      - Crossing flops reset by either reset, and the buffer index held in the core only.
-     - Bench run resets; ``presetn`` swept across the flush handshake at 37 points in bench run
-       flush; APB resets behind a held lane in bench run commit. No run sweeps ``rst_n`` across
-       a handshake.
+     - Bench run resets: ``rst_n`` alone and ``presetn`` alone, each when idle, during traffic
+       and during a release, and ``rst_n`` at 14 points across a flush write (7 points 1 ``clk``
+       cycle apart, from 4 cycles before to 2 after the write's access edge, each after an even
+       and after an odd number of flushes). Bench run commit: ``presetn`` at 82 points 2 ``clk``
+       cycles apart and ``rst_n`` at 28 points 6 ``clk`` cycles apart across a commit
+       handshake, and APB resets behind a held lane. Bench run flush: ``presetn`` at 37 points
+       2 ``clk`` cycles apart across a flush handshake.
    * - DR-05
      - A reset misses registers behind a closed clock gate.
      - Serious
@@ -111,3 +116,50 @@ Each bench run named here passes on the RTL in the two-state and the four-state 
        first append comes 27 cycles after acceptance plus 3 for the rejected pair.
      - Bench run latency, whose vectors limit this case to 30 cycles. It measures 30 cycles
        in both simulators.
+
+Release 1.1: SRAM clock gating
+------------------------------
+
+Release 1.1 gives every SRAM clock pin a clock gate of its own, opened by the access that the
+macro takes at that edge. The change was reviewed against the design as released: the RTL, the
+bench's macro models, the clock-tree and balance scripts and the kit's macro Liberty. Two
+serious findings came out of it, and both are fixed in the design. Run r13_gated is the first
+layout of the gated design and covers both. Its results are not yet recorded in this document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - PR-01
+     - The design's clock gate ``afbin_icg`` (``ICGx1_ASAP7_75t_R``) is too weak for a macro
+       clock pin of 25 fF. Into 26 fF it takes 188 ps and gives 371 ps of slew at SS (228 ps
+       of slew at TT). All 56 SRAM clock pins then fail sign-off's clocks and electrical
+       checks. They arrive at 467 to 494 ps at SS against the limit of 380 ps, with about
+       200 ps of skew. No choice of tree net mends this, because the gate's delay grows 2.35
+       times from FF to SS and the tree's only 1.45 times.
+     - Serious
+     - A gate wrapper for the SRAMs alone, ``afbin_icg_ram``, on ``ICGx8DC_ASAP7_75t_SL``, with
+       its size held against repair. Into 26 fF it takes about 29, 21 and 16 ps and gives 37,
+       25 and 19 ps of slew at SS, TT and FF. Its delay is within 2 ps of the
+       ``BUFx12f_ASAP7_75t_SL`` pin buffer of release 1.0 at each corner. The specification
+       names it (section Clocks).
+     - Clock report per macro at SS, TT and FF, and sign-off's clocks and electrical checks on
+       the gated layout, run r13_gated
+   * - PR-02
+     - The clock-tree stage of release 1.0 takes a macro clock pin off ``clk`` only when the
+       pin's net is ``clk``. Behind a gate it finds none of the 55 pins and builds no pin
+       buffers, and the tree builder balances the gates' clock inputs to the register leaves.
+       Every macro pin then arrives one gate delay late, at about 368 ps at SS, while the
+       register window ends near 352 ps. The balance step finds only the SRAM pin buffers, by
+       name, so it cannot move the gates either.
+     - Serious
+     - The clock-tree stage takes the clock inputs of the SRAM gates off ``clk`` before the
+       builder runs, places each gate at its macro's pin edge and joins it to the ungated tree
+       net that its measured delay calls for. The balance step may move these gates between
+       tree nets as it moved the pin buffers.
+     - Clock-tree stage report (gates found, placed and tapped) and the clock report at SS,
+       TT and FF, run r13_gated

@@ -474,7 +474,8 @@ Clocking
 
 The core clock ``clk`` reaches every flop, clock gate and SRAM clock pin of the core from one
 pin on the south edge. Its tree has an ungated trunk to the middle of the die, a distribution
-that holds the clock gates, and leaves that serve flops and SRAM clock pins alike. The APB
+that holds the clock gates, and leaves that serve the flops. The SRAM clock pins hang on the
+ungated tree at a leaf's level, each through a driver at its macro's pin edge. The APB
 clock ``pclk`` has a small tree of its own, outside the core clock's limits. Three stages build
 and mend the tree: the clock-tree stage builds it on placement estimates, the route stage
 routes it like any other net, and the ECO's balance step corrects it on extracted wires. The
@@ -606,18 +607,65 @@ so the rule is off (``trunk_levels`` is 0 in ``flow/route.tcl``).
 SRAM clock pins
 ---------------
 
-The 39 macros have 55 clock pins on ``clk``: the plane table's read clock, both clocks of the
-16 head/tail tables, and the clocks of the 16 pools, the 4 record macros and the 2 FIFO
-macros. The plane table's write clock is on ``pclk``. The clock-tree stage takes these pins
-off ``clk`` before the builder runs, so that the builder does not give them a tree of their
-own, clocked well before the flops. Once the register tree stands, each pin gets its own
-``BUFx12f_ASAP7_75t_SL`` at the macro's pin edge. The buffer's input joins the ungated tree
-net, above the leaves, whose arrival plus one leaf delay comes nearest the mean register
-arrival. A net more than 25 um away counts 1 ps for each further micron. Once placed, each
-buffer's delay is measured and the choice is made again. In run r10 the stage saw 37 such
-nets above 109 leaves, a leaf delay of 37.5 ps and a mean register arrival of 332.8 ps on
-placement estimates. No SRAM clock passes a clock gate. The SRAM pins then take levels 10 to
-12, like the flops, and arrive from 306.1 to 333.2 ps.
+The 39 macros have 56 clock pins. 55 are on ``clk``: the plane table's read clock, both clocks
+of the 16 head/tail tables, and the clocks of the 16 pools, the 4 record macros and the 2 FIFO
+macros. The plane table's write clock is on ``pclk``.
+
+From release 1.1 each of the 56 pins takes its clock through a gate of its own inside its RAM
+wrapper, ``afbin_icg_ram`` on ``ICGx8DC_ASAP7_75t_SL``, which opens only for the macro's access
+(specification, section Clocks). In release 1.0 no SRAM clock passed a gate, and each pin on
+``clk`` had a ``BUFx12f_ASAP7_75t_SL`` of its own at the macro's pin edge. Into a 26 fF load
+with 30 ps of input slew, the kit's SLVT Liberty gives these delays and output slews.
+
+.. list-table:: SRAM pin drivers into 26 fF, rise / fall (OpenSTA on the kit's SLVT Liberty)
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Corner
+     - Delay, ``BUFx12f`` (release 1.0)
+     - Delay, ``ICGx8DC`` (release 1.1)
+     - Slew, ``BUFx12f``
+     - Slew, ``ICGx8DC``
+   * - SS
+     - 27.1 / 28.3 ps
+     - 28.7 / 28.4 ps
+     - 29.5 / 24.3 ps
+     - 36.6 / 27.3 ps
+   * - TT
+     - 20.6 / 22.1 ps
+     - 20.9 / 21.9 ps
+     - 21.3 / 18.7 ps
+     - 24.8 / 20.2 ps
+   * - FF
+     - 16.6 / 18.1 ps
+     - 16.3 / 17.6 ps
+     - 17.2 / 15.8 ps
+     - 18.7 / 16.1 ps
+
+The gate's delay stays within 2 ps of the buffer's at every corner, and its rising slew is
+at most 7.1 ps larger, so each gate takes the place in the tree that the buffer had. The
+clock-tree stage (``flow/cts.tcl``) sets the 55 gates on ``clk`` into the tree in these
+steps.
+
+1. Before the builder runs, the stage finds every ``ICGx8DC_ASAP7_75t_SL`` and takes the clock
+   inputs of the gates on ``clk`` off the net. The builder would otherwise balance the gates'
+   inputs to the register leaves, and every macro pin would arrive one gate delay late. The
+   plane table's write gate stays on ``pclk``.
+2. Once the register tree stands, the stage places each gate at its macro's pin edge, where
+   the pin buffer stood in release 1.0, so a long wire carries only the gate's input. The
+   gate's clock input joins the ungated tree net, above the leaves, whose arrival plus one leaf
+   delay comes nearest the mean register arrival. A net whose driver is more than 25 um away
+   counts 1 ps for each further micron.
+3. After legalisation the stage measures each gate's delay, from its clock input to the macro
+   pin, and makes the choice again with that delay. It then fixes the size of all 56 gates
+   against repair (``dont_touch``). The ECO's balance step lifts that hold while it moves a
+   gate, and never resizes one.
+
+The stage reports how many gates it found, placed and tapped on the ungated tree. In run r10
+(release 1.0, a buffer at each pin) the stage saw 37 nets above 109 leaves of the ungated
+tree, a leaf delay of 37.5 ps and a mean register arrival of 332.8 ps on placement
+estimates. The SRAM pins there took levels 10 to 12, like the flops, and arrived from 306.1 to
+333.2 ps. This document gives no figures of a gated layout.
 
 The macros' Liberty files in the platform (``fakeram7_64x256``, ``fakeregfile_64x64``,
 ``fakeregfile_128x64``, ``fakeram_256x64`` and ``fakeram_256x128``) carry no clock latency.
@@ -643,8 +691,9 @@ SS. The aim stays 8 ps below the limit of 60 ps.
    fastest kind (``BUFx12f`` down to ``BUFx2``) that brings its earliest sink into the window
    without taking its latest out of it.
 3. A branch whose sinks all come after the window gets a faster driver: the SLVT twin first,
-   then larger sizes while they help. A late SRAM clock buffer may instead join another net
-   of the ungated tree whose driver stands within 60 um.
+   then larger sizes while they help. A late SRAM clock buffer (release 1.0) may instead join
+   another net of the ungated tree whose driver stands within 60 um. A late SRAM clock gate
+   (release 1.1) keeps its size and can only join another such net.
 4. The ECO legalises the new and resized cells and routes their nets again with the other
    nets that it changed.
 

@@ -19,6 +19,10 @@ fails when the rule is broken. The FIFO and register unit benches are ``ifq_tb``
 ``flush``, ``commit`` and ``resets``, named in `Meeting requests`_. Rules that nothing checks
 are collected at the end.
 
+Release 1.1 gates the clocks of the SRAM macros inside the block and changes nothing that this
+document describes. The ports, the registers and the cycle behaviour at the ports are those of
+release 1.0.
+
 Ports
 =====
 
@@ -607,7 +611,12 @@ the outcome, or that the order is free.
        ``apb_reset_in_commit``
    * - ``rst_n`` at any point of a commit handshake
      - Index 0, tables_valid 0, no swap after the reset.
-     - Run ``commit``, 28 reset points 6 ``clk`` cycles apart
+     - Run ``commit``, 28 reset points 6 ``clk`` cycles apart. The run first measures the
+       handshake on an idle block (110 ``clk`` cycles, section `Plane-table commit`_).
+       ``rst_n`` then falls at points from the commit write's setup phase to 40 cycles beyond
+       that time, so the number of points follows the measured time. After each reset a
+       PLANE write is refused, the index reads 0 and no primitive is accepted until the next
+       commit
    * - ``presetn`` at any point of a flush handshake
      - One flush or none, never two.
      - Run ``flush``, 37 reset points 2 ``clk`` cycles apart
@@ -615,9 +624,10 @@ the outcome, or that the order is free.
      - The flush is lost with the open batch. No flush follows the reset.
      - Run ``resets`` (core reset after an odd number of flushes). Register unit bench,
        check ``random_resets``. Run ``resets``, core reset across a flush: ``rst_n`` falls
-       from 4 ``clk`` cycles before to 2 after the flush write's access edge, after an even
-       and an odd number of flushes. No beat of the open batch and no empty beat may follow,
-       and BATCHES reads 1 after the next batch.
+       at 7 points 1 ``clk`` cycle apart, from 4 cycles before to 2 after the flush write's
+       access edge, after an even and after an odd number of flushes (14 resets). No beat
+       of the open batch and no empty beat may follow, and BATCHES reads 1 after the next
+       batch.
    * - ``presetn`` while the core holds a commit it has not finished
      - The core still swaps and drains. The first snapshot after the reset shows the commit
        busy, so STATUS[2] reads 1 and PLANE writes are refused until the core acknowledges.

@@ -805,11 +805,69 @@ Clocks, resets and crossings
 Clocks
 ------
 
-``clk`` drives every core flop, clock gate and SRAM clock pin, except the write ports of the
-plane tables, which run on ``pclk``. There are no generated clocks. Clock gating uses the
-wrapper ``afbin_icg`` (ICGx1_ASAP7_75t_R with SE = ``scan_en``). Each gate's enable is the
-functional enable ORed with its domain's synchronised reset, so a synchronous reset reaches the
-registers behind a closed gate.
+``clk`` drives every core flop, clock gate and SRAM clock gate. ``pclk`` drives the APB block
+and the gates of the plane tables' write ports. There are no generated clocks. The registers'
+clock gates use the wrapper ``afbin_icg`` (``ICGx1_ASAP7_75t_R`` with SE = ``scan_en``). Each
+gate's enable is the functional enable ORed with its domain's synchronised reset, so a
+synchronous reset reaches the registers behind a closed gate.
+
+From release 1.1 every SRAM clock pin has a gate of its own, which runs the macro's clock only
+in the cycles in which the macro takes an access. The gate stands inside the RAM wrapper, so the
+macro instance paths (for example ``g_vp[3].u_blw.u_even_table.u_macro``) are those of
+release 1.0. It is the wrapper ``afbin_icg_ram``, whose one cell ``u_cell`` is an
+``ICGx8DC_ASAP7_75t_SL`` with SE = ``scan_en``, and its size is held against repair. A macro
+clock pin is a load of 25 fF. Into 26 fF an ``ICGx1`` takes 188 ps and gives 371 ps of slew at
+SS, while the x8 gate takes about 29, 21 and 16 ps and gives 37, 25 and 19 ps of slew at SS, TT
+and FF. Each enable is the access that the macro takes at that edge (the wrapper's chip select,
+read enable or write enable), ORed with the synchronised reset of the gate's clock domain
+(``rst`` on ``clk``, ``prst`` on ``pclk``) like the other gates' enables.
+
+.. list-table:: SRAM clock gates at ``NUM_LANES`` = 1
+   :header-rows: 1
+   :widths: 22 24 10 10 34
+
+   * - Wrapper
+     - Gate instance
+     - Clock
+     - Gates
+     - Enable
+   * - ``afbin_ram_fifo``
+     - ``u_clock_gate``
+     - ``clk``
+     - 2
+     - ``ce`` OR ``rst``
+   * - ``afbin_ram_headtail``
+     - ``u_read_gate``, ``u_write_gate``
+     - ``clk``
+     - 16 x 2
+     - ``read_enable`` OR ``rst``, ``write_enable`` OR ``rst``
+   * - ``afbin_ram_pool``
+     - ``u_clock_gate``
+     - ``clk``
+     - 16
+     - ``enable`` OR ``rst``
+   * - ``afbin_ram_record``
+     - ``u_clock_gate``
+     - ``clk``
+     - 4
+     - ``enable`` OR ``rst``
+   * - ``afbin_ram_table``
+     - ``u_read_gate``
+     - ``clk``
+     - 1
+     - ``read_enable`` OR ``rst``
+   * - ``afbin_ram_table``
+     - ``u_write_gate``
+     - ``pclk``
+     - 1
+     - ``write_enable`` OR ``prst``
+
+That gives 56 gates, 55 on ``clk`` and 1 on ``pclk``. Scan shift holds ``scan_en`` at 1, so
+every gate is open while the chains shift. A macro keeps its read data through an edge without
+an access, and the bench's macro models do the same, so read data that is used over several
+cycles (the FIFO output and the reads of the release unit) does not change while the macro's clock is
+stopped. The ports, the registers and the cycle behaviour at the ports are those of release
+1.0.
 
 Crossings
 ---------
