@@ -180,6 +180,8 @@ include flow/checks/checks.mk
 include flow/checks/signoff.mk
 # Hand-off views of the final layout
 include flow/views/views.mk
+# Power by class and the busy scene, outside sign-off
+include flow/power/power.mk
 
 # Continuous integration
 # Every step runs, a failed one too. tests/known_misses.txt names each step that fails
