@@ -124,7 +124,14 @@ Release 1.1 gives every SRAM clock pin a clock gate of its own, opened by the ac
 macro takes at that edge. The change was reviewed against the design as released: the RTL, the
 bench's macro models, the clock-tree and balance scripts and the kit's macro Liberty. Two
 serious findings came out of it, and both are fixed in the design. Run r13_gated is the first
-layout of the gated design and covers both. Its results are not yet recorded in this document.
+layout of the gated design and covers both; run r14_release rebuilt that layout byte for byte
+from a clean checkout and signed it off. In r13_gated the clock-tree stage found 56 gates, took
+the 55 on ``clk`` off the net, placed them at their pin edges and tapped them on the ungated
+tree. The clock report passes at SS, FF and TT: the 55 SRAM pins on ``clk`` arrive from 308.0 to
+356.7 ps at SS, and the skew over flops and SRAM pins is 56.1, 44.1 and 46.7 ps. Sign-off's
+clocks (16 of 16 items) and electrical (13 of 13) checks pass on it. The plane table's write
+gate on ``pclk`` was resized by the tree builder in that layout (specification, section
+Clocks), which the fix of PR-01 does not cover yet.
 
 .. list-table::
    :header-rows: 1

@@ -665,7 +665,22 @@ The stage reports how many gates it found, placed and tapped on the ungated tree
 (release 1.0, a buffer at each pin) the stage saw 37 nets above 109 leaves of the ungated
 tree, a leaf delay of 37.5 ps and a mean register arrival of 332.8 ps on placement
 estimates. The SRAM pins there took levels 10 to 12, like the flops, and arrived from 306.1 to
-333.2 ps. This document gives no figures of a gated layout.
+333.2 ps.
+
+In run r13_gated (release 1.1, the layout of release run r14_release byte for byte) the stage
+found 56 gates and took 55 off ``clk``. It saw 36 nets above 136 leaves of the ungated tree, a
+leaf delay of 35.1 ps and a mean register arrival of 338.5 ps on placement estimates, then
+placed and tapped 55 gates, whose measured delays were 32.3 to 36.8 ps. The ECO's balance step
+moved three gates of viewport 2 to other nets. On the final layout the 55 SRAM pins on ``clk``
+arrive from 308.0 to 356.7 ps at SS, 210.8 to 239.5 ps at FF and 243.8 to 279.5 ps at TT, inside
+the window of the flops (clock report, skew 56.1, 44.1 and 46.7 ps).
+
+The plane table's write gate is not held in that layout. It stays on ``pclk`` while the builder
+runs, and the builder resized it to ``ICGx2_ASAP7_75t_SL`` and put a ``BUFx16f_ASAP7_75t_SL``
+between it and the macro's ``wclk`` pin; the stage holds the gates' size only after that. The
+pin arrives at 130.1 ps at SS, among the ``pclk`` flops (125.6 to 130.1 ps), and sign-off's
+clocks and electrical checks pass on it. The fix is to take that gate off ``pclk`` before the
+builder as well and to hold its size from there on; it is not in release 1.1.
 
 The macros' Liberty files in the platform (``fakeram7_64x256``, ``fakeregfile_64x64``,
 ``fakeregfile_128x64``, ``fakeram_256x64`` and ``fakeram_256x128``) carry no clock latency.

@@ -276,6 +276,14 @@ total power are figures of the release run. They are estimates, because the macr
 typical view only. The chip's own drop down to the M7 straps adds to the block's, so the chip's
 grid must keep its share within what the 3 % limit leaves.
 
+From release 1.1 each SRAM clock pin runs only in the cycles in which its macro takes an
+access. Sign-off's power check gives 96.9 mW on the ``workload`` run at TT (run r14_release;
+251.3 mW in release 1.0), 45.2 mW of it the fixed per-macro figure above. The workload uses
+two viewports and no chunk pool. For a scene that uses all eight viewports and their pools, the
+bench run ``dr02_dr03`` gives 88.1 mW on the same netlist (``make power-busy``, an own run with
+the flow's parasitics, averaged over the whole run with its configuration and quiet phases).
+Both are estimates for the same reason as the drop.
+
 Hand-off views
 ==============
 
@@ -337,19 +345,23 @@ Open items
 The README (section Closed and open) and the sign-off pending list keep the open items.
 Those that matter for integration are these.
 
-- Release 1.0 is signed off: the whole sign-off of the release run (r11_release, the layout
-  of run r10 rebuilt from a clean checkout) ends SIGNOFF PASS, and its clock report passes
-  at every corner.
+- Release 1.1 is signed off: the whole sign-off of its release run (r14_release, a clean
+  checkout of commit 9497454) ends SIGNOFF PASS, and its clock report passes at every corner.
+  Release 1.0 (r11_release) was signed off the same way.
+- In the release 1.1 layout the plane table's write gate on ``pclk`` is an
+  ``ICGx2_ASAP7_75t_SL`` with a ``BUFx16f_ASAP7_75t_SL`` behind it, where the RTL has the
+  ``ICGx8DC_ASAP7_75t_SL`` of the other 55 SRAM gates (floor plan and clock plan, section
+  Clocking). Its timing and slew pass sign-off.
 - The numeric port delays of the hand-off SDC rest on the register nearest the mean clock
   arrival in ``afbin.spef``. Sign-off extracts its own parasitics and took other registers
-  in run r11_release (``g_lane[0].u_lane.u_r.half_q3[29]`` at FF,
+  in run r11_release (release 1.0) (``g_lane[0].u_lane.u_r.half_q3[29]`` at FF,
   ``u_ifq.hold_prim[21]`` at SS). On ``afbin.spef`` their arrivals lie 0.6 ps (early, FF)
   and 3.2 ps (late, SS) from those of the view's references
   (``g_lane[0].u_lane.x_at[3][31]``, 191.0 ps; ``g_lane[0].u_lane.z_at[8][0]``, 331.6 ps).
   The view's port slacks equal those of ``flow/afbin.sdc`` on the same netlist and
   parasitics within 0.1 ps (``make views-check``, release database).
 - At one lane the block takes one primitive-viewport pair per 3 cycles (333 pairs per 1,000
-  cycles in the ``workload`` run). Its 103,773 cells at synthesis (run r10) are 22 % over the
-  planned 85,000, inside the fixed outline.
+  cycles in the ``workload`` run). Its 105,124 cells at synthesis (release 1.1, run
+  r14_release) are 24 % over the planned 85,000, inside the fixed outline.
 - The README lists the mutants that survive the bench, each argued there to be invisible at
   the ports.

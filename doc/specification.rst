@@ -869,6 +869,11 @@ cycles (the FIFO output and the reads of the release unit) does not change while
 stopped. The ports, the registers and the cycle behaviour at the ports are those of release
 1.0.
 
+In the layout of release 1.1 the 55 gates on ``clk`` are the instantiated
+``ICGx8DC_ASAP7_75t_SL``. The plane table's write gate on ``pclk`` was resized there to
+``ICGx2_ASAP7_75t_SL`` with a ``BUFx16f_ASAP7_75t_SL`` behind it by the clock-tree builder (floor
+plan and clock plan, section Clocking). Its function is unchanged.
+
 Crossings
 ---------
 
