@@ -187,8 +187,7 @@ Closed:
   probes: the same read and write-back rules at the wrapper on the ungated `clk`, the same
   pool probe, and a check of each port's clock edges against its enable.
   tests/probes/probes_test.sh shows the probes stop each of 10 planted faults and pass the
-  legal case; the
-  locked probe test still passes in `make bench-tests`.
+  legal case; the locked probe test still passes in `make bench-tests`.
 - The review findings of release 1.1: PR-01 (a gate strong enough for a macro clock pin)
   and PR-02 (the gates at the pin edges on the ungated tree), with their runs in
   doc/design_review.rst.
