@@ -125,6 +125,15 @@ with placement parasitics, final runs with the final stage's extracted wires.
      - 0 edges
      - 0 router violations
      - 17,267
+   * - r15_pclk_gate
+     - 9497454 with r15_pclk_gate/cts.diff
+     - GDS, no sign-off
+     - +3.3
+     - 0
+     - +6.9 ps at FF
+     - 0 edges
+     - 0 router violations
+     - 17,192
 
 r01: first placement at one lane
 --------------------------------
@@ -431,4 +440,24 @@ fixed 8 threads.
 
 Pictures: ``final.png``, ``final_clock.png``; ``doc/layout.png`` is drawn from this run's DEF
 by ``flow/overview.py``.
+
+r15_pclk_gate: the plane table's write gate held (trial, not on main)
+---------------------------------------------------------------------
+In release 1.1 the clock-tree builder resized the plane table's write gate on ``pclk`` to
+``ICGx2_ASAP7_75t_SL`` and put a ``BUFx16f_ASAP7_75t_SL`` between it and the macro's
+``wclk`` pin, because the stage took only the gates on ``clk`` off their net before the
+builder. The patch ``r15_pclk_gate/cts.diff`` takes that gate off ``pclk`` too, places it at
+the macro's pin edge after the builder, hangs it on the ``pclk`` tree net whose driver stands
+nearest (123.6 um away) and holds it with the others. ``make final`` at 8 threads on commit
+9497454 with the patch, in a scratch checkout:
+
+- Clock-tree stage: 56 gates found, 55 taken off ``clk`` and 1 off ``pclk``, 56 placed. All
+  56 are ``ICGx8DC_ASAP7_75t_SL`` in the final DEF, and the write gate drives ``wclk`` alone.
+- The builder's ``clk`` tree changes with its input: mean register arrival 330.4 ps on
+  placement estimates (338.5 in r14_release). ECO pass 3: setup -7.8 ps at SS; final stage:
+  setup +3.3 ps at SS, hold +6.9 ps at FF, 0 router violations, hold cells 2.36 %.
+- Clock report (``r15_pclk_gate/clock_report.rst``): pass, skew 52.8, 47.8 and 47.7 ps at SS,
+  FF and TT; ``wclk`` at 159.2 ps at SS.
+- Not run: sign-off. The patch is not on main, which rebuilds release 1.1; it waits for a
+  release of its own (signoff/pending row ``pclk_sram_gate``).
 
