@@ -14,9 +14,9 @@ clock pin a clock gate that opens only for the macro's access: power on the benc
 run falls from 251.3 mW (release 1.0) to 96.9 mW at TT, against the goal of at most 125 mW.
 Release 1.0 stays listed with its commit (section Release 1.0).
 
-Commits after 9497454 add the power-by-class script and the busy-scene power run, run records,
-documents and the README; the RTL, the constraints, the flow and the sign-off configuration are
-as they were at 9497454.
+Commits after 9497454 add the power-by-class script and the busy-scene power run, run records
+(with the patch of run r15_pclk_gate, which main does not apply), documents and the README; the
+RTL, the constraints, the flow and the sign-off configuration are as they were at 9497454.
 
 ![Layout of release 1.1: macros in blue, standard cells in grey by density, the clk pin and the top levels of its tree in red, deeper branches in orange](doc/layout.png)
 
@@ -208,7 +208,10 @@ Open:
   tree is built. The 55 gates on `clk` are the instantiated `ICGx8DC_ASAP7_75t_SL`. The pin
   arrives at 130.1 ps at SS among the `pclk` flops, and sign-off's clocks and electrical
   checks pass. The fix (take that gate off `pclk` before the builder too, and hold it) is not
-  in release 1.1. signoff/pending row `pclk_sram_gate`.
+  in release 1.1: as a patch of the clock-tree stage (runs/r15_pclk_gate/cts.diff) it built a
+  layout with all 56 gates at `ICGx8DC_ASAP7_75t_SL`, setup +3.3 ps at SS and hold +6.9 ps at
+  FF in the flow and a passing clock report, with no sign-off run (run r15_pclk_gate).
+  signoff/pending row `pclk_sram_gate`.
 - CI time: the aim is 30 minutes and the limit 180. `.ci/run` took 106 min on this machine
   on commit 1fa2d02 (release 1.0's flow). Release 1.1 adds the power check to
   `signoff-layout` (1,200 s in run r13_gated, beside nine other checks at `-j 8`), the RAM
