@@ -83,7 +83,9 @@ enables the macros in 0 to 49 % of cycles.
   paths are unchanged. The gate is a wrapper of its own, `afbin_icg_ram` on
   `ICGx8DC_ASAP7_75t_SL`. Its enable is the macro's access at that edge (chip select, read
   enable or write enable) ORed with the domain's synchronised reset; SE is `scan_en`.
-  Nothing changes at the ports (doc/interface.rst).
+  Nothing changes at the ports (doc/interface.rst). In the layout the tree builder resized
+  the plane table's write gate on `pclk` (section Closed and open); the 55 gates on `clk`
+  are the instantiated cell.
 - Clock tree (commit e8609cc): the clock-tree stage takes the gates' clock inputs off `clk`
   before the builder runs, places each gate at its macro's pin edge and hangs it on the
   ungated tree net that its measured delay calls for; the ECO's balance step may move a gate
