@@ -431,8 +431,10 @@ fixed 8 threads.
   and 631 of 631 branches; mutants 27 of 30 (4 more proved equivalent) and 19 of 20,
   survivors 8, 17, 29 and 102; gatesim 24 of 24; equiv 17,407 of 17,407 registers; power
   96.9 mW on the workload run at TT; goals 4 of 4 (power_mw 96.901, at most 125).
-- Release bars (``release_verdict.txt``): started at 02:35 UTC with ``-j 6``; not ended at the commit of this
-  record.
+- Release bars (``release_verdict.txt``, ``signoff run --release -j 6`` on the same database,
+  02:34 to 04:15 UTC, after the ``--record`` run): ``SIGNOFF PASS afbin: 29 passed; not
+  applicable: frozen, antenna, rebuilt, levels, faults``; record 20 of 20 figures within 2 %
+  of runs/signoff.csv.
 - Views: rebuilt from this database, ``make views-check`` 12 of 12.
 - Power by class: ``power_by_class.rst`` (sign-off's workload run), ``power_busy.rst`` (own
   run of ``dr02_dr03`` on this run's final netlist).

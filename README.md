@@ -8,8 +8,8 @@ clock (`pclk`): 384.912 x 174.960 um, 39 SRAM macros, 122,284 cells after routin
 
 Release 1.1 is **signed off**: `make signoff` on a clean checkout of commit 9497454, with
 build/ empty, rebuilt synthesis, the layout to GDS and extraction, passed the project's seven
-layout checks and ended `SIGNOFF PASS` (run r14_release, runs/r14_release/signoff.txt); the
-release bars (`signoff run --release`) were still running at this commit. Release 1.1 gives every SRAM
+layout checks and ended `SIGNOFF PASS` (run r14_release, runs/r14_release/signoff.txt), and
+`signoff run --release` on its database passed the release bars. Release 1.1 gives every SRAM
 clock pin a clock gate that opens only for the macro's access: power on the bench's workload
 run falls from 251.3 mW (release 1.0) to 96.9 mW at TT, against the goal of at most 125 mW.
 Release 1.0 stays listed with its commit (section Release 1.0).
@@ -65,9 +65,10 @@ byte for byte (runs/README.rst).
   project checks and the whole sign-off run). runs/r14_release holds its excerpt
   (`signoff.txt`), clock report, power tables and pictures; runs/signoff.csv holds its
   recorded figures.
-- `signoff run signoff/afbin.toml -j 6 --release` on the same database started at 02:35 UTC
-  and had not ended at this commit; its verdict goes into runs/r14_release/release_verdict.txt
-  and this section.
+- `signoff run signoff/afbin.toml -j 6 --release` on the same database (02:34 to 04:15 UTC,
+  after the `--record` run) ended: `SIGNOFF PASS afbin: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults`; its record check compares 20 figures with
+  runs/signoff.csv (runs/r14_release/release_verdict.txt).
 - The hand-off views were rebuilt from that database with `make views VIEWS_FROM=...` and
   `make views-check` passes 12 of 12 checks on them (GDS, LEF, both netlists, SPEF, the three
   Liberty models, func and shift at SS, FF and TT).
