@@ -615,7 +615,8 @@ From release 1.1 each of the 56 pins takes its clock through a gate of its own i
 wrapper, ``afbin_icg_ram`` on ``ICGx8DC_ASAP7_75t_SL``, which opens only for the macro's access
 (specification, section Clocks). In release 1.0 no SRAM clock passed a gate, and each pin on
 ``clk`` had a ``BUFx12f_ASAP7_75t_SL`` of its own at the macro's pin edge. Into a 26 fF load
-with 30 ps of input slew, the kit's SLVT Liberty gives these delays and output slews.
+with 30 ps of input slew, the kit's SLVT Liberty gives these delays and output slews
+(``runs/sram_gate_drive.tcl`` at each corner).
 
 .. list-table:: SRAM pin drivers into 26 fF, rise / fall (OpenSTA on the kit's SLVT Liberty)
    :header-rows: 1

@@ -280,7 +280,7 @@ From release 1.1 each SRAM clock pin runs only in the cycles in which its macro 
 access. Sign-off's power check gives 96.9 mW on the ``workload`` run at TT (run r14_release;
 251.3 mW in release 1.0), 45.2 mW of it the fixed per-macro figure above. The workload uses
 two viewports and no chunk pool. For a scene that uses all eight viewports and their pools, the
-bench run ``dr02_dr03`` gives 88.1 mW on the same netlist (``make power-busy``, an own run with
+bench run ``dr02_dr03`` gives 88.1 mW on the same netlist (run r14_release's, ``make power-busy``, an own run with
 the flow's parasitics, averaged over the whole run with its configuration and quiet phases).
 Both are estimates for the same reason as the drop.
 

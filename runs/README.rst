@@ -385,7 +385,7 @@ r13_gated: the first layout with SRAM clock gates
 ``make final`` at 8 threads on commit e8609cc, whose RTL (commit 6abed7a) puts a clock gate
 on each of the 56 SRAM clock pins, then ``signoff --only
 placement,macros,grid,routing,slack,clocks,electrical,bench,power,goals -j 8``. Excerpt in
-``r13_gated/signoff.txt``.
+``r13_gated/signoff.txt``; its layout is that of r14_release, whose pictures stand for both.
 
 - Synthesis: 105,124 cells (103,773 in release 1.0), worst estimated slack -241.5 ps (-267.6
   ps in release 1.0); 56 ``ICGx8DC_ASAP7_75t_SL`` kept as instantiated.
@@ -437,7 +437,9 @@ fixed 8 threads.
   of runs/signoff.csv.
 - Views: rebuilt from this database, ``make views-check`` 12 of 12.
 - Power by class: ``power_by_class.rst`` (sign-off's workload run), ``power_busy.rst`` (own
-  run of ``dr02_dr03`` on this run's final netlist).
+  run of ``dr02_dr03`` on this run's final netlist). The own method on the workload of
+  r11_release is in ``r11_release/power_workload_own.rst`` (251.68 mW against sign-off's
+  251.31 mW).
 - eqcheck: final netlist equal to the RTL, exit 0 in 97 s.
 
 Pictures: ``final.png``, ``final_clock.png``; ``doc/layout.png`` is drawn from this run's DEF
@@ -460,6 +462,7 @@ nearest (123.6 um away) and holds it with the others. ``make final`` at 8 thread
   setup +3.3 ps at SS, hold +6.9 ps at FF, 0 router violations, hold cells 2.36 %.
 - Clock report (``r15_pclk_gate/clock_report.rst``): pass, skew 52.8, 47.8 and 47.7 ps at SS,
   FF and TT; ``wclk`` at 159.2 ps at SS.
-- Not run: sign-off. The patch is not on main, which rebuilds release 1.1; it waits for a
-  release of its own (signoff/pending row ``pclk_sram_gate``).
+- Picture: ``r15_pclk_gate/final_clock.png``. Not run: sign-off, so there is no excerpt. The
+  patch is not on main, which rebuilds release 1.1; it waits for a release of its own
+  (signoff/pending row ``pclk_sram_gate``).
 

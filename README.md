@@ -91,9 +91,10 @@ enables the macros in 0 to 49 % of cycles.
   before the builder runs, places each gate at its macro's pin edge and hangs it on the
   ungated tree net that its measured delay calls for; the ECO's balance step may move a gate
   to another net but never resizes it (doc/floorplan.rst, section Clocking).
-- The enable paths were read at placement (worst slack into a gate's enable 137.2 ps, the
-  even head/tail table of viewport 1) and on the final layout (24.7 ps at SS, the even
-  head/tail table of viewport 0, in a query outside sign-off): none failed, so every enable is
+- The enable paths were read at placement (run r13_gated: worst slack into a gate's enable
+  137.2 ps, the even head/tail table of viewport 1) and on the final layout (run r14_release:
+  24.7 ps at SS, the even head/tail table of viewport 0, in a query with the flow's parasitics
+  outside sign-off): none failed, so every enable is
   the exact access and none is registered.
 
 ### Power before and after
@@ -120,11 +121,11 @@ figure is the limits' assumption of 1.5 mW per 256-word macro and 0.8 mW per sma
 | Fixed per-macro figure | 45.20 | 45.20 |
 | Sum | 251.31 | 96.90 |
 
-The macros' clocks now rise only with an access (or a reset): on the workload the input FIFO
-pins rise in 18.8 % of `clk` cycles, the plane table's read pin in 51.6 %, the head/tail
-tables in 2.4 to 9.8 %, the chunk pools in 2.4 % (reset cycles only) and the record banks in
-14.2 to 23.4 %, against 100 % in release 1.0. The macros' own instance power falls from
-168.2 mW to 14.8 mW, 5.0 mW of it leakage.
+The macros' clocks now rise only with an access (or a reset): on the workload of run
+r14_release the input FIFO pins rise in 18.8 % of `clk` cycles, the plane table's read pin in
+51.6 %, the head/tail tables in 2.4 to 9.8 %, the chunk pools in 2.4 % (reset cycles only) and
+the record banks in 14.2 to 23.4 %, against 100 % in release 1.0. The macros' own instance
+power falls from 168.2 mW to 14.8 mW, 5.0 mW of it leakage.
 
 ### A busier scene
 
@@ -133,9 +134,10 @@ run that appends in all eight viewports and writes chunks into every viewport's 
 chunks, 2,675 appends). `make power-busy POWER_FROM=...` simulates that run on the final
 netlist of release 1.1 in the simulator, reads the activity into OpenSTA at TT with the flow's
 parasitics, and splits the result with the same script (runs/r14_release/power_busy.rst; an own
-run outside sign-off, 870 s). It gives 88.1 mW: macros 12.3 mW (record banks 3.16, head/tail tables 5.03, chunk pools 2.73, plane table 0.91, FIFO 0.46), flops 14.25, clock buffers 8.37, clock gates 2.24, other logic 5.73 and the fixed 45.2. The figure averages the whole
+run outside sign-off on the final netlist of run r14_release, 870 s). It gives 88.1 mW: macros 12.3 mW (record banks 3.16, head/tail tables 5.03, chunk pools 2.73, plane table 0.91, FIFO 0.46), flops 14.25, clock buffers 8.37, clock gates 2.24, other logic 5.73 and the fixed 45.2. The figure averages the whole
 run of 12,942 cycles, including its configuration and quiet phases, so it is no peak figure. The
-same method on the workload of release 1.0 gave 251.68 mW against sign-off's 251.31 mW; the
+same method on the workload, on the final netlist of run r11_release (release 1.0), gave
+251.68 mW against sign-off's 251.31 mW (runs/r11_release/power_workload_own.rst); the
 difference comes from the flow's parasitics (6.6 % more net capacitance than sign-off's own
 extraction).
 
@@ -233,7 +235,11 @@ Open:
 - duplicates: the reset runs' bench repeats the top bench's APB tasks; the gated probes and
   their test repeat the locked probe file's package, pool probe and harness shapes, since
   tb/ is locked; the RAM wrapper bench repeats one checker block for each of its five
-  wrappers; the SLVT gate model repeats the lane bench's ICGx1 model under another cell name.
+  wrappers; the SLVT gate model repeats the lane bench's ICGx1 model under another cell name;
+  the busy-scene run writes its own Verilator cell models (flow/power/cells.py: the kit's
+  combinational models and hand-written flops), where the scan flush already writes such
+  models from Liberty (tests/scan/cells.py). One writer should serve both; the busy-scene
+  figure would then have to be measured again.
 
 ## Use
 
@@ -341,4 +347,4 @@ mapping that differs throughout). One lane takes one pair per 3 cycles, so the l
 | tools/ | synthesis script, equivalence jobs and tool commands (tools/README.rst) |
 | doc/ | specification, interface, integration, floorplan, design review |
 | signoff/ | sign-off configuration, locked limits, pending items |
-| runs/ | run table and records, pictures, clock reports, power tables, sign-off excerpts, the power-by-class script |
+| runs/ | run table and records, pictures, clock reports, power tables, sign-off excerpts, the power-by-class script, the SRAM pin driver query (`sram_gate_drive.tcl`) |
