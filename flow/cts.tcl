@@ -60,10 +60,12 @@ puts "CTS [llength $port_buffers] port buffers"
 # Each SRAM clock pin has its own gate in its RAM wrapper. The tree builder would balance the
 # gates' inputs to the register leaves, so every macro pin would come one gate delay late. The
 # gates go on the tree once it is built, each at its macro's pin edge. The plane table's write
-# gate stays on pclk.
+# gate comes off pclk too: left on it, the builder resized the gate and buffered its output.
 set sram_gate_master ICGx8DC_ASAP7_75t_SL
 set core_clock_net [[[block] findBTerm clk] getNet]
+set apb_clock_net [[[block] findBTerm pclk] getNet]
 set sram_gates {}
+set apb_sram_gates {}
 set sram_gate_names {}
 foreach inst [[block] getInsts] {
   if {[[$inst getMaster] getName] ne $sram_gate_master} {
@@ -71,7 +73,8 @@ foreach inst [[block] getInsts] {
   }
   lappend sram_gate_names [$inst getName]
   set clock_input [$inst findITerm CLK]
-  if {[$clock_input getNet] ne $core_clock_net} {
+  set clock_net [$clock_input getNet]
+  if {$clock_net ne $core_clock_net && $clock_net ne $apb_clock_net} {
     continue
   }
   set macro_pin ""
@@ -84,12 +87,16 @@ foreach inst [[block] getInsts] {
     error "SRAM clock gate [$inst getName] drives no macro"
   }
   $clock_input disconnect
-  lappend sram_gates [list $inst $macro_pin]
+  if {$clock_net eq $core_clock_net} {
+    lappend sram_gates [list $inst $macro_pin]
+  } else {
+    lappend apb_sram_gates [list $inst $macro_pin]
+  }
 }
 if {[llength $sram_gates] == 0} {
   error "no SRAM clock gate ($sram_gate_master) on clk"
 }
-puts "CTS [llength $sram_gate_names] SRAM clock gates found, [llength $sram_gates] of them taken off clk"
+puts "CTS [llength $sram_gate_names] SRAM clock gates found, [llength $sram_gates] taken off clk and [llength $apb_sram_gates] off pclk"
 
 # Build the clk and pclk trees
 # The tree is 11 to 13 levels deep behind 897 clock gates. With LVT buffers its latency was
@@ -238,7 +245,57 @@ foreach entry $sram_gates {
   $gate setPlacementStatus PLACED
   lappend placed_gates [list $gate $iterm $pin_x $pin_y]
 }
-puts "CTS [llength $placed_gates] SRAM clock gates placed at their pin edges"
+# Hang the pclk gates on the pclk tree
+# pclk has no skew or insertion limit, so each gate takes the tree net whose driver stands
+# nearest its place at the macro's pin edge.
+set apb_tree_nets {}
+set queue [list $apb_clock_net]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set io [[$iterm getMTerm] getIoType]
+    set inst [$iterm getInst]
+    if {$io eq "OUTPUT"} {
+      lappend apb_tree_nets [list $net {*}[$inst getLocation]]
+    } elseif {$io eq "INPUT" && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+if {[llength $apb_sram_gates] > 0 && [llength $apb_tree_nets] == 0} {
+  error "the pclk tree has no buffered net to hang the SRAM clock gates on"
+}
+foreach entry $apb_sram_gates {
+  lassign $entry gate iterm
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set gate_x [expr {int([$box xMin] - [dbu 1.5])}]
+  } else {
+    set gate_x [expr {int([$box xMax] + [dbu 0.5])}]
+  }
+  set gate_y [expr {int($pin_y)}]
+  set best ""
+  set best_length 1e18
+  foreach candidate $apb_tree_nets {
+    lassign $candidate net x y
+    set length [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$length < $best_length} {
+      set best $net
+      set best_length $length
+    }
+  }
+  [$gate findITerm CLK] connect $best
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  puts [format "CTS %s: gate on %s, %.1f um away" [$iterm getName] [$best getName] [microns $best_length]]
+}
+
+puts "CTS [expr {[llength $placed_gates] + [llength $apb_sram_gates]}] SRAM clock gates placed at their pin edges"
 detailed_placement
 estimate_parasitics -placement
 

@@ -15,6 +15,9 @@ report_stage place_global
 # Scan chains by location
 source [file join $project_root flow scan_stitch.tcl]
 
+# Spare cells, after the stitch so that it leaves them out, and before repair
+source [file join $project_root flow spares.tcl]
+
 # Repair slews, loads and fanouts, then legalise
 estimate_parasitics -placement
 repair_design
