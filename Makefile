@@ -189,7 +189,7 @@ include flow/power/power.mk
 # so a miss is never hidden and a mended one must leave the list.
 TEST_STEPS := model-test unit-test bench bench-tests signoff-sources synth eqcheck-synth eqcheck-test \
   final eqcheck-final signoff-early signoff-layout hold-buffers slvt-share outline clock-report \
-  scan-test layout-test floorplan-check floorplan-test reset-x
+  scan-test layout-test floorplan-check floorplan-test spare-report spare-test reset-x
 KNOWN_MISSES := $(shell sed -n 's/^\([a-z-]*\) .*/\1/p' tests/known_misses.txt 2>/dev/null)
 test:
 	@passed=0; failed=0; missed=""; listed=""; mended=""; began=$$(date +%s); \

@@ -43,6 +43,12 @@ proc draw_layout {picture view} {
   } else {
     gui::set_display_controls "Instances/Physical/*" visible false
   }
+  # Spare clusters over the placed cells, without wires
+  if {$view eq "spares"} {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Misc/Instances/Names" visible false
+    select -type Inst -name spare_* -highlight 0
+  }
   if {$view eq "congestion"} {
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
     gui::set_heatmap Routing ShowLegend 1

@@ -17,6 +17,7 @@ source [file join $project_root flow scan_stitch.tcl]
 
 # Spare cells, after the stitch so that it leaves them out, and before repair
 source [file join $project_root flow spares.tcl]
+spare_insert [spare_plan]
 
 # Repair slews, loads and fanouts, then legalise
 estimate_parasitics -placement

@@ -1,6 +1,7 @@
 # Spare cells in the base layers
 #
-# Sourced by the placement stage after the scan stitch and before repair_design. The stitch
+# Defines the plan and the insertion; the placement stage calls them after the scan stitch
+# and before repair_design, and the spare report reads the channels from here. The stitch
 # traces every SDF* clock to a port and moves every tied ICG test enable onto scan_en, so
 # spares placed before it would stop the stage. Placed here, repair, the tree and the router
 # see them as placed cells.
@@ -33,12 +34,16 @@ set spare_mix {
   xor2  XOR2x1_ASAP7_75t_R  1 1 {A lo B lo}
 }
 
-# Cells of the standard-cell area lie within this distance of a cluster (um)
+# Cells of the standard-cell area lie within this distance of a cluster (um). The plan keeps
+# a margin, since legalisation moves clusters and cells: in a trial with a margin of 1 um the
+# farthest cell after placement lay 14.5 um from a cluster, 0.6 um farther than planned.
 set spare_reach 15.0
+set spare_reach_margin 2.0
 # Grid pitch in x and y over the open standard-cell area (um)
 set spare_pitch 19.0
-# Largest spacing of clusters along a channel's centre line (um)
-set spare_channel_pitch 27.0
+# Largest spacing of clusters along a channel's centre line (um): the specification's 27 um
+# less 1 um, since legalisation moves a cluster by up to a row or a few sites
+set spare_channel_pitch 26.0
 # Pin-access strip beside each macro's halo, kept clear of spares (um)
 set spare_pin_strip 2.3
 # Sampling step of the standard-cell area for the reach (um)
@@ -274,7 +279,7 @@ proc spare_plan {} {
   }
 
   # Fill-in: a cluster at the fitting place nearest the farthest sample until every sample
-  # lies within reach, less 1 um for legalisation. Distance runs from a sample to the
+  # lies within reach, less the margin. Distance runs from a sample to the
   # nearest point of a cluster's box.
   set nearest [lrepeat [llength $samples] 1e9]
   set added 0
@@ -299,7 +304,7 @@ proc spare_plan {} {
         set worst_sample $sample
       }
     }
-    if {$worst <= $::spare_reach - 1.0} {
+    if {$worst <= $::spare_reach - $::spare_reach_margin} {
       break
     }
     lassign $worst_sample wx wy
@@ -313,8 +318,8 @@ proc spare_plan {} {
         set best_distance $distance
       }
     }
-    if {$best eq "" || $best_distance > $::spare_reach - 1.0} {
-      error [format "spares: no cluster fits within %.1f um of %.1f, %.1f um" [expr {$::spare_reach - 1.0}] $wx $wy]
+    if {$best eq "" || $best_distance > $::spare_reach - $::spare_reach_margin} {
+      error [format "spares: no cluster fits within %.1f um of %.1f, %.1f um" [expr {$::spare_reach - $::spare_reach_margin}] $wx $wy]
     }
     lappend centres $best
     set pending [list $best]
@@ -400,5 +405,3 @@ proc spare_insert {centres} {
   global_connect
   puts [format "SPARES inserted %d cells in %d clusters, %.1f um2" $cells $cluster $area]
 }
-
-spare_insert [spare_plan]

@@ -1,6 +1,6 @@
 # Project checks on the final layout
 
-.PHONY: checks hold-buffers slvt-share outline clock-report scan-test layout-test eqcheck-synth eqcheck-final eqcheck-test overview
+.PHONY: checks hold-buffers slvt-share outline clock-report scan-test layout-test spare-report spare-test spare-picture eqcheck-synth eqcheck-final eqcheck-test overview
 CHECKS := $(BUILD)/checks
 FINAL_SPEF ?= $(BUILD)/6_final.spef
 CHECK_READERS := flow/checks/read_layout.tcl flow/common.tcl flow/config.tcl
@@ -40,6 +40,25 @@ scan-test: $(BUILD)/6_final.def
 
 layout-test: $(BUILD)/6_final.def
 	THREADS=4 LAYOUT_TEST_BUILD=$(CHECKS)/layout_test bash tests/layout/run.sh $< $(FINAL_SPEF)
+
+# Spare report: mix, ties, loads, halos, reach and channel pitch of the spare clusters
+$(CHECKS)/spares.txt: $(BUILD)/6_final.odb flow/checks/spare_read.tcl flow/spares.tcl $(CHECK_READERS)
+	@mkdir -p $(@D)
+	LAYOUT=$< REPORT=$@ THREADS=$(THREADS) $(call PNR_RUN,flow/checks/spare_read.tcl,$(CHECKS)/spare_read.log)
+
+spare-report: $(CHECKS)/spares.txt
+	$(PYTHON) flow/checks/spare_check.py $< --output $(CHECKS)/spares.rst
+
+# The spare report's own test on bad inputs
+spare-test: $(BUILD)/6_final.odb
+	THREADS=4 SPARE_TEST_BUILD=$(CHECKS)/spare_test sh tests/spares/bad_inputs.sh $<
+
+# Picture of the final layout with the spare clusters highlighted
+spare-picture: $(BUILD)/6_final.def flow/picture.tcl
+	@mkdir -p $(CHECKS)
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(CHECKS)/spares.png VIEW=spares THREADS=$(THREADS) \
+	  openroad -no_splash -exit flow/picture.tcl > $(CHECKS)/spare_picture.log 2>&1
+	@test -s $(CHECKS)/spares.png || { echo "spare-picture: no picture, see $(CHECKS)/spare_picture.log"; exit 1; }
 
 # Equivalence with the RTL
 eqcheck-synth: $(BUILD)/1_synth.v

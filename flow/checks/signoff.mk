@@ -41,7 +41,7 @@ reset-x: $(BUILD)/6_final.odb
 # After the layout every step runs, a failed one too. Only SIGNOFF PASS with every project
 # check passing is signed off; a failed check that signoff/pending lists under its own name
 # is marked so. The checks run first, so that their reports stand when sign-off plants faults.
-SIGNOFF_CHECKS := clock-report hold-buffers slvt-share outline scan-test floorplan-check reset-x
+SIGNOFF_CHECKS := clock-report hold-buffers slvt-share outline scan-test floorplan-check spare-report reset-x
 signoff:
 	@passed=0; failed=0; failures=""; \
 	listed=" $$(sed -n 's/^\([a-z-]*\) .*/\1/p' signoff/pending | tr '\n' ' ')"; \
