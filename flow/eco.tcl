@@ -43,7 +43,10 @@ set setup_margin 10
 set hold_margin 3
 # Each pass routes only the nets that it changed, so a second pass mends what that
 # route moved: in one pass, a repair to +3 ps of hold ended at -14 ps after the reroute.
-set eco_passes 3
+# A fourth pass runs only when the third leaves a miss: with the spares in, the third pass's
+# slew repair buffered a net that crosses a table column with a BUFx2 that drives 43.6 fF,
+# and setup fell from +9.6 to -83.7 ps at SS with no pass left to mend it.
+set eco_passes 4
 # The clock is balanced at its branches in the first passes, on the extracted wires of the
 # pass before, to 52 ps at SS: the clock report's limit is 60 ps at SS, FF and TT.
 set eco_route_calls 4
