@@ -141,18 +141,21 @@ def main():
                 failures.append(f"cluster {cluster} has {counts[kind]} {kind}, the mix asks {count}")
 
     # Ties and loads of the unused spares
-    tie_drivers = {}
+    inputs_judged = inputs_tied = outputs_judged = outputs_loaded = 0
     for spare, pin, net, driver in report["inputs"]:
         if spare in used:
             continue
+        inputs_judged += 1
         if not driver.startswith(TIES):
             failures.append(f"{spare}/{pin} is not tied: net {net} driven by {driver}")
         else:
-            tie_drivers[spare] = tie_drivers.get(spare, 0) + 1
+            inputs_tied += 1
     for spare, pin, net, loads in report["outputs"]:
         if spare in used or spare.split("_")[-1].startswith(("tiehi", "tielo")):
             continue
+        outputs_judged += 1
         if loads:
+            outputs_loaded += 1
             failures.append(f"{spare}/{pin} drives {loads} loads on net {net}")
     tied_spares = {spare for spare, pin, net, driver in report["inputs"]}
     for name in report["spares"]:
@@ -226,6 +229,8 @@ def main():
     cell_count = len(report["cells"])
     lines = [f"spares: {len(report['spares'])} spares in {len(clusters)} clusters, {area:.1f} um2; "
              f"{len(used)} named as used"]
+    lines.append(f"spares: inputs of unused spares tied: {inputs_tied} of {inputs_judged}; "
+                 f"outputs of unused spares loaded: {outputs_loaded} of {outputs_judged}")
     lines.append("spares: by kind: " + ", ".join(f"{kind} {kinds[kind]}" for kind in MIX))
     lines.append(f"spares: every cluster: " + ", ".join(f"{count} {kind}" for kind, (m, count) in MIX.items())
                  if not any("the mix asks" in f for f in failures) else "spares: clusters differ from the mix")
@@ -243,6 +248,8 @@ def main():
             stream.write(f"   * - Spares\n     - {len(report['spares'])}\n")
             stream.write(f"   * - Clusters\n     - {len(clusters)}\n")
             stream.write(f"   * - Spare area\n     - {area:.1f} um2\n")
+            stream.write(f"   * - Inputs of unused spares tied\n     - {inputs_tied} of {inputs_judged}\n")
+            stream.write(f"   * - Outputs of unused spares loaded\n     - {outputs_loaded} of {outputs_judged}\n")
             for kind in MIX:
                 stream.write(f"   * - {kind} ({MIX[kind][0]}{THRESHOLD})\n     - {kinds[kind]}\n")
             for region, (count, far, place) in sorted(worst.items()):
