@@ -161,6 +161,12 @@ unit-test:
 	  echo "unit: $$bench"; bash $$bench || failed="$$failed $$bench"; done; \
 	[ -z "$$failed" ] || { echo "unit: failed:$$failed"; exit 1; }
 
+# Cell model writer of the scan flush and the busy-scene run, on bad inputs
+CELLS_BAD_BUILD ?= $(BUILD)/checks/cells_bad
+.PHONY: cells-bad-inputs
+cells-bad-inputs:
+	sh tests/scan/cells_bad.sh $(CELLS_BAD_BUILD)
+
 # Sign-off on the sources
 # Four cores keep the mutant runs within the machine's memory beside other work. The goals
 # need the die area of the placement check, so they run in signoff-layout.

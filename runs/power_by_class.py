@@ -24,22 +24,30 @@ MACROS = {
     "fakeram_256x128": ("Record banks", [("clk", ["ce_in", "we_in"])]),
 }
 MACRO_CLASSES = [name for name, _ in MACROS.values()]
-LOGIC_CLASSES = ["Flops behind clock gates", "Flops on the ungated tree", "Clock buffers", "SRAM clock gates", "Clock gates", "Other logic", "Fill and tap cells"]
+LOGIC_CLASSES = ["Flops behind clock gates", "Flops on the ungated tree", "Clock buffers", "SRAM clock gates", "Clock gates",
+                 "Unused spare flops", "Unused spare clock gates", "Other logic", "Fill and tap cells"]
 CLASSES = MACRO_CLASSES + LOGIC_CLASSES
 PHYSICAL_CELLS = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 BUFFER_CELLS = re.compile(r"^(BUF|INV|CKINV|HB)")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
+TIE_CELLS = re.compile(r"^TIE(HI|LO)")
+FLOP_CELLS = ("DFF", "SDF")
 
 # Sign-off's figures and what makes each of them here
 # A part is one column of the instance total; classes add up the total column of those classes.
+# Unused spares are on no clock network: the timer's power groups put a flop there among the
+# sequential cells and a clock gate, whose Liberty cell has no latch group, among the
+# combinational ones.
 SIGNOFF_FIGURES = [
     ("internal_power_mw", "instance internal", {"part": "internal"}),
     ("switching_power_mw", "instance switching", {"part": "switching"}),
     ("leakage_power_mw", "instance leakage", {"part": "leakage"}),
     ("clock_power_mw", "clock buffers, SRAM clock gates, clock gates",
      {"classes": ["Clock buffers", "SRAM clock gates", "Clock gates"]}),
-    ("sequential_power_mw", "flops", {"classes": ["Flops behind clock gates", "Flops on the ungated tree"]}),
-    ("combinational_power_mw", "other logic, fill and tap cells", {"classes": ["Other logic", "Fill and tap cells"]}),
+    ("sequential_power_mw", "flops, unused spare flops",
+     {"classes": ["Flops behind clock gates", "Flops on the ungated tree", "Unused spare flops"]}),
+    ("combinational_power_mw", "unused spare clock gates, other logic, fill and tap cells",
+     {"classes": ["Unused spare clock gates", "Other logic", "Fill and tap cells"]}),
     ("macro_power_mw", "macros and the fixed per-macro figure", {"classes": MACRO_CLASSES + ["fixed"]}),
     ("power_mw", "sum", {"classes": ["sum"]}),
 ]
@@ -264,8 +272,25 @@ def to_mw(watts):
     return watts * 1000.0
 
 
+# Unused spares: cells named spare_* whose clock pin (CLK of a flop or clock gate) and, for a
+# flop, SI are driven by a tie cell (TIEHI*, TIELO*). They are on no clock tree by design and
+# get classes of their own; a used spare, or a flop of another name, is classed as before.
+def unused_spares(instances):
+    ties = {net for cell, pins in instances.values() if TIE_CELLS.match(cell)
+            for pin, net in pins.items() if pin in ("H", "L")}
+    spares = {}
+    for name, (cell, pins) in instances.items():
+        if not name.startswith("spare_") or pins.get("CLK") not in ties:
+            continue
+        if cell.startswith(FLOP_CELLS) and pins.get("SI") in ties:
+            spares[name] = "Unused spare flops"
+        elif cell.startswith("ICG"):
+            spares[name] = "Unused spare clock gates"
+    return spares
+
+
 # Sum the instances by class
-def classify(rows, instances, buffers, sram_gates, gate_of, source):
+def classify(rows, instances, buffers, sram_gates, gate_of, spares, source):
     sums = {name: [0, [0.0] * 4] for name in CLASSES}
     seen = set()
     for name, cell, values in rows:
@@ -282,11 +307,13 @@ def classify(rows, instances, buffers, sram_gates, gate_of, source):
             kind = MACROS[cell][0]
         elif PHYSICAL_CELLS.match(cell):
             kind = "Fill and tap cells"
+        elif name in spares:
+            kind = spares[name]
         elif name in sram_gates:
             kind = "SRAM clock gates"
         elif cell.startswith("ICG"):
             kind = "Clock gates"
-        elif cell.startswith(("DFF", "SDF")):
+        elif cell.startswith(FLOP_CELLS):
             clock_net = instances[name][1].get("CLK") if name in instances else None
             if clock_net not in gate_of:
                 raise Failure(f"{source}: flop {name} has no traced clock at its CLK pin")
@@ -467,6 +494,11 @@ def main():
             raise Failure(f"clock ports {roots} of {arguments.limits} are not all inputs of {netlist}")
         root_of, gate_of, buffers, gates, others, sinks = trace_clocks(instances, aliases, roots)
         sram_gates = sram_clock_gates(instances, gates, sinks)
+        spares = unused_spares(instances)
+        spare_counts = collections.Counter(spares.values())
+        spare_text = (f"{spare_counts['Unused spare flops']} unused spare flops and "
+                      f"{spare_counts['Unused spare clock gates']} unused spare clock gates left out of the clock trees")
+        log(f"{spare_text} (spare_*, clock pin and, for a flop, SI tie-driven)")
         log(f"clock trees from {', '.join(roots)}: {len(root_of)} nets, {len(buffers)} buffers and inverters, "
             f"{len(gates)} clock gates, {len(sram_gates)} of them SRAM clock gates")
         for cell, count in collections.Counter(sram_gates.values()).items():
@@ -479,12 +511,13 @@ def main():
 
         # Classes
         rows = read_instances(instances_path)
-        sums, total, counts = classify(rows, instances, buffers, sram_gates, gate_of, instances_path)
+        sums, total, counts = classify(rows, instances, buffers, sram_gates, gate_of, spares, instances_path)
         fixed, _ = fixed_macro_power(arguments.limits, counts)
         compare = None
         if arguments.compare:
             other_rows = read_instances(os.path.join(arguments.compare, "power", "instances.tsv"))
-            other_sums, other_total, other_counts = classify(other_rows, instances, buffers, sram_gates, gate_of, arguments.compare)
+            other_sums, other_total, other_counts = classify(other_rows, instances, buffers, sram_gates, gate_of, spares,
+                                                             arguments.compare)
             compare = (other_sums, other_total, fixed_macro_power(arguments.limits, other_counts)[0])
 
         # Macro rates
@@ -563,7 +596,7 @@ def main():
                 log(f"FAIL: {problem}")
             return 1
         summary = f"{total[3]:.1f} mW of instances + {fixed:.1f} mW fixed = {total[3] + fixed:.1f} mW"
-        log(f"PASS: {summary}" + (", as report.json gives" if report is not None else ""))
+        log(f"PASS: {summary}" + (", as report.json gives" if report is not None else "") + f"; {spare_text}")
         return 0
     except Failure as failure:
         log(f"FAIL: {failure}")

@@ -34,9 +34,11 @@ $(CHECKS)/clock_%.txt: $(BUILD)/6_final.odb $(FINAL_SPEF) flow/checks/clock_repo
 clock-report: $(CHECKS)/clock_SS.txt $(CHECKS)/clock_FF.txt $(CHECKS)/clock_TT.txt
 	$(PYTHON) flow/checks/clock_judge.py $^ --output $(CHECKS)/clock_report.rst
 
-# Scan flush of every chain, and the judges' own tests on bad inputs
+# Scan flush of every chain, then the flush on small bad inputs (unused spares left out, a
+# tied clock and an unchained used spare fail), and the judges' own tests on bad inputs
 scan-test: $(BUILD)/6_final.def
 	THREADS=4 SCAN_BUILD=$(CHECKS)/scan bash tests/scan/run.sh $< $(BUILD)/reports/scan_chains.txt
+	THREADS=4 SCAN_BAD_BUILD=$(CHECKS)/scan_bad sh tests/scan/bad_inputs.sh
 
 layout-test: $(BUILD)/6_final.def
 	THREADS=4 LAYOUT_TEST_BUILD=$(CHECKS)/layout_test bash tests/layout/run.sh $< $(FINAL_SPEF)

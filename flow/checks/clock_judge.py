@@ -10,6 +10,8 @@ INSERTION_LIMIT_PS = 380.0
 SKEW_LIMIT_PS = 60.0
 CORE_CLOCK = "clk"
 CORNERS = ("SS", "FF", "TT")
+# An unused spare: a flop named spare_* whose clock pin and SI are tie-driven (TIEHI*, TIELO*)
+SPARE_PREFIX = "spare_"
 
 
 class Unparsed(Exception):
@@ -37,7 +39,7 @@ def read_corner(path):
         lines = open(path).read().splitlines()
     except OSError as error:
         raise Unparsed(f"cannot read {path}: {error}")
-    corner = {"path": path, "sinks": [], "end": None}
+    corner = {"path": path, "sinks": [], "tied": [], "end": None}
     for line in lines:
         fields = line.split()
         if not fields:
@@ -62,16 +64,20 @@ def read_corner(path):
             corner["sinks"].append({"clock": clock, "kind": kind, "instance": instance, "pin": pin,
                                     "master": master, "edge": edge, "late": number(late, line),
                                     "early": number(early, line)})
-        elif key == "END" and len(fields) == 3 and fields[2] == "sinks":
+        elif key == "TIED" and len(fields) == 6 and fields[1] == "flop" and fields[5] in ("si_tied", "si_free", "no_si"):
+            corner["tied"].append({"instance": fields[2], "pin": fields[3], "master": fields[4], "si": fields[5]})
+        elif key == "END" and len(fields) == 5 and fields[2] == "sinks" and fields[4] == "tied":
             corner["end"] = int(number(fields[1], line))
+            corner["end_tied"] = int(number(fields[3], line))
         else:
             raise Unparsed(f"{path}: unparsed line: {line}")
     missing = [name for name in ("corner", "layout", "parasitics", "scale_ps", "macros", "end") if name not in corner
                or corner[name] is None]
     if missing:
         raise Unparsed(f"{path}: missing section {', '.join(missing)}")
-    if corner["end"] != len(corner["sinks"]):
-        raise Unparsed(f"{path}: {len(corner['sinks'])} sinks, the END line says {corner['end']}")
+    if corner["end"] != len(corner["sinks"]) or corner["end_tied"] != len(corner["tied"]):
+        raise Unparsed(f"{path}: {len(corner['sinks'])} sinks and {len(corner['tied'])} tied flops, the END line says "
+                       f"{corner['end']} and {corner['end_tied']}")
     scale = corner["scale_ps"]
     for sink in corner["sinks"]:
         sink["late"] *= scale
@@ -124,6 +130,20 @@ def main():
 
     failures = []
     lines = []
+
+    # Flops with a tie-driven clock pin: unused spares are left out, any other fails
+    spares = set()
+    for name in CORNERS:
+        for flop in corners[name]["tied"]:
+            if flop["instance"].replace("\\", "").startswith(SPARE_PREFIX) and flop["si"] == "si_tied":
+                spares.add(flop["instance"])
+            else:
+                failures.append(f"{name}: {flop['instance']}/{flop['pin']} ({flop['master']}) is tie-driven, so it "
+                                f"has no clock, and it is no unused spare (spare_* with SI tie-driven; SI is "
+                                f"{flop['si'].replace('si_', '').replace('_', ' ')})")
+    counts = {name: sum(flop["instance"] in spares for flop in corners[name]["tied"]) for name in CORNERS}
+    if len(set(counts.values())) != 1:
+        failures.append(f"unused spare flops per corner differ: {counts}")
 
     # Insertion per flop group
     groups = sorted({unit_of(sink["instance"]) for corner in corners.values() for sink in corner["sinks"]
@@ -180,7 +200,8 @@ def main():
               "parasitics"]
     lines += [f"Core clock against {INSERTION_LIMIT_PS:.0f} ps of insertion and {SKEW_LIMIT_PS:.0f} ps of skew",
               "", *table(rows, header), "",
-              "Skew is the latest minus the earliest late arrival over every flop and SRAM clock pin on clk.", ""]
+              "Skew is the latest minus the earliest late arrival over every flop and SRAM clock pin on clk.",
+              f"Left out: {len(spares)} unused spare flops (named {SPARE_PREFIX}*, clock pin and SI tie-driven).", ""]
 
     # APB clock, outside the limits
     rows = []
@@ -202,7 +223,7 @@ def main():
     if failures:
         return 1
     print(f"clock_judge: PASS: insertion at most {INSERTION_LIMIT_PS:.0f} ps and skew at most {SKEW_LIMIT_PS:.0f} ps "
-          f"at {', '.join(CORNERS)}")
+          f"at {', '.join(CORNERS)}; {len(spares)} unused spare flops left out")
     return 0
 
 

@@ -94,9 +94,26 @@ proc find_instance {block name} {
   return $inst
 }
 
+# Whether a pin's net is driven by a tie cell (TIEHI*, TIELO*)
+proc tie_driven {iterm} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Flops from the timer
 # Clock gates are not sinks; the registers behind them are. Macros follow.
+# A flop whose clock pin is tie-driven has no clock and no arrival: it gets a TIED line with
+# the state of its SI, and the judge leaves out those named spare_* (unused spares) and fails
+# the others.
 set sinks {}
+set tied {}
 foreach pin [all_registers -clock_pins] {
   set full [get_full_name $pin]
   set name [string range $full 0 [expr {[string last / $full] - 1}]]
@@ -106,6 +123,13 @@ foreach pin [all_registers -clock_pins] {
   }
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin_name [string range $full [expr {[string last / $full] + 1}] end]
+  if {[tie_driven [$inst findITerm $pin_name]]} {
+    set si [$inst findITerm SI]
+    set si_state [expr {$si eq "NULL" ? "no_si" : ([tie_driven $si] ? "si_tied" : "si_free")}]
+    lappend tied [list $name $pin_name $master $si_state]
     continue
   }
   lappend sinks [sink_entry flop $pin $master]
@@ -129,7 +153,8 @@ foreach inst [$block getInsts] {
 }
 
 set macros_seen [lsort -unique [lmap sink $sinks {expr {[lindex $sink 0] eq "macro" ? [lindex $sink 1] : [continue]}}]]
-puts "clock report: [llength $sinks] clock pins, [llength $macros_seen] of [llength $macros_placed] macros have one"
+puts "clock report: [llength $sinks] clock pins, [llength $macros_seen] of [llength $macros_placed] macros have one,\
+  [llength $tied] flop clock pins tie-driven"
 
 # Raw arrivals
 file mkdir [file dirname $report_path]
@@ -150,6 +175,9 @@ foreach sink $sinks {
   }
   puts $report "SINK [lindex $clocks 0] $kind $instance $pin_name $master $edge $late $early"
 }
-puts $report "END [llength $sinks] sinks"
+foreach flop $tied {
+  puts $report "TIED flop [join $flop]"
+}
+puts $report "END [llength $sinks] sinks [llength $tied] tied"
 close $report
 puts "clock report: wrote $report_path"

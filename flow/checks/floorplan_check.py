@@ -65,7 +65,7 @@ def level(layer):
 
 # Report of floorplan_read.tcl; every line must parse
 def read_report(path):
-    report = {"macros": [], "cells": [], "rows": [], "ports": {}, "chains": []}
+    report = {"macros": [], "cells": [], "rows": [], "ports": {}, "chains": [], "tied": []}
     for line in text_of(path).splitlines():
         key, *fields = line.split() or [""]
         try:
@@ -79,6 +79,8 @@ def read_report(path):
                 report["ports"][fields[0]] = (fields[1], [float(field) for field in fields[2:]])
             elif key == "CHAIN" and len(fields) == 4:
                 report["chains"].append((fields[0], fields[1], int(fields[2]), fields[3]))
+            elif key == "TIED" and len(fields) == 2 and fields[1] in ("si_tied", "si_free"):
+                report["tied"].append((fields[0], fields[1]))
             elif key == "END" and len(fields) == 2 and fields[0] == "scan_flops":
                 report["scan_flops"] = int(fields[1])
             elif key != "FLOORPLAN":
@@ -223,6 +225,12 @@ def scan(report, chain_report):
         unreadable("flow/afbin.sdc names no scan input on the APB clock")
     chains = report["chains"]
     problems = [f"{len(chains)} chains, the specification gives {count}"] if len(chains) != count else []
+    # An unused spare (spare_*, CLK and SI tie-driven) is on no clock and no chain by design and
+    # is left out. Any other scan flop with a tie-driven CLK fails; a used spare counts.
+    unused = [name for name, si in report["tied"] if name.lstrip("\\").startswith("spare_") and si == "si_tied"]
+    problems += [f"{name} has a tie-driven CLK and is no unused spare (spare_* with SI tie-driven)"
+                 for name, si in report["tied"] if name not in unused]
+    scan_flops = report["scan_flops"] - len(unused)
     for scan_in, end, length, domain in chains:
         if end != scan_in.replace("scan_in", "scan_out") or domain not in clocks:
             problems.append(f"{scan_in} ends at {end} after {length} flops of {domain}")
@@ -234,9 +242,10 @@ def scan(report, chain_report):
         lengths = [length for _, _, length, domain in chains if domain == clock] or [0]
         if lengths == [0] or max(lengths) - min(lengths) > 1:
             problems.append(f"{clock} has chains of {min(lengths)} to {max(lengths)} flops")
-    if sum(chain[2] for chain in chains) != report["scan_flops"]:
-        problems.append(f"{report['scan_flops'] - sum(chain[2] for chain in chains)} scan flops are on no chain")
-    return problems, f"{len(chains)} chains over {report['scan_flops']} scan flops of {' and '.join(sorted(clocks))}"
+    if sum(chain[2] for chain in chains) != scan_flops:
+        problems.append(f"{scan_flops - sum(chain[2] for chain in chains)} scan flops are on no chain")
+    return problems, (f"{len(chains)} chains over {scan_flops} scan flops of {' and '.join(sorted(clocks))}, "
+                      f"{len(unused)} unused spare flops left out")
 
 
 def layers(config):

@@ -69,17 +69,36 @@ proc scan_successors {net} {
   return [lsort -unique $found]
 }
 
+# Whether a pin's net is driven by a tie cell (TIEHI*, TIELO*)
+proc tie_driven {iterm} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set stream [open $report_path w]
 puts $stream "FLOORPLAN layout [check_env LAYOUT]"
 puts $stream "DIE [box_text [$block getDieArea]]"
 puts $stream "CORE [box_text [$block getCoreArea]]"
 
 # Macros with the box of their signal pins, then cells and rows
+# A scan flop whose CLK is tie-driven gets a TIED line with whether its SI is tie-driven too;
+# the check leaves out those named spare_* (unused spares) and fails the others.
 set scan_flops 0
+set tied_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match SDF* [$master getName]]} {
     incr scan_flops
+    if {[tie_driven [$inst findITerm CLK]]} {
+      lappend tied_flops [list [$inst getName] [expr {[tie_driven [$inst findITerm SI]] ? "si_tied" : "si_free"}]]
+    }
   }
   # An unplaced cell has no box. Sign-off's placement check fails it, and a missing macro
   # fails the floorplan check.
@@ -162,6 +181,9 @@ foreach bterm [$block getBTerms] {
     }
   }
   puts $stream "CHAIN $name $end $length [join [lsort -unique $domains] ,]"
+}
+foreach flop $tied_flops {
+  puts $stream "TIED [join $flop]"
 }
 puts $stream "END scan_flops $scan_flops"
 close $stream

@@ -70,7 +70,7 @@ step_time scene "$start"
 
 # Cell models
 start=$(date +%s)
-$python flow/power/cells.py "$netlist" "$sim_dir/cells" --macros tb/models/*.v > "$sim_dir/cells.log" 2>&1 \
+$python tools/cells.py "$sim_dir/cells" --netlist "$netlist" --macros tb/models/*.v > "$sim_dir/cells.log" 2>&1 \
   || { cat "$sim_dir/cells.log"; fail "no cell models"; }
 grep '^cells:' "$sim_dir/cells.log"
 step_time cells "$start"

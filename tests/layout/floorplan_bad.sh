@@ -110,6 +110,21 @@ expect extra_flop 1 scan "$build/extra_flop.floorplan"
 alter open_chain '$1 == "CHAIN" && $2 == "scan_in[5]" {$3 = "open"} {print}'
 expect open_chain 1 scan "$build/open_chain.floorplan"
 
+# Tie-driven clocks: the real layout's unused spares (spare_*, CLK and SI tie-driven) are left
+# out; a flop of another name with a tied CLK fails, and so does a spare whose SI is not tied;
+# a used spare (CLK on a clock, so no TIED line) counts as a scan flop and is on no chain
+grep '^floorplan: scan:' "$build/real.out"
+grep -q '^TIED spare_[^ ]* si_tied$' "$build/real.floorplan" || fail "the real layout has no unused spare flop"
+alter tied_flop '$1 == "END" {print "TIED u_tied_reg si_tied"; $3 += 1} {print}'
+expect tied_flop 1 scan "$build/tied_flop.floorplan"
+grep -q 'floorplan: scan: u_tied_reg has a tie-driven CLK and is no unused spare' "$build/tied_flop.out" \
+  || fail "the tied flop is not named as a fault"
+alter spare_si_free '$1 == "TIED" && $2 ~ /^spare_/ && !done {$3 = "si_free"; done = 1} {print}'
+expect spare_si_free 1 scan "$build/spare_si_free.floorplan"
+alter used_spare '$1 == "TIED" && $2 ~ /^spare_/ && !done {done = 1; next} {print}'
+expect used_spare 1 scan "$build/used_spare.floorplan"
+grep -q 'floorplan: scan: 1 scan flops are on no chain' "$build/used_spare.out" || fail "the used spare is not the flop on no chain"
+
 # Layers: routing up to M8, signal routing starting above the clock's lowest layer
 sed 's/^set max_routing_layer .*/set max_routing_layer M8/' flow/config.tcl > "$build/m8_config.tcl"
 expect top_m8 1 layers "$build/real.floorplan" --config "$build/m8_config.tcl"

@@ -145,6 +145,36 @@ awk '$1 == "SINK" && $2 == "clk" && $3 == "macro" && !done {$8 = 365; done = 1} 
 expect skewed_clock 1 python3 $checks/clock_judge.py --allow-estimated \
   "$build/flat_clock_SS.txt" "$build/flat_clock_FF.txt" "$build/skewed_clock_TT.txt"
 
+# Tie-driven clock pins: an unused spare (spare_*, clock pin and SI tie-driven) is left out; a
+# flop of another name with a tied clock fails, and so does a spare whose SI is not tied; a used
+# spare (clock pin on clk) is judged against the limits like any flop
+tied_line() {
+  awk -v line="$1" '$1 == "END" {print line; $4 += 1} {print}' "$2" > "$3"
+}
+for corner in SS FF TT; do
+  tied_line "TIED flop spare_c999_dff0 CLK SDFHx1_ASAP7_75t_R si_tied" "$build/flat_clock_$corner.txt" \
+    "$build/spare_clock_$corner.txt"
+done
+expect spare_clock 0 python3 $checks/clock_judge.py --allow-estimated \
+  "$build/spare_clock_SS.txt" "$build/spare_clock_FF.txt" "$build/spare_clock_TT.txt"
+grep -q "unused spare flops left out" "$build/spare_clock.out" || fail "the spare case names no left-out count"
+tied_line "TIED flop u_tied_reg CLK SDFHx1_ASAP7_75t_R si_tied" "$build/flat_clock_TT.txt" "$build/tied_clock_TT.txt"
+expect tied_clock 1 python3 $checks/clock_judge.py --allow-estimated \
+  "$build/flat_clock_SS.txt" "$build/flat_clock_FF.txt" "$build/tied_clock_TT.txt"
+tied_line "TIED flop spare_c999_dff0 CLK SDFHx1_ASAP7_75t_R si_free" "$build/flat_clock_TT.txt" \
+  "$build/spare_si_free_clock_TT.txt"
+expect spare_si_free_clock 1 python3 $checks/clock_judge.py --allow-estimated \
+  "$build/spare_clock_SS.txt" "$build/spare_clock_FF.txt" "$build/spare_si_free_clock_TT.txt"
+for corner in SS FF TT; do
+  awk -v late=$([ $corner = SS ] && echo 390 || echo 300) \
+    '$1 == "SINK" && $2 == "clk" && $3 == "flop" && !done {$4 = "spare_c999_dff1"; $8 = late; done = 1} {print}' \
+    "$build/flat_clock_$corner.txt" > "$build/late_spare_clock_$corner.txt"
+done
+expect late_spare_clock 1 python3 $checks/clock_judge.py --allow-estimated \
+  "$build/late_spare_clock_SS.txt" "$build/late_spare_clock_FF.txt" "$build/late_spare_clock_TT.txt"
+grep -q "FAIL: SS: 1 of .* over 380 ps, latest 390.0 ps at spare_c999_dff1/" "$build/late_spare_clock.out" \
+  || fail "the late used spare is not the flop named over 380 ps"
+
 # Verdict
 echo "layout: $passed passed, $failed missed"
 [ $failed -eq 0 ] || fail "$failed checks did not behave as expected"

@@ -4,7 +4,8 @@
 # The first folder is the output of a sign-off run with a power check (build/signoff/afbin after
 # make signoff), the second that of an own power run (flow/power/run.sh). Each case spoils a
 # copy of one of their inputs; runs/power_by_class.py must fail on it and name the fault. The
-# clean folders must pass first.
+# clean folders must pass first. The netlist must hold unused spares (spare_*, clock pin and SI
+# tie-driven): one case uses a spare flop, which must then pass as a flop.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -121,6 +122,59 @@ EOF
 echo "power-bad: unclocked_macro: u_rec.u_bank1_low.u_macro clk on rst_n"
 expect unclocked_macro "FAIL: .*no clock port reaches u_rec.u_bank1_low.u_macro.clk"
 
+# Netlist in which a flop not named spare_* has its CLK on a tie cell's net
+folder=$(case_folder tied_flop)
+rm "$folder/layout/final.v"
+python3 - "$good/layout/final.v" "$folder/layout/final.v" <<'EOF' || fail "no netlist copy"
+import re, sys
+text = open(sys.argv[1]).read()
+tie = re.search(r"^\s*TIE(?:HI|LO)\w*\s+(?:\\\S+|\w+)\s*\(\s*\.[HL]\(\s*(\\\S+\s|[^()\s]+)\s*\)\s*\);", text, re.M)
+flops = (m for m in re.finditer(r"^\s*SDF\w*\s+(\\\S+|\w+)\s*\(", text, re.M) if not m.group(1).lstrip("\\").startswith("spare_"))
+flop = next(flops, None)
+if not tie or not flop:
+    sys.exit("no tie cell or no flop in the netlist")
+end = text.index(");", flop.start())
+changed, count = re.subn(r"\.CLK\([^)]*\)", ".CLK(" + tie.group(1).strip() + " )", text[flop.start():end])
+if count != 1:
+    sys.exit(f"{flop.group(1)} has {count} CLK pins")
+open(sys.argv[2], "w").write(text[:flop.start()] + changed + text[end:])
+print(f"power-bad: tied_flop: {flop.group(1).lstrip(chr(92))} CLK on the tie net {tie.group(1).strip()}")
+EOF
+expect tied_flop "FAIL: .*flop .* has no traced clock at its CLK pin"
+
+# Netlist in which an unused spare flop is used: its CLK on the clock net of a flop of the
+# design. It is classed as a flop again, and one spare fewer is left out.
+folder=$(case_folder used_spare)
+rm "$folder/layout/final.v"
+spares=$(sed -n 's/.*; \([0-9]*\) unused spare flops and .*/\1/p' "$bad/clean.log")
+[ -n "$spares" ] && [ "$spares" -gt 0 ] || fail "the clean run leaves out no unused spare flop, so no spare can be used"
+python3 - "$good/layout/final.v" "$folder/layout/final.v" <<'EOF' || fail "no netlist copy"
+import re, sys
+text = open(sys.argv[1]).read()
+flop = re.search(r"^\s*SDF\w*\s+(?!spare_)(?:\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S)
+spare = re.search(r"^\s*SDF\w*\s+(spare_\w+)\s*\(", text, re.M)
+clock = re.search(r"\.CLK\(\s*(\\\S+\s|[^()\s]+)\s*\)", flop.group(1)) if flop else None
+if not clock or not spare:
+    sys.exit("no flop with a clock or no spare flop in the netlist")
+end = text.index(");", spare.start())
+changed, count = re.subn(r"\.CLK\([^)]*\)", ".CLK(" + clock.group(1).strip() + " )", text[spare.start():end])
+if count != 1:
+    sys.exit(f"{spare.group(1)} has {count} CLK pins")
+open(sys.argv[2], "w").write(text[:spare.start()] + changed + text[end:])
+print(f"power-bad: used_spare: {spare.group(1)} CLK on the clock net {clock.group(1).strip()}")
+EOF
+python3 runs/power_by_class.py "$bad/used_spare" > "$bad/used_spare.log" 2>&1
+status=$?
+if [ "$status" -eq 0 ] && grep -q "PASS: .*; $((spares - 1)) unused spare flops and " "$bad/used_spare.log"; then
+  passed=$((passed + 1))
+  echo "power-bad: used_spare: passed as expected, $((spares - 1)) of $spares unused spare flops left out"
+else
+  failed=$((failed + 1))
+  echo "power-bad: used_spare: MISSED, exit $status where 0 and $((spares - 1)) unused spare flops were expected," \
+    "see $bad/used_spare.log"
+  tail -n 3 "$bad/used_spare.log"
+fi
+
 # Own power run: its activity table
 if [ -n "$own" ]; then
   for file in power/instances.tsv activity/activity.tsv layout/final.v; do
@@ -161,6 +215,6 @@ if [ -n "$own" ]; then
   expect own_no_macro_clock "FAIL: .*no activity for pin u_rec.u_bank0_high.u_macro.clk" --no-report
 fi
 
-echo "power-bad: $passed failed as expected, $failed missed"
+echo "power-bad: $passed behaved as expected, $failed missed"
 [ "$failed" -eq 0 ] || fail "$failed bad inputs went unseen"
-echo "power-bad: PASS: every bad input made runs/power_by_class.py fail"
+echo "power-bad: PASS: every bad input made runs/power_by_class.py fail, and a used spare passes as a flop"

@@ -5,6 +5,9 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"^\s*(SDF[HL]x\d+_ASAP7_75t_(?:R|L|SL))\s+(\\\S+|\S+)\s*\(", re.M)
+INSTANCE = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^(){},\s]+)?\s*\)")
+TIE_CELL = re.compile(r"^TIE(HI|LO)")
 
 
 def fail(message):
@@ -57,10 +60,33 @@ def write_list(arguments):
     print(f"chains: {len(chains)} chains, {sum(c['length'] for c in chains)} flops in {arguments.report}")
 
 
-# Count scan flops in a netlist
+# Count scan flops in a netlist, less the unused spares
+# An unused spare is a flop named spare_* whose CLK and SI nets are driven by a tie cell
+# (TIEHI*, TIELO*): it is on no clock and no chain by design. A used spare, or a flop of
+# another name whose clock is tied, counts as a scan flop, so the flush fails on it.
+# Prints the scan flops that count and the unused spares left out; a note on stderr names
+# the flops with a tied clock that count.
 def count_flops(arguments):
     text = open(arguments.netlist).read()
-    print(len(SCAN_FLOP.findall(text)))
+    instances = []
+    ties = set()
+    for match in INSTANCE.finditer(text):
+        cell, name = match.group(1), match.group(2).strip().lstrip("\\")
+        pins = {pin: net.strip() for pin, net in CONNECTION.findall(match.group(3)) if net}
+        instances.append((cell, name, pins))
+        if TIE_CELL.match(cell):
+            ties.update(net for pin, net in pins.items() if pin in ("H", "L"))
+    flops = [(name, pins) for cell, name, pins in instances if SCAN_FLOP.match(f"{cell} {name} (")]
+    if len(flops) != len(SCAN_FLOP.findall(text)):
+        fail(f"{arguments.netlist}: {len(SCAN_FLOP.findall(text))} scan flops, {len(flops)} of them read with their pins")
+    unused = [name for name, pins in flops
+              if name.startswith("spare_") and pins.get("CLK") in ties and pins.get("SI") in ties]
+    left_out = set(unused)
+    tied = [name for name, pins in flops if pins.get("CLK") in ties and name not in left_out]
+    if tied:
+        print(f"chains: {len(tied)} scan flops with a tie-driven CLK are no unused spare and count, "
+              f"such as {tied[:3]}", file=sys.stderr)
+    print(len(flops) - len(unused), len(unused))
 
 
 # Rename instances that share a net's name

@@ -69,7 +69,7 @@ static long find_delay(const Chain& chain, long first_guess, bool inverted_parit
 
 int main(int argc, char** argv) {
     if (argc < 3) {
-        std::fprintf(stderr, "usage: flush CHAIN_LIST SCAN_FLOPS [+verilator+seed+N]\n");
+        std::fprintf(stderr, "usage: flush CHAIN_LIST SCAN_FLOPS [UNUSED_SPARES] [+verilator+seed+N]\n");
         return 2;
     }
     auto context = std::make_unique<VerilatedContext>();
@@ -84,6 +84,9 @@ int main(int argc, char** argv) {
         return 1;
     }
     long scan_flops = std::stol(argv[2]);
+    // Unused spare flops are on no chain; the caller leaves them out of SCAN_FLOPS and
+    // gives their count, which is only printed.
+    long spares = argc > 3 && argv[3][0] != '+' ? std::stol(argv[3]) : 0;
     std::vector<Chain> chains;
     std::string line;
     long listed = 0;
@@ -102,8 +105,8 @@ int main(int argc, char** argv) {
         std::printf("FLUSH FAIL: no chain in %s\n", argv[1]);
         return 1;
     }
-    std::printf("flush: %zu chains, %ld flops stitched, %ld scan flops in the netlist\n", chains.size(), listed,
-                scan_flops);
+    std::printf("flush: %zu chains, %ld flops stitched, %ld scan flops in the netlist, %ld unused spare flops left out\n",
+                chains.size(), listed, scan_flops, spares);
 
     // Shift mode
     top->scan_en = 1;
@@ -214,6 +217,7 @@ int main(int argc, char** argv) {
         std::printf("FLUSH FAIL: %d faults\n", failures);
         return 1;
     }
-    std::printf("FLUSH PASS: %zu chains, %ld flops\n", chains.size(), measured_total);
+    std::printf("FLUSH PASS: %zu chains, %ld flops, %ld unused spare flops left out\n", chains.size(), measured_total,
+                spares);
     return 0;
 }

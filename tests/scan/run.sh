@@ -43,11 +43,20 @@ esac
 python3 $here/chains.py rename "$netlist" "$build/netlist.v" || fail "netlist not read"
 
 # Cell models and chain list
-python3 $here/cells.py "$build/cells" > "$build/cells.log" 2>&1 || { cat "$build/cells.log"; fail "no cell models"; }
+python3 tools/cells.py "$build/cells" --netlist "$build/netlist.v" --macros tb/models/*.v > "$build/cells.log" 2>&1 \
+  || { cat "$build/cells.log"; fail "no cell models"; }
 models=$(grep -v '^cells:' "$build/cells.log")
 python3 $here/chains.py list "$report" "$build/chains.txt" || fail "chain report not parsed"
-scan_flops=$(python3 $here/chains.py count "$netlist") || fail "netlist not read"
-echo "scan: $scan_flops scan flops in $netlist"
+# Unused spares (spare_* with CLK and SI tie-driven) are on no chain and are left out.
+counts=$(python3 $here/chains.py count "$netlist") || fail "netlist not read"
+scan_flops=${counts% *}
+spares=${counts#* }
+case "$counts" in
+  *[!0-9\ ]*) fail "unparsed count '$counts' of $netlist" ;;
+  [0-9]*" "[0-9]*) ;;
+  *) fail "unparsed count '$counts' of $netlist" ;;
+esac
+echo "scan: $scan_flops scan flops in $netlist, $spares unused spare flops left out"
 [ "$scan_flops" -gt 0 ] || fail "no scan flop in $netlist"
 
 # Build and run one netlist: build_and_flush NAME NETLIST
@@ -70,7 +79,7 @@ build_and_flush() {
   fi
   echo "scan: $name: built in $(( $(date +%s) - start )) s"
   start=$(date +%s)
-  "$folder/flush" "$build/chains.txt" "$scan_flops" > "$folder.log" 2>&1
+  "$folder/flush" "$build/chains.txt" "$scan_flops" "$spares" > "$folder.log" 2>&1
   status=$?
   cat "$folder.log"
   echo "scan: $name: flushed in $(( $(date +%s) - start )) s, exit $status"
@@ -100,4 +109,4 @@ if [ $real -ne 0 ]; then
   fail "$netlist does not flush"
 fi
 [ $broken -ne 0 ] || fail "a broken chain went unseen"
-echo "scan: PASS: every chain of $netlist flushes, and a cut chain fails"
+echo "scan: PASS: every chain of $netlist flushes, and a cut chain fails; $spares unused spare flops left out"

@@ -235,11 +235,12 @@ Open:
 - duplicates: the reset runs' bench repeats the top bench's APB tasks; the gated probes and
   their test repeat the locked probe file's package, pool probe and harness shapes, since
   tb/ is locked; the RAM wrapper bench repeats one checker block for each of its five
-  wrappers; the SLVT gate model repeats the lane bench's ICGx1 model under another cell name;
-  the busy-scene run writes its own Verilator cell models (flow/power/cells.py: the kit's
-  combinational models and hand-written flops), where the scan flush already writes such
-  models from Liberty (tests/scan/cells.py). One writer should serve both; the busy-scene
-  figure would then have to be measured again.
+  wrappers; the SLVT gate model repeats the lane bench's ICGx1 model under another cell name.
+  The scan flush and the busy-scene run take their Verilator cell models from one writer,
+  tools/cells.py (the kit's TT Liberty; flops, latches and clock gates from its ff, latch and
+  clock-gate groups); its bad-input test is tests/scan/cells_bad.sh (make cells-bad-inputs, not
+  a step of make test). An own busy-scene run with these models on the final netlist of run
+  r14_release gave 88.09 mW, each class as before.
 
 ## Use
 
