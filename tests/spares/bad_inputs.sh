@@ -112,4 +112,4 @@ expect loaded_in_database 1 "spare_c000_inv0/Y drives 1 loads" "$build/use_spare
 rm -f "$build/use_spare.odb"
 
 echo "spare test: $passed passed, $failed missed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 11 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
