@@ -170,3 +170,77 @@ Clocks), which the fix of PR-01 does not cover yet.
        tree nets as it moved the pin buffers.
      - Clock-tree stage report (gates found, placed and tapped) and the clock report at SS,
        TT and FF, run r13_gated
+
+
+Release 1.2 change
+------------------
+
+The plan of release 1.2 (spare cells in the base layers and a metal-only ECO stage) was read
+against the placement, stitch, clock-tree and final stages, the project's layout checks and
+their tests, and the kit's cell sizes. Run r17_spares is the layout of the release flow in a
+scratch checkout; run r18_release rebuilt it from a clean checkout; run r16_eco_trial is the
+ECO trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SP-01
+     - Unused spare ``SDF*`` flops lie on no chain. The scan flush counts 17,351 chained
+       flops against 17,615 scan flops and fails, and the floorplan check's scan rule reports
+       264 flops on no chain.
+     - Serious
+     - Both leave out a cell named ``spare_*`` whose ``CLK`` and ``SI`` are tie-driven; a used
+       spare counts again. Both still fail on a flop that is no spare with a tied clock.
+     - Scan flush (16 chains, 17,351 flops, 264 unused spare flops left out) and floorplan
+       check on the layout of run r17_spares; tests/scan/bad_inputs.sh and the floorplan
+       check's bad-input test, each with a tied-clock flop that is no spare
+   * - SP-02
+     - A spare flop's tied ``CLK`` has no clock and no arrival: the clock report's judge
+       exits 2, and the power split stops on a flop with no traced clock.
+     - Serious
+     - Both leave out an unused spare (named ``spare_*``, clock pin tie-driven); a used spare
+       is judged against 380 ps and 60 ps like any flop.
+     - Clock report (pass, 264 unused spare flops left out) and power split on the layout of
+       run r17_spares; their bad-input tests with a tied-clock flop that is no spare
+   * - SP-03
+     - Spares inserted right after global placement stop the placement stage: the stitch
+       traces every ``SDF*`` clock to a port and moves every tied clock-gate test enable onto
+       ``scan_en``.
+     - Serious
+     - The placement stage inserts the spares after the scan stitch and before
+       ``repair_design``.
+     - Placement stage log of run r17_spares: 132 clusters, 2,244 cells placed after the
+       stitch, 16 chains as before
+   * - SP-04
+     - With a pin-access exclusion along each whole channel, the eight writers would lie 86 to
+       127 um from the nearest spare.
+     - Serious
+     - One cluster on each channel's centre line every 26 um or less of height (6 or 7 a
+       channel, 32 in all), clear of the halos and of a 2.3 um pin strip beside each.
+     - Spare report of run r17_spares: largest distance from a standard cell to a cluster
+       13.0 um in the channels and at most 13.0 um in every region
+   * - SP-05
+     - The mix and count cannot meet a budget of 1 % of cell area.
+     - Serious
+     - Budget about 1.7 % of cell area; floorplan utilisation unchanged, since the spares come
+       after the floorplan.
+     - Spare report of run r17_spares: 302.2 um2, 1.71 % of 17,630 um2; utilisation 62.9 % at
+       the floorplan and 65.7 % final
+   * - SP-06
+     - A disconnect or connect on a ``dont_touch`` spare stops the ECO stage (ODB-0370,
+       ODB-0369).
+     - Serious
+     - The ECO stage lifts ``dont_touch`` from the spares and tie nets that the patch names.
+     - ECO stage log of run r16_eco_trial
+   * - SP-07
+     - A trial judged by frozen, routing, drc, lvs and equiv alone leaves out timing and the
+       tree, while the router also moves neighbouring wires and clock trunks.
+     - Moderate
+     - The trial adds sign-off's slack, clocks and electrical checks and the project's clock
+       report.
+     - Sign-off excerpt and clock report of run r16_eco_trial

@@ -469,6 +469,103 @@ viewer, with no adjustment and five extra rounds. That route left 473 tracks of 
 the 471 tracks it locates over the macros and 23 in the channels and pockets. M2 carries
 35.87 % of its capacity and M3 46.47 %.
 
+Spare cells
+===========
+
+From release 1.2 the base layers carry spare cells, so that a logic fix after tape-out needs
+new metal masks only (doc/eco.rst gives the metal-only change). ``flow/spares.tcl`` plans and
+inserts them; the placement stage calls it after the scan stitch and before ``repair_design``.
+The stitch traces every ``SDF*`` clock to a port and moves every tied clock-gate test enable
+onto ``scan_en``, so spares inserted before it would stop the stage. Inserted here, repair, the
+tree builder and the router see them as placed cells. The figures of this section come from
+run r17_spares (flow of commit 8800ed1), whose layout the release run r18_release rebuilt.
+
+Mix
+---
+
+Every cluster holds the same 17 cells in RVT, the design's default threshold voltage, at the
+smallest sizes that the flow allows (the ``xp`` sizes are barred):
+
+- 4 ``NAND2x1``, 2 ``NOR2x1``, 2 ``INVx2``, 1 ``AOI22x1``, 1 ``OAI22x1``, 1 ``XOR2x1``,
+  1 ``BUFx4``;
+- 1 ``ICGx1``;
+- 2 ``SDFHx1``, the scan twin of the design's most common flop (``SDFHx1`` is 16,518 of the
+  17,351 flops of release 1.1), so that a change can also stitch a spare flop into a chain;
+- 1 ``TIEHIx1`` and 1 ``TIELOx1``.
+
+The inputs of the ``NAND2``, ``AOI22``, ``INV`` cells take the cluster's ``TIEHI`` net, all
+other inputs the ``TIELO`` net: a flop's ``D``, ``SE``, ``SI`` and ``CLK``, and the clock gate's
+``CLK``, ``ENA`` and ``SE`` are low. Outputs are open. A cluster is two rows of about 4.3 um
+(8.478 um of row in all, 2.289 um2). Instance names read ``spare_<cluster>_<kind><n>``, for
+example ``spare_c017_nand23``; the tie nets are ``spare_<cluster>_lo`` and ``_hi``.
+
+The gates, the tie cells and the tie nets are ``dont_touch``, so repair neither resizes,
+buffers nor removes them. The flops stay free, since the tree builder stops on a
+``dont_touch`` flop; their clock pin is on a tie net, so no tree or chain reaches them.
+
+Grid
+----
+
+The plan reads the macros from the database and works in three steps.
+
+1. Channels: the gaps between two macros whose pin edges face each other, 15.12 um wide. Each
+   of the five channels gets a cluster on its centre line every 26 um or less of its height
+   (the specification's 27 um less 1 um for legalisation): 6 in the three viewport channels
+   and 7 in the two channels of the record store, 32 in all. The writers of the eight
+   viewports sit in these channels.
+2. Grid: a 19 um grid over the core. In each tile with a tenth or more of its area outside
+   the macros' halos and the channels, the cluster goes to the place nearest the tile's centre
+   where it fits: 95 clusters.
+3. Reach: the plan samples the standard-cell area every 1 um and adds a cluster next to the
+   farthest sample until every sample lies within 13 um of a cluster (15 um less 2 um for
+   legalisation): 5 clusters.
+
+No cluster lies inside a macro's halo (1.08 um), nor within the 2.3 um pin-access strip beside
+a pin edge's halo. The back edges of the table columns keep the halo only, so a cluster fits
+in the 8.5 um pockets between the record store's tables and pools.
+
+Figures
+-------
+
+``make spare-report`` judges the spares of the final layout (``flow/checks/spare_read.tcl``
+and ``spare_check.py``): the mix of every cluster, every input of an unused spare tied, no
+output of one loaded, none in a halo, the largest distance from each standard cell to the
+nearest cluster by region, and the clusters of each channel. ``make spare-test`` shows that it
+fails on ten bad inputs. Run r17_spares (``runs/r17_spares/spares.rst``):
+
+.. list-table:: Spare cells of run r17_spares
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Clusters, spare cells
+     - 132, 2,244
+   * - Spare area
+     - 302.2 um2, 1.71 % of the 17,630 um2 of standard cells
+   * - Inputs of unused spares tied
+     - 4,752 of 4,752
+   * - Outputs of unused spares loaded
+     - 0 of 1,980
+   * - Largest distance to a cluster: west, channels, between the columns, north, east
+     - 13.0, 13.0, 11.8, 11.6, 11.4 um
+   * - Largest gap between clusters in a channel
+     - 25.9 um
+   * - Utilisation at the floorplan, final
+     - 62.9 %, 65.7 %
+
+The spares cost little timing once the tree stands: placement ends at -169.6 ps at SS
+(-147.1 ps in release 1.1), the clock-tree stage at +0.5 ps (+5.1 ps), and the final layout
+at +9.4 ps with hold +8.2 ps at FF. With the spares in, the ECO stage's third pass ended at
+-83.7 ps in a first run, after its slew repair put a ``BUFx2`` in a channel to drive 43.6 fF
+across a table column to the release unit's word queue; a fourth pass, which runs only when
+the third leaves a miss, mended it.
+
+.. figure:: ../runs/r17_spares/spares.png
+
+   Final layout of run r17_spares: macros in green, standard cells in grey, the 132 spare
+   clusters highlighted.
+
 Clocking
 ========
 
@@ -649,9 +746,8 @@ clock-tree stage (``flow/cts.tcl``) sets the 55 gates on ``clk`` into the tree i
 steps.
 
 1. Before the builder runs, the stage finds every ``ICGx8DC_ASAP7_75t_SL`` and takes the clock
-   inputs of the gates on ``clk`` off the net. The builder would otherwise balance the gates'
-   inputs to the register leaves, and every macro pin would arrive one gate delay late. The
-   plane table's write gate stays on ``pclk``.
+   inputs of the gates off ``clk`` and ``pclk``. The builder would otherwise balance the
+   gates' inputs to the register leaves, and every macro pin would arrive one gate delay late.
 2. Once the register tree stands, the stage places each gate at its macro's pin edge, where
    the pin buffer stood in release 1.0, so a long wire carries only the gate's input. The
    gate's clock input joins the ungated tree net, above the leaves, whose arrival plus one leaf
@@ -676,12 +772,15 @@ moved three gates of viewport 2 to other nets. On the final layout the 55 SRAM p
 arrive from 308.0 to 356.7 ps at SS, 210.8 to 239.5 ps at FF and 243.8 to 279.5 ps at TT, inside
 the window of the flops (clock report, skew 56.1, 44.1 and 46.7 ps).
 
-The plane table's write gate is not held in that layout. It stays on ``pclk`` while the builder
-runs, and the builder resized it to ``ICGx2_ASAP7_75t_SL`` and put a ``BUFx16f_ASAP7_75t_SL``
-between it and the macro's ``wclk`` pin; the stage holds the gates' size only after that. The
-pin arrives at 130.1 ps at SS, among the ``pclk`` flops (125.6 to 130.1 ps), and sign-off's
-clocks and electrical checks pass on it. The fix is to take that gate off ``pclk`` before the
-builder as well and to hold its size from there on; it is not in release 1.1.
+In release 1.1 the plane table's write gate was not held. It stayed on ``pclk`` while the
+builder ran, and the builder resized it to ``ICGx2_ASAP7_75t_SL`` and put a
+``BUFx16f_ASAP7_75t_SL`` between it and the macro's ``wclk`` pin; the stage held the gates' size
+only after that. From release 1.2 the stage takes that gate off ``pclk`` before the builder too.
+Once the ``pclk`` tree stands, it places the gate at the macro's pin edge and hangs it on the
+``pclk`` tree net whose driver stands nearest (``clknet_leaf_4_pclk``, 125.7 um away in run
+r17_spares), since ``pclk`` has no skew or insertion limit. All 56 SRAM gates are then the
+instantiated ``ICGx8DC_ASAP7_75t_SL`` in the final layout, and the write gate drives ``wclk``
+alone.
 
 The macros' Liberty files in the platform (``fakeram7_64x256``, ``fakeregfile_64x64``,
 ``fakeregfile_128x64``, ``fakeram_256x64`` and ``fakeram_256x128``) carry no clock latency.

@@ -466,3 +466,39 @@ nearest (123.6 um away) and holds it with the others. ``make final`` at 8 thread
   patch is not on main, which rebuilds release 1.1; it waits for a release of its own
   (signoff/pending row ``pclk_sram_gate``).
 
+
+r17_spares: the release 1.2 flow in a scratch checkout
+------------------------------------------------------
+``make final`` at 8 threads in a scratch checkout, starting from the synthesis and floorplan
+of run r14_release (content stamps equal), 2026-12-26. Two layouts:
+
+- First, flow of commit 01d449b (spares and the held write gate, three ECO passes): the ECO
+  stage's third pass started at +9.6 ps and ended at -83.7 ps at SS. Its slew repair
+  buffered the net into ``u_rel.u_word_queue.head[55]`` with a ``BUFx2_ASAP7_75t_R`` in the
+  channel east of viewport 2 that drove 43.6 fF across the viewport 3 table column (268.7 ps
+  of slew, 304.5 ps in the next cell), and no pass was left to mend it.
+- Second, flow of commit 8800ed1 (a fourth ECO pass when the third leaves a miss), from the
+  routed database: pass 4 started at -83.7 ps and ended at +9.4 ps at SS, hold +8.2 ps at FF.
+  This layout is the one that the release run r18_release rebuilt byte for byte.
+
+Figures of the second layout:
+
+- Placement stage: 132 spare clusters planned (32 on the centre lines of 5 channels, 95 on
+  the 19 um grid, 5 added for reach), 2,244 cells, 302.2 um2. Slack after placement -169.6
+  ps at SS (release 1.1: -147.1 ps).
+- Clock-tree stage: 56 SRAM gates found, 55 taken off ``clk`` and 1 off ``pclk``; the write
+  gate hangs on ``clknet_leaf_4_pclk``, 125.7 um away. All 56 are ``ICGx8DC_ASAP7_75t_SL``
+  in the final DEF. Slack +0.5 ps at SS after the stage's repair.
+- Final: 125,529 standard cells (2,244 of them spares), 65.7 % utilisation, SLVT 17.53 %,
+  hold buffers 2.31 %, 0 router violations, setup +9.4 ps at SS, hold +8.2 ps at FF.
+- Project checks (``make`` in the scratch checkout at commit 8800ed1): clock report
+  (``clock_report.rst``: skew 51.8 ps at SS, 264 unused spare flops left out), spare report
+  (``spares.rst``, ``spare_report.txt``), spare test (10 of 10), floorplan check and its test
+  (25 of 25), layout test (27 of 27), scan flush (16 chains, 17,351 flops, 264 unused spare
+  flops left out) and its bad-input test (4 of 4), reset runs: all pass.
+- Sign-off of the layout alone (``signoff run signoff/afbin.toml --only
+  placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,power,ir,size
+  -j 4``, 6,618 s): ``SIGNOFF PARTIAL``, 14 checks pass (antenna not applicable), the rest
+  not run; setup +13.7 ps at SS and hold +7.7 ps at FF; excerpt in ``signoff_partial.txt``.
+  The whole sign-off of this layout is run r18_release.
+- Picture: ``spares.png`` (``make spare-picture``, the spare clusters highlighted).
