@@ -182,6 +182,8 @@ signoff-early: $(EARLY_INPUT)
 
 # Project checks on the final layout
 include flow/checks/checks.mk
+# Metal-only ECO stage on the final database, a flow variant of its own
+include flow/eco_variant.mk
 # Layout sign-off in CI, floorplan check, four-state reset runs and the whole sign-off
 include flow/checks/signoff.mk
 # Hand-off views of the final layout
