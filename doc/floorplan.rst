@@ -478,7 +478,8 @@ inserts them; the placement stage calls it after the scan stitch and before ``re
 The stitch traces every ``SDF*`` clock to a port and moves every tied clock-gate test enable
 onto ``scan_en``, so spares inserted before it would stop the stage. Inserted here, repair, the
 tree builder and the router see them as placed cells. The figures of this section come from
-run r17_spares (flow of commit 8800ed1), whose layout the release run r18_release rebuilt.
+run r17_spares (flow of commit 9f9fc92, as in the release commit 37acc16), whose layout the
+release run r18_release rebuilt byte for byte.
 
 Mix
 ---

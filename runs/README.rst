@@ -477,8 +477,8 @@ of run r14_release (content stamps equal), 2026-12-26. Two layouts:
   buffered the net into ``u_rel.u_word_queue.head[55]`` with a ``BUFx2_ASAP7_75t_R`` in the
   channel east of viewport 2 that drove 43.6 fF across the viewport 3 table column (268.7 ps
   of slew, 304.5 ps in the next cell), and no pass was left to mend it.
-- Second, flow of commit 8800ed1 (a fourth ECO pass when the third leaves a miss), from the
-  routed database: pass 4 started at -83.7 ps and ended at +9.4 ps at SS, hold +8.2 ps at FF.
+- Second, flow of commit 9f9fc92 (a fourth ECO pass when the third leaves a miss; the flow of
+  release commit 37acc16), from the routed database: pass 4 started at -83.7 ps and ended at +9.4 ps at SS, hold +8.2 ps at FF.
   This layout is the one that the release run r18_release rebuilt byte for byte.
 
 Figures of the second layout:
@@ -493,7 +493,8 @@ Figures of the second layout:
   hold buffers 2.31 %, 0 router violations, setup +9.4 ps at SS, hold +8.2 ps at FF.
 - Project checks (``make`` in the scratch checkout at commit 8800ed1): clock report
   (``clock_report.rst``: skew 51.8 ps at SS, 264 unused spare flops left out), spare report
-  (``spares.rst``, ``spare_report.txt``), spare test (10 of 10), floorplan check and its test
+  (``spares.rst``, ``spare_report.txt``), spare test (10 of 10 cases as expected; its closing count asked for 11 and failed, mended in
+  commit 37acc16), floorplan check and its test
   (25 of 25), layout test (27 of 27), scan flush (16 chains, 17,351 flops, 264 unused spare
   flops left out) and its bad-input test (4 of 4), reset runs: all pass.
 - Sign-off of the layout alone (``signoff run signoff/afbin.toml --only
