@@ -37,7 +37,7 @@ source [file join $project_root flow detailed_route.tcl]
 # so that M5 and above, with the power straps and the clock trunk, keep their masks. The router
 # may still move a neighbouring wire to make way, and a net rerouted after DRT-1231 keeps no
 # range: the sign-off configuration of the variant (signoff/afbin_eco.toml) holds every other
-# layer, V4 to M9, under [frozen] layers, and its frozen check is the judge. Run r16_eco_trial
+# layer from V4 up under [frozen] layers, and its frozen check is the judge. Run r16_eco_trial
 # with all of M1 to M7 free put one via of a touched net on V4 and M5.
 set eco_route_layers M2-M4
 set eco_layers {M1 V1 M2 V2 M3 V3 M4}

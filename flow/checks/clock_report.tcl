@@ -94,19 +94,6 @@ proc find_instance {block name} {
   return $inst
 }
 
-# Whether a pin's net is driven by a tie cell (TIEHI*, TIELO*)
-proc tie_driven {iterm} {
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    return 0
-  }
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$other getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Flops from the timer
 # Clock gates are not sinks; the registers behind them are. Macros follow.
 # A flop whose clock pin is tie-driven has no clock and no arrival: it gets a TIED line with

@@ -69,19 +69,6 @@ proc scan_successors {net} {
   return [lsort -unique $found]
 }
 
-# Whether a pin's net is driven by a tie cell (TIEHI*, TIELO*)
-proc tie_driven {iterm} {
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    return 0
-  }
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$other getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 set stream [open $report_path w]
 puts $stream "FLOORPLAN layout [check_env LAYOUT]"
 puts $stream "DIE [box_text [$block getDieArea]]"

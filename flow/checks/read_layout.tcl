@@ -69,3 +69,17 @@ proc threshold_of {master_name} {
   }
   return ""
 }
+
+# Whether a pin's net is driven by a tie cell (TIEHI*, TIELO*): an unused spare's clock and SI
+# pins are, and the clock report and the floorplan check leave such spares out
+proc tie_driven {iterm} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
