@@ -773,6 +773,13 @@ moved three gates of viewport 2 to other nets. On the final layout the 55 SRAM p
 arrive from 308.0 to 356.7 ps at SS, 210.8 to 239.5 ps at FF and 243.8 to 279.5 ps at TT, inside
 the window of the flops (clock report, skew 56.1, 44.1 and 46.7 ps).
 
+In run r18_release (release 1.2, with the spares and the held write gate) the 55 SRAM pins on
+``clk`` arrive from 296.1 to 346.8 ps at SS, 205.1 to 231.9 ps at FF and 236.3 to 271.4 ps at
+TT, inside the window of the flops (clock report, skew 51.8, 42.4 and 40.8 ps). The plane
+table's ``wclk`` arrives at 154.6 ps at SS, 106.3 ps at FF and 122.5 ps at TT, behind the
+``pclk`` flops (99.5 to 107.3 ps at SS without derates in the final stage's report);
+``pclk`` has no skew limit, and sign-off's slack and clocks checks pass on it.
+
 In release 1.1 the plane table's write gate was not held. It stayed on ``pclk`` while the
 builder ran, and the builder resized it to ``ICGx2_ASAP7_75t_SL`` and put a
 ``BUFx16f_ASAP7_75t_SL`` between it and the macro's ``wclk`` pin; the stage held the gates' size
