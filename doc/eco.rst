@@ -100,25 +100,24 @@ a spare's place, or with a missing net, refused.
 Run r16_eco_trial
 =================
 
-The release 1.2 candidate database of 09:25 UTC on 2026-12-26 (spares of commit 01d449b,
-132 clusters) with ``runs/r16_eco_trial/neutral.patch``: net ``_033273_`` re-driven through
-``spare_c108_inv0`` and ``spare_c108_inv1``, 0.2 um from its one load, which had 267.3 ps of
-setup slack at SS. Details are in ``runs/r16_eco_trial/README.rst``.
+The release 1.2 database (run r18_release) with ``runs/r16_eco_trial/neutral.patch``: net
+``_033273_`` re-driven through ``spare_c108_inv0`` and ``spare_c108_inv1``, 0.2 um from its
+one load ``_126628_/C2``, which had 267.3 ps of setup slack at SS. Details are in
+``runs/r16_eco_trial/README.rst``.
 
-- Stage: 63 s wall at 8 threads, 3.0 GB; 4 nets routed again in 5 s with 0 router
-  violations; 810,610 instances unchanged; the load's setup slack 237.8 ps after; setup WNS
-  (-83.7 ps at SS), hold WNS (+8.2 ps at FF) and ``clk`` skew (54.4 ps at SS with the late
-  derate) as before.
+- Stage: 78 s at 8 threads; 4 nets routed again in 5 s with 0 router violations; 810,580
+  instances unchanged; the load's setup slack 237.8 ps after; setup WNS (+9.4 ps at SS),
+  hold WNS (+8.2 ps at FF) and ``clk`` skew as before.
 - ``signoff run signoff/afbin_eco.toml --only frozen,routing,drc,lvs,equiv,slack,clocks,electrical``:
-  ``SIGNOFF FAIL`` with 6 passed (frozen, routing, drc, lvs, equiv, clocks) and 2 failed
-  (slack, electrical), in 92 min. frozen: 0 cells added, removed, resized or moved, 4 nets
-  rerouted, V4 to M9 unchanged; clocks: skew 45.3 ps. slack (-74.8 ps at SS into
-  ``u_rel.u_word_queue.head[55]``) and electrical (two slews over 0.32 ns) fail on the start
-  database's own misses, on nets the patch does not touch; that database predates the flow's
-  fourth ECO pass for that miss. The trial has to be repeated on the release database.
-- The project's clock report fails on the scripts of commit 47acc04, which count the 264
-  unused spare flops as clock sinks (design review, row SP-02); with that row's change of the
-  working tree it passes: skew 51.8 ps at SS, 42.0 at FF, 40.2 at TT, insertion at most
-  347.8 ps, and every clock pin's late arrival as on the start database.
+  frozen, equiv, lvs, electrical, slack and routing pass; drc and clocks were
+  still running at this commit.
+- ``make spare-eco-clock-report``: pass, skew 51.8, 42.4 and 40.8 ps at SS, FF and TT, the
+  release database's figures.
 - ``tests/eco/bad_patch.sh``: the neutral patch accepted; a base cell in a spare's place, a
   missing net and the same spares on the variant each refused.
+- Not tried: the ``clock``, ``scan`` and ``unscanned`` lines, which ran in check-only mode
+  alone (``runs/r16_eco_trial/flop_check.txt``), and the router's retry after DRT-1231.
+
+A first trial on a candidate layout from before the flow's fourth ECO pass passed frozen,
+routing, drc, lvs, equiv and clocks and failed slack and electrical on that candidate's own
+setup miss, on nets the patch does not touch (``runs/r16_eco_trial/candidate``).

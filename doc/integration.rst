@@ -339,19 +339,31 @@ views is committed.
        timing models
      -
 
+Metal-only changes
+==================
+
+From release 1.2 the base layers carry 132 clusters of spare cells (2,244 cells, 302.2 um2;
+floor plan and clock plan, section Spare cells), so that a logic fix after tape-out can be
+made in metal alone. The metal-only ECO stage connects them from a patch file, routes the
+touched nets on M2 to M4 and keeps every cell and place; the variant is judged by sign-off
+with a ``[frozen]`` start of the release database. The guide to metal-only changes
+(``doc/eco.rst``) gives the patch file, the stage, the checks and the trial of run
+r16_eco_trial. A metal-only change alters the views of the block: write and check them again
+from the variant's database.
+
 Open items
 ==========
 
 The README (section Closed and open) and the sign-off pending list keep the open items.
 Those that matter for integration are these.
 
-- Release 1.1 is signed off: the whole sign-off of its release run (r14_release, a clean
-  checkout of commit 9497454) ends SIGNOFF PASS, and its clock report passes at every corner.
-  Release 1.0 (r11_release) was signed off the same way.
-- In the release 1.1 layout the plane table's write gate on ``pclk`` is an
-  ``ICGx2_ASAP7_75t_SL`` with a ``BUFx16f_ASAP7_75t_SL`` behind it, where the RTL has the
-  ``ICGx8DC_ASAP7_75t_SL`` of the other 55 SRAM gates (floor plan and clock plan, section
-  Clocking). Its timing and slew pass sign-off.
+- Release 1.2 (run r18_release, a clean checkout of commit 37acc16): ``make signoff`` ends
+  SIGNOFF PASS, and its clock report passes at every corner.
+  Releases 1.1 (r14_release) and 1.0 (r11_release) were signed off the same way.
+- From release 1.2 all 56 SRAM clock gates are the ``ICGx8DC_ASAP7_75t_SL`` of the RTL in the
+  layout. In release 1.1 the plane table's write gate on ``pclk`` was an
+  ``ICGx2_ASAP7_75t_SL`` with a ``BUFx16f_ASAP7_75t_SL`` behind it (floor plan and clock
+  plan, section Clocking).
 - The numeric port delays of the hand-off SDC rest on the register nearest the mean clock
   arrival in ``afbin.spef``. Sign-off extracts its own parasitics and took other registers
   in run r11_release (release 1.0) (``g_lane[0].u_lane.u_r.half_q3[29]`` at FF,
@@ -361,7 +373,7 @@ Those that matter for integration are these.
   The view's port slacks equal those of ``flow/afbin.sdc`` on the same netlist and
   parasitics within 0.1 ps (``make views-check``, release database).
 - At one lane the block takes one primitive-viewport pair per 3 cycles (333 pairs per 1,000
-  cycles in the ``workload`` run). Its 105,124 cells at synthesis (release 1.1, run
-  r14_release) are 24 % over the planned 85,000, inside the fixed outline.
+  cycles in the ``workload`` run). Its 105,124 cells at synthesis (releases 1.1 and 1.2, runs
+  r14_release and r18_release) are 24 % over the planned 85,000, inside the fixed outline.
 - The README lists the mutants that survive the bench, each argued there to be invisible at
   the ports.

@@ -347,8 +347,8 @@ the final hold report), as the flow runs at a fixed 8 threads.
   251.3 mW on the workload run at TT.
 - Clock report (``clock_report.rst``): skew 47.1, 41.4 and 41.7 ps at SS, FF and TT.
 
-Pictures: ``floorplan.png``, ``final.png``, ``final_clock.png``; ``doc/layout.png`` is drawn
-from this run's DEF by ``flow/overview.py``.
+Pictures: ``floorplan.png``, ``final.png``, ``final_clock.png``; ``doc/layout.png`` was drawn
+from this run's DEF by ``flow/overview.py`` in release 1.0.
 
 r12_rebuild: one detailed-route procedure
 -----------------------------------------
@@ -442,8 +442,8 @@ fixed 8 threads.
   251.31 mW).
 - eqcheck: final netlist equal to the RTL, exit 0 in 97 s.
 
-Pictures: ``final.png``, ``final_clock.png``; ``doc/layout.png`` is drawn from this run's DEF
-by ``flow/overview.py``.
+Pictures: ``final.png``, ``final_clock.png``; ``doc/layout.png`` was drawn from this run's DEF
+by ``flow/overview.py`` until release 1.2.
 
 r15_pclk_gate: the plane table's write gate held (trial, not on main)
 ---------------------------------------------------------------------
@@ -503,3 +503,32 @@ Figures of the second layout:
   not run; setup +13.7 ps at SS and hold +7.7 ps at FF; excerpt in ``signoff_partial.txt``.
   The whole sign-off of this layout is run r18_release.
 - Picture: ``spares.png`` (``make spare-picture``, the spare clusters highlighted).
+
+r18_release: release 1.2
+------------------------
+``make signoff`` on a clean checkout of commit 37acc16 with build/ empty (folder /work/rel12,
+build/ linked to an empty cache folder), 10:50 to 13:30 UTC (159 min 53 s) on 2026-12-26. Synthesis and every
+layout stage gave files byte-identical to run r17_spares (``1_synth.v``, ``6_final.def``), as
+the flow runs at a fixed 8 threads.
+
+- Project checks: clock report (skew 51.8, 42.4 and 40.8 ps at SS, FF and TT), hold-buffer
+  share (2.31 %), SLVT share (17.53 %), outline (65.69 %), scan flush of the 16 chains (264
+  unused spare flops left out), floorplan check, spare report and four-state reset runs: 8 of
+  8 pass.
+- Whole sign-off (``signoff.txt``, ``signoff run signoff/afbin.toml -j 4 --record``): SIGNOFF PASS, 28 checks pass, 6 not applicable (frozen, antenna, rebuilt, levels, faults,
+  record), 6,941 s. Setup +13.7 ps at SS and hold +7.7 ps at FF; routing 5 of 5; drc 3 of 3;
+  lvs 0 shorts and 0 opens of 133,529 nets; IR drop 0.32 % on VDD and 0.33 % on VSS; coverage
+  1396 of 1396 lines and 631 of 631 branches; mutants 27 of 30 (4 more proved equivalent) and
+  19 of 20, survivors 8, 17, 29 and 102; gatesim 24 of 24; equiv 17,407 of 17,407 registers;
+  power 96.9 mW on the workload run at TT; goals 4 of 4. ``--record`` wrote 18 figures to
+  runs/signoff.csv.
+- Release bars (``release_verdict.txt``): ``signoff run signoff/afbin.toml --release -j 4`` started at 13:30 UTC on
+  the same database; not ended at this commit.
+- Views: rebuilt from this database, ``make views-check`` 12 of 12 and ``make
+  views-bad-inputs`` 11 of 11 failing as expected (``views_check.txt``).
+- Power by class: ``power_by_class.rst`` (sign-off's workload run), ``power_busy.rst`` (own
+  run of ``dr02_dr03`` on this run's final netlist: 88.09 mW).
+- Spare report: ``spares.rst``; clock report: ``clock_report.rst``; ``doc/layout.png`` is drawn
+  from this run's DEF by ``flow/overview.py``.
+- eqcheck: synthesised netlist exit 0 in 132 s and final netlist exit 0 in 108 s, in the ``.ci/run``
+  of commit 37acc16 (its ``1_synth.v`` and ``6_final.def`` equal this run's byte for byte).
