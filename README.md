@@ -9,8 +9,8 @@ them spare cells).
 
 Release 1.2 is **signed off**: `make signoff` on a clean checkout of commit 37acc16, with
 build/ empty, rebuilt synthesis, the layout to GDS and extraction, passed the project's eight
-layout checks and ended `SIGNOFF PASS` (run r18_release, runs/r18_release/signoff.txt), and
-`signoff run --release` on its database passed the release bars. Release 1.2 puts 132 clusters
+layout checks and ended `SIGNOFF PASS` (run r18_release, runs/r18_release/signoff.txt);
+`signoff run --release` on its database had not ended at this commit. Release 1.2 puts 132 clusters
 of spare cells (2,244 cells, 302.2 um2) into the base layers, adds a metal-only ECO stage that
 connects them (tried on a neutral change in run r16_eco_trial), and holds all 56 SRAM clock
 gates at the instantiated `ICGx8DC_ASAP7_75t_SL`. Releases 1.1 and 1.0 stay listed with their
