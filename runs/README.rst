@@ -522,8 +522,10 @@ the flow runs at a fixed 8 threads.
   19 of 20, survivors 8, 17, 29 and 102; gatesim 24 of 24; equiv 17,407 of 17,407 registers;
   power 96.9 mW on the workload run at TT; goals 4 of 4. ``--record`` wrote 18 figures to
   runs/signoff.csv.
-- Release bars (``release_verdict.txt``): ``signoff run signoff/afbin.toml --release -j 4`` started at 13:30 UTC on
-  the same database; not ended at this commit.
+- Release bars (``release_verdict.txt``): ``signoff run signoff/afbin.toml --release -j 4`` on the same database,
+  13:30 to 15:25 UTC (114 min), after the ``--record`` run: ``SIGNOFF PASS afbin: 29 passed;
+  not applicable: frozen, antenna, rebuilt, levels, faults``; record 20 of 20 figures within
+  the bar of runs/signoff.csv.
 - Views: rebuilt from this database, ``make views-check`` 12 of 12 and ``make
   views-bad-inputs`` 11 of 11 failing as expected (``views_check.txt``).
 - Power by class: ``power_by_class.rst`` (sign-off's workload run), ``power_busy.rst`` (own

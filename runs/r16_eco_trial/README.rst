@@ -24,8 +24,16 @@ threads: exit 0 in 78 s. Its report is ``spare_eco.rpt``:
   and 97.9 ps after at FF; ``clk`` skew 54.4 ps at SS (5 % late derate) before and after.
 
 ``signoff run signoff/afbin_eco.toml --only frozen,routing,drc,lvs,equiv,slack,clocks,electrical -j 3 --out build/signoff/eco_trial``:
-started 13:22 UTC; frozen (13 of 13), equiv, lvs, electrical, slack and routing pass;
-drc and clocks were still running at this commit.
+13:22 to 15:25 UTC (123 min), ``signoff.txt``:
+``SIGNOFF PARTIAL afbin_eco (not signed off): 8 passed`` (the other checks not run).
+
+- PASS frozen (13 of 13: base_layers, pins, outline, and V4, M5 to M9 with their vias
+  unchanged), with cells_added, cells_removed, cells_resized and cells_moved 0 and
+  nets_rerouted 4;
+- PASS routing (5 of 5), drc (3 of 3), lvs (7 of 7: 0 shorts, 0 of 133,531 nets open), equiv
+  (17,407 of 17,407 registers), clocks (16 of 16; clock_skew 45.4 ps), electrical (13 of 13);
+- PASS slack (36 of 36): setup +13.7 ps at SS and hold +7.7 ps at FF, the release database's
+  figures (run r18_release).
 
 ``make spare-eco-clock-report``: ``clock_report.rst``, pass: skew 51.8, 42.4 and 40.8 ps at
 SS, FF and TT, insertion 296.1 to 347.9 ps at SS, 264 unused spare flops left out; the same

@@ -9,8 +9,8 @@ them spare cells).
 
 Release 1.2 is **signed off**: `make signoff` on a clean checkout of commit 37acc16, with
 build/ empty, rebuilt synthesis, the layout to GDS and extraction, passed the project's eight
-layout checks and ended `SIGNOFF PASS` (run r18_release, runs/r18_release/signoff.txt);
-`signoff run --release` on its database had not ended at this commit. Release 1.2 puts 132 clusters
+layout checks and ended `SIGNOFF PASS` (run r18_release, runs/r18_release/signoff.txt), and
+`signoff run --release` on its database passed the release bars. Release 1.2 puts 132 clusters
 of spare cells (2,244 cells, 302.2 um2) into the base layers, adds a metal-only ECO stage that
 connects them (tried on a neutral change in run r16_eco_trial), and holds all 56 SRAM clock
 gates at the instantiated `ICGx8DC_ASAP7_75t_SL`. Releases 1.1 and 1.0 stay listed with their
@@ -73,8 +73,10 @@ byte for byte (runs/README.rst).
   eight project checks and the whole sign-off run). runs/r18_release holds its excerpt
   (`signoff.txt`), clock report, spare report and power tables; runs/signoff.csv holds its
   recorded figures.
-- `signoff run signoff/afbin.toml --release -j 4` on the same database started at 13:30 UTC,
-  after the `--record` run; it had not ended at this commit.
+- `signoff run signoff/afbin.toml --release -j 4` on the same database (13:30 to 15:25 UTC,
+  after the `--record` run) ended: `SIGNOFF PASS afbin: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults`; its record check compares 20 figures with
+  runs/signoff.csv (runs/r18_release/release_verdict.txt).
 - The hand-off views were rebuilt from that database with `make views VIEWS_FROM=...`: `make
   views-check` passes 12 of 12 checks (GDS, LEF, both netlists, SPEF, the three Liberty models, func and shift at SS, FF and TT), and `make views-bad-inputs` shows 11 of 11 bad views fail (runs/r18_release/views_check.txt).
 - `.ci/run` of commit 37acc16 on a clean checkout (/work/ci12, build/ linked to an empty
@@ -125,10 +127,14 @@ No RTL change. The flow, the project's checks and the documents:
   build/afbin_eco/. The variant is judged by signoff/afbin_eco.toml, whose `[frozen]` section
   keeps base layers, pins and outline against the start database and holds V4 and every
   layer above. The trial (run r16_eco_trial) re-drove one net through a pair of spare
-  inverters on the release database: the stage ran in 78 s, routed 4 nets with 0 violations and kept every cell;
-  the clock report of the variant passes with the release figures; the sign-off run of the
-  trial (8 checks) had passed frozen, equiv, lvs, electrical, slack and routing and was still
-  running drc and clocks at this commit.
+  inverters on the release database: the stage ran in 78 s, routed 4 nets on M2 to M4 with 0 violations
+  and kept every cell. `signoff run signoff/afbin_eco.toml --only
+  frozen,routing,drc,lvs,equiv,slack,clocks,electrical` passed all 8 checks (`SIGNOFF
+  PARTIAL`, 8 passed, the rest not run; 123 min): frozen 13 of 13 (0 cells added, removed,
+  resized or moved, 4 nets rerouted, V4 to M9 unchanged), routing, drc, lvs, equiv, setup
+  +13.7 ps at SS and hold +7.7 ps at FF as on the release database, clocks and electrical
+  (runs/r16_eco_trial/signoff.txt). The project's clock report on the variant passes with the
+  release figures (skew 51.8, 42.4 and 40.8 ps), SP-07.
 - One writer of Verilator cell models, tools/cells.py, serves the scan flush and the busy-scene
   run; tests/scan/cells_bad.sh (`make cells-bad-inputs`) shows it fail on 12 bad inputs. The
   busy scene on release 1.2: 88.09 mW, as in release 1.1 (own run outside sign-off, runs/r18_release/power_busy.rst).
@@ -297,8 +303,9 @@ Closed:
   gates are the instantiated cell in the final layout of run r18_release (open row
   `pclk_sram_gate` of release 1.1, closed).
 - Metal-only ECO stage (flow/spare_eco.tcl, doc/eco.rst) and its trial on the release 1.2
-  database (run r16_eco_trial): stage, clock report and bad-patch test pass; its sign-off run was still
-  running at this commit (section Release 1.2).
+  database (run r16_eco_trial): sign-off's frozen, routing, drc, lvs, equiv, slack,
+  clocks and electrical checks pass on the variant, and so do the project's clock report and
+  the bad-patch test (section Release 1.2).
 - One writer of Verilator cell models (tools/cells.py) for the scan flush and the busy-scene
   run; the busy-scene figure on release 1.2 is 88.09 mW, as in release 1.1 (own run outside sign-off, runs/r18_release/power_busy.rst).
 
