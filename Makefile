@@ -72,7 +72,7 @@ eco_out := $(BUILD)/5_eco
 eco_helpers := flow/corners.tcl flow/clock_balance.tcl tools/layout.tcl flow/detailed_route.tcl
 final_in := $(BUILD)/5_eco.odb
 final_out := $(BUILD)/6_final
-final_helpers := flow/corners.tcl flow/picture.tcl flow/clock_picture.tcl flow/merge_gds.py tools/layout.tcl
+final_helpers := flow/corners.tcl flow/picture.tcl flow/clock_picture.tcl flow/merge_gds.py flow/final_views.tcl tools/layout.tcl
 FLOW_BASE := flow/common.tcl flow/config.tcl $(SDC)
 
 define stage_rules

@@ -190,9 +190,9 @@ ECO trial.
      - Fix
      - Test or run
    * - SP-01
-     - Unused spare ``SDF*`` flops lie on no chain. The scan flush counts 17,351 chained
-       flops against 17,615 scan flops and fails, and the floorplan check's scan rule reports
-       264 flops on no chain.
+     - Unused spare ``SDF*`` flops lie on no chain. In the layout of run r17_spares the chains
+       hold 17,351 flops of the 17,615 scan flops (264 are spares), so the scan flush's chain
+       count and the floorplan check's scan rule of release 1.1 fail on it.
      - Serious
      - Both leave out a cell named ``spare_*`` whose ``CLK`` and ``SI`` are tie-driven; a used
        spare counts again. Both still fail on a flop that is no spare with a tied clock.
@@ -200,8 +200,9 @@ ECO trial.
        check on the layout of run r17_spares; tests/scan/bad_inputs.sh and the floorplan
        check's bad-input test, each with a tied-clock flop that is no spare
    * - SP-02
-     - A spare flop's tied ``CLK`` has no clock and no arrival: the clock report's judge
-       exits 2, and the power split stops on a flop with no traced clock.
+     - A spare flop's tied ``CLK`` has no clock and no arrival. On the layout of run
+       r17_spares the clock report of release 1.1 exits 2 ("clock pins on none"), and its power
+       split stops on ``spare_c000_dff0``, a flop with no traced clock.
      - Serious
      - Both leave out an unused spare (named ``spare_*``, clock pin tie-driven); a used spare
        is judged against 380 ps and 60 ps like any flop.
@@ -217,8 +218,9 @@ ECO trial.
      - Placement stage log of run r17_spares: 132 clusters, 2,244 cells placed after the
        stitch, 16 chains as before
    * - SP-04
-     - With a pin-access exclusion along each whole channel, the eight writers would lie 86 to
-       127 um from the nearest spare.
+     - With a pin-access exclusion along each whole channel, no spare could stand in a channel,
+       and the eight writers there would lie beyond the 15 um reach (the plan's review; not
+       measured in a run here).
      - Serious
      - One cluster on each channel's centre line every 26 um or less of height (6 or 7 a
        channel, 32 in all), clear of the halos and of a 2.3 um pin strip beside each.

@@ -116,6 +116,8 @@ one load ``_126628_/C2``, which had 267.3 ps of setup slack at SS. Details are i
   release database's figures.
 - ``tests/eco/bad_patch.sh``: the neutral patch accepted; a base cell in a spare's place, a
   missing net and the same spares on the variant each refused.
+- ``make spare-eco-picture``: ``runs/r16_eco_trial/eco.png``, the two inverters and the four
+  rerouted nets in a window round them.
 - Not tried: the ``clock``, ``scan`` and ``unscanned`` lines, which ran in check-only mode
   alone (``runs/r16_eco_trial/flop_check.txt``), and the router's retry after DRT-1231.
 

@@ -342,8 +342,8 @@ views is committed.
 Metal-only changes
 ==================
 
-From release 1.2 the base layers carry 132 clusters of spare cells (2,244 cells, 302.2 um2;
-floor plan and clock plan, section Spare cells), so that a logic fix after tape-out can be
+From release 1.2 the base layers carry 132 clusters of spare cells (2,244 cells, 302.2 um2 in
+run r18_release; floor plan and clock plan, section Spare cells), so that a logic fix after tape-out can be
 made in metal alone. The metal-only ECO stage connects them from a patch file, routes the
 touched nets on M2 to M4 and keeps every cell and place; the variant is judged by sign-off
 with a ``[frozen]`` start of the release database. The guide to metal-only changes

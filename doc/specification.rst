@@ -874,10 +874,10 @@ that of release 1.1 the plane table's write gate on ``pclk`` was resized to
 ``ICGx2_ASAP7_75t_SL`` with a ``BUFx16f_ASAP7_75t_SL`` behind it by the clock-tree builder (floor
 plan and clock plan, section Clocking); its function was unchanged.
 
-From release 1.2 the layout also holds 132 clusters of spare cells, which the RTL does not
-name: their inputs are tied, their outputs open, and they take part in no function, clock
-tree or scan chain until a metal-only change connects them (floor plan and clock plan,
-section Spare cells).
+From release 1.2 the layout also holds 132 clusters of spare cells (run r18_release), which
+the RTL does not name: their inputs are tied, their outputs open, and they take part in no
+function, clock tree or scan chain until a metal-only change connects them (floor plan and
+clock plan, section Spare cells).
 
 Crossings
 ---------

@@ -13,7 +13,7 @@ ECO_BUILD := build/$(ECO_VARIANT)
 ECO_IN := $(BUILD)/6_final.odb
 ECO_SPEF_IN := $(BUILD)/6_final.spef
 spare_eco_inputs = $(ECO_IN) $(ECO_SPEF_IN) $(PATCH) flow/spare_eco.tcl $(FLOW_BASE) flow/corners.tcl \
-  tools/layout.tcl flow/detailed_route.tcl flow/merge_gds.py
+  tools/layout.tcl flow/detailed_route.tcl flow/merge_gds.py flow/final_views.tcl
 
 $(ECO_BUILD)/spare_eco.sum: $(spare_eco_inputs) FORCE
 	@test -n "$(PATCH)" || { echo "spare-eco: give the patch file as PATCH=FILE"; exit 1; }
@@ -48,3 +48,11 @@ ECO_TEST_PATCH ?= runs/r16_eco_trial/neutral.patch
 .PHONY: spare-eco-test
 spare-eco-test: $(ECO_IN)
 	THREADS=$(THREADS) ECO_TEST_BUILD=$(ECO_BUILD)/bad_patch bash tests/eco/bad_patch.sh $(ECO_IN) $(ECO_TEST_PATCH)
+
+# Picture of the change: the used spares and the rerouted nets in a window round them
+.PHONY: spare-eco-picture
+spare-eco-picture: $(ECO_BUILD)/6_final.def
+	@mkdir -p $(ECO_CHECKS)
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(ECO_CHECKS)/eco.png REPORT=$(ECO_BUILD)/reports/spare_eco.rpt THREADS=$(THREADS) \
+	  openroad -no_splash -exit flow/eco_picture.tcl > $(ECO_CHECKS)/eco_picture.log 2>&1
+	@test -s $(ECO_CHECKS)/eco.png || { echo "spare-eco-picture: no picture, see $(ECO_CHECKS)/eco_picture.log"; exit 1; }

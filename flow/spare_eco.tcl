@@ -31,6 +31,7 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 source [file join $project_root flow corners.tcl]
 source [file join $project_root tools layout.tcl]
 source [file join $project_root flow detailed_route.tcl]
+source [file join $project_root flow final_views.tcl]
 
 # Layers that the stage may change
 # The touched nets are routed on M2 to M4 alone (set_net_routing) and reach their pins on M1,
@@ -820,33 +821,9 @@ if {[llength $differences] > 0} {
 }
 puts "ECO base layers kept: [dict size $places_after] cells with their masters, places, orientations and status"
 
-# Write the database, the DEF and the netlists, as the final stage does
+# Write the database, the DEF, the netlists and the GDS, as the final stage does
 set def [save_stage]
-set fill_cells {}
-foreach vt {R L SL} {
-  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-set netlist [file rootname [stage_env OUT]].v
-set physical_netlist [file rootname [stage_env OUT]]_physical.v
-write_verilog -remove_cells [list $tap_master {*}$fill_cells] $netlist
-write_verilog -include_pwr_gnd $physical_netlist
-puts "wrote $netlist and $physical_netlist"
-
-# Merge the drawn cells into the GDS
-set gds [stage_env GDS]
-set cell_gds [lsort [glob [file join $platform_dir gds asap7sc7p5t_28_*_220121a.gds]]]
-set gds_log [file join [stage_dir] [file rootname [file tail $gds]]_gds.log]
-set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-exec env DESIGN=$design DEF=$def GDS=$gds \
-  LYT=[file join $platform_dir KLayout asap7.lyt] \
-  LEFS=[join [concat [list $tech_lef] $cell_lefs $macro_lefs]] \
-  CELL_GDS=[join $cell_gds] \
-  ALLOW_EMPTY=^fake \
-  $python [file join $project_root flow merge_gds.py] > $gds_log 2>@1
-if {![file exists $gds]} {
-  error "no GDS $gds, see $gds_log"
-}
-puts "wrote $gds"
+write_final_views $def
 
 # Scan chain list of the variant
 # The placement stage's list, with each stitched spare after its flop; the scan flush reads it.

@@ -530,7 +530,24 @@ the flow runs at a fixed 8 threads.
   views-bad-inputs`` 11 of 11 failing as expected (``views_check.txt``).
 - Power by class: ``power_by_class.rst`` (sign-off's workload run), ``power_busy.rst`` (own
   run of ``dr02_dr03`` on this run's final netlist: 88.09 mW).
-- Spare report: ``spares.rst``; clock report: ``clock_report.rst``; ``doc/layout.png`` is drawn
-  from this run's DEF by ``flow/overview.py``.
+- Spare report: ``spares.rst``; clock report: ``clock_report.rst``.
+
+Pictures: ``final.png``, ``final_clock.png`` (the final stage's, reduced to 1,200 pixels);
+``doc/layout.png`` is drawn from this run's DEF by ``flow/overview.py``; the spare clusters of
+the same layout are in ``r17_spares/spares.png``.
 - eqcheck: synthesised netlist exit 0 in 132 s and final netlist exit 0 in 108 s, in the ``.ci/run``
   of commit 37acc16 (its ``1_synth.v`` and ``6_final.def`` equal this run's byte for byte).
+
+r16_eco_trial: metal-only ECO trial
+-----------------------------------
+The neutral patch ``r16_eco_trial/neutral.patch`` (net ``_033273_`` re-driven through
+``spare_c108_inv0`` and ``spare_c108_inv1``) through ``flow/spare_eco.tcl`` on the database
+of run r18_release, 2026-12-26; ``r16_eco_trial/README.rst`` gives every command and figure.
+
+- Stage: 78 s at 8 threads, 4 nets routed again on M2 to M4 in 5 s, 0 router violations,
+  810,580 instances unchanged (``spare_eco.rpt``).
+- ``signoff run signoff/afbin_eco.toml --only frozen,routing,drc,lvs,equiv,slack,clocks,electrical -j 3``,
+  13:22 to 15:25 UTC: 8 passed (``signoff.txt``); frozen 0 cells added, removed, resized or
+  moved, 4 nets rerouted, V4 and above unchanged; setup +13.7 ps at SS, hold +7.7 ps at FF.
+- Clock report of the variant (``clock_report.rst``): pass, skew 51.8, 42.4 and 40.8 ps.
+- Picture: ``eco.png``. The first runs on a candidate layout are in ``r16_eco_trial/candidate``.

@@ -44,6 +44,9 @@ Spare report of the variant with the two inverters named as used (``spare_report
 4,750 of 4,750 inputs of unused spares tied, 0 of 1,978 outputs loaded. Without ``--used`` it
 fails on the two inverters, as it must.
 
+Picture: ``eco.png`` (``flow/eco_picture.tcl``, ``make spare-eco-picture``): the two used
+inverters (green) and the four rerouted nets (yellow), in a window round them.
+
 ``bad_patch.txt``: ``tests/eco/bad_patch.sh`` on the release database and the variant; the
 neutral patch accepted, and the patch with a base cell in a spare's place, with a missing net,
 and on the variant (its spares used) each refused with exit 1.

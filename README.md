@@ -19,10 +19,14 @@ commits (sections Release 1.1 and Release 1.0).
 Commits after 37acc16 add the metal-only ECO stage and its sign-off configuration (a flow
 variant of its own, which the layout flow does not run), run records, documents and the
 README. They also move the shared settings of signoff/afbin.toml, unchanged, into
-signoff/afbin.common.toml, which the ECO variant's configuration includes too, and move one
+signoff/afbin.common.toml, which the ECO variant's configuration includes too; move one
 procedure of the clock report and the floorplan check into their shared reader (both give the
-same result on the release 1.2 database). The RTL, the constraints, the layout flow and the
-project checks' rules are as they were at 37acc16.
+same result on the release 1.2 database); and move the final stage's netlist and GDS steps
+into flow/final_views.tcl, which the ECO stage shares. The final stage with that file, run
+again on the routed database of run r18_release, wrote the same DEF and netlists byte for
+byte and a GDS that differs only in its date records (1 library and 295 structure headers);
+the ECO stage with it wrote the same DEF and netlist as in run r16_eco_trial. The RTL, the
+constraints and the project checks' rules are as they were at 37acc16.
 
 ![Layout of release 1.2: macros in blue, standard cells in grey by density, the clk pin and the top levels of its tree in red, deeper branches in orange](doc/layout.png)
 
@@ -328,15 +332,15 @@ Open:
   wrappers; the SLVT gate model repeats the lane bench's ICGx1 model under another cell name;
   the spare rule (a cell named `spare_*` whose clock pin and SI are tie-driven) repeats in
   four Python judges (scan chains, floorplan, clock report, power split). Release 1.2 (`duplicates --change --base 0f73189`, 23 pairs): the ECO stage's
-  output steps repeat the final stage's (DEF, GDS merge, netlists, SPEF) and its clock-net walk
-  repeats the clock-tree stage's; the bad-input harnesses of tests/scan, tests/spares,
+  clock-net walk repeats the clock-tree stage's (sharing it would change the clock-tree stage
+  of the released flow), and its load and driver counts share one shape; the bad-input harnesses of tests/scan, tests/spares,
   tests/power and tests/views share the shape of their expect and alter lines; the rest match
   by shape alone (the small Verilog netlists of tests/scan/bad_inputs.sh against RTL modules).
   Left as they are.
 - The metal-only ECO stage's `clock`, `scan` and `unscanned` lines (a used spare flop or
   clock gate) ran only in check-only mode, which stops before routing
   (runs/r16_eco_trial/flop_check.txt): they chose a clock net and a chain place but were
-  neither routed nor judged by sign-off. The retry after DRT-1231 never ran, and a net
+  neither routed nor judged by sign-off. signoff/pending row `eco_flop_paths`. The retry after DRT-1231 never ran, and a net
   rerouted by it keeps no layer range; sign-off's frozen check would catch a wire on V4 or
   above. `make spare-eco-test` names nets of the release 1.2 database and fails on another
   layout until its patch is picked again; it is not a step of `make test`.
@@ -387,7 +391,8 @@ signed off.
 - `make spare-eco PATCH=FILE` runs the metal-only ECO stage on the final database into
   build/afbin_eco/; `signoff run signoff/afbin_eco.toml --only
   frozen,routing,drc,lvs,equiv,slack,clocks,electrical` and `make spare-eco-clock-report`
-  judge the variant; `make spare-eco-test` runs the stage on bad patches (doc/eco.rst).
+  judge the variant; `make spare-eco-test` runs the stage on bad patches, and `make
+  spare-eco-picture` draws the used spares and the rerouted nets (doc/eco.rst).
 - `python3 runs/power_by_class.py build/signoff/afbin` splits a sign-off power run by class
   (each macro kind, flops behind gates and on the ungated tree, clock buffers, SRAM clock
   gates, other gates, other logic) and gives each macro's clock and enable rates; it fails
