@@ -124,7 +124,8 @@ if {$mode eq "flow"} {
 set crossing_bound 909
 
 # Bound clk to pclk
-# Toggles, snapshot data and the core-reset synchroniser cross here; one core period bounds them.
+# The configuration and snapshot acknowledges and the snapshot words, the commit echo among
+# them, cross here; one core period bounds them. The reset synchronisers take the reset pins, not clk.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 
 # No hold from clk to pclk
@@ -132,7 +133,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Bound pclk to clk
-# Configuration words, toggles and the APB-reset synchroniser cross here; one core period bounds them.
+# The configuration request and words, and the flush, commit and snapshot request toggles cross
+# here; one core period bounds them. The reset synchronisers take the reset pins, not pclk.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
 # No hold from pclk to clk

@@ -55,6 +55,7 @@ module afbin
   logic        accept_enable;
   logic        flush_request;
   logic [15:0] probe_id;
+  logic        probe_armed;
   logic        probe_start;
   logic        prim_accepted;
   logic        prim_valid;
@@ -185,6 +186,7 @@ module afbin
     .geo_ready     (geo_ready),
     .geo_data      (geo_data),
     .probe_id      (probe_id),
+    .probe_armed   (probe_armed),
     .probe_start   (probe_start),
     .prim_accepted (prim_accepted),
     .prim_valid    (prim_valid),
@@ -423,6 +425,7 @@ module afbin
     .guard_x        (guard_x),
     .guard_y        (guard_y),
     .probe_id       (probe_id),
+    .probe_armed    (probe_armed),
     .flush_request  (flush_request),
     .commit_request (commit_request),
     .commit_done    (commit_done),
@@ -438,9 +441,10 @@ module afbin
   );
 
   // Latency check: while nothing of another primitive is ahead and no result, hit or append waits, the
-  // probed primitive's first append comes at most FIRST_APPEND_CYCLES after acceptance, counted like
-  // PROBE_CYCLES. Each own pair that waited for its lane moves the bound to that pair's lane acceptance
-  // (3 cycles for one rejected pair ahead on the lane, 30 in all). These registers feed only the check.
+  // probed primitive's first append comes at most FIRST_APPEND_CYCLES after the later of its acceptance
+  // and the cycle before its last pair's lane handshake, counted like PROBE_CYCLES. The check sets no
+  // total: each own pair ahead on the lane moves the bound by 3 cycles, so a first hit behind seven
+  // culled pairs passes at 46 cycles. These registers feed only the check.
   localparam int FIRST_APPEND_CYCLES = 27;
 
   logic       latency_running;

@@ -11,6 +11,7 @@ module afbin_ifq
   output logic         geo_ready,
   input  logic [415:0] geo_data,
   input  logic [15:0]  probe_id,
+  input  logic         probe_armed,    // a PROBE_ID write armed the probe, and no match has come since
   output logic         probe_start,    // the probed primitive was accepted in this cycle
   output logic         prim_accepted,
   output logic         prim_valid,
@@ -24,6 +25,12 @@ module afbin_ifq
 
   // flush token fields: flags EOB, mask 0, ID 0
   localparam logic [7:0] TOKEN_FLAGS = 8'h01;
+
+  // Flush requests waiting for the input flops. Each request gives its own token, so requests
+  // that come while the FIFO is full are counted. A CTRL write takes at least 2 pclk cycles
+  // (20 ns), so 32 bits overflow only after 2^32 - 1 flush writes (86 s of back-to-back
+  // transfers) with the FIFO full throughout.
+  localparam int FLUSH_BITS = 32;
 
   // input stage
   logic         accept_open;
@@ -66,6 +73,8 @@ module afbin_ifq
   logic         mem_read;
   logic         bypass;
   logic         write_slot;
+  logic         spill;
+  logic         out_waited;
   logic         hold_to_out;
   logic         in_to_out;
   logic         hold_to_mem;
@@ -77,7 +86,10 @@ module afbin_ifq
   logic         in_keep;
   logic         out_load;
   logic         hold_valid_next;
+  logic [FLUSH_BITS-1:0] flush_waiting;
+  logic [FLUSH_BITS-1:0] flush_waiting_next;
   logic         flush_pending;
+  logic         flush_several;
   logic         flush_insert;
   logic         flush_pending_next;
   logic         ce;
@@ -88,7 +100,9 @@ module afbin_ifq
   // entry in the input flops
   assign in_fresh = geo_valid_q & ready_q;
   assign in_valid = in_fresh | in_kept;
-  assign in_match = in_prim.id == probe_id;
+  // only the first match after the arming write is marked, so a later primitive with the same
+  // ID can't end the timing of a match without a hit
+  assign in_match = (in_prim.id == probe_id) & probe_armed;
   assign in_probe = in_fresh ? in_match : in_kept_probe;
 
   assign probe_start = in_fresh & in_match;
@@ -106,14 +120,21 @@ module afbin_ifq
   assign mem_read = ~mem_empty & (~read_valid | read_to_out);
   assign bypass = out_free & ~read_valid & mem_empty & (hold_valid | in_valid);
 
-  // writes take the cycles with no read. While the macros are empty, an entry spills from the hold
-  // flops only in the second cycle that the output blocks it: once an entry is in the macros every
-  // later one follows at two accesses each, so a one-cycle stall must not put one there.
+  // writes take the cycles with no read. While the macros are empty and their output flops too,
+  // an entry spills from the hold flops only in the second cycle that the output blocks it: once
+  // an entry is in the macros every later one follows at two accesses each, so a one-cycle stall
+  // must not put one there. While the macro output holds an entry, the next entry can't reach the
+  // output before the replicator takes twice, so it goes to the macros in any free cycle in which
+  // the replicator is not ready or was not ready in the cycle before: the FIFO then fills at the
+  // rate of its free macro cycles while the lane reads. A replicator that takes in two cycles in a
+  // row gets the next entry by the bypass, so one that takes every cycle empties the macros and
+  // gets one entry a cycle again.
   assign write_slot = ~mem_read & ~mem_full;
   assign hold_to_out = bypass & hold_valid;
   assign in_to_out = bypass & ~hold_valid;
-  assign hold_to_mem = write_slot & hold_valid & (~mem_empty | (~out_free & hold_blocked));
-  assign in_to_mem = write_slot & in_valid & ~hold_valid & ~mem_empty;
+  assign spill = read_valid & (~prim_ready | out_waited);
+  assign hold_to_mem = write_slot & hold_valid & (~mem_empty | spill | (~out_free & hold_blocked));
+  assign in_to_mem = write_slot & in_valid & ~hold_valid & (~mem_empty | spill);
   assign mem_write = hold_to_mem | in_to_mem;
 
   // what stays behind
@@ -125,7 +146,8 @@ module afbin_ifq
 
   // flush token goes into the input flops in a cycle with geo_ready low
   assign flush_insert = flush_pending & ~in_keep;
-  assign flush_pending_next = flush_request | (flush_pending & ~flush_insert);
+  assign flush_pending_next = flush_request | (flush_pending & ~flush_insert) | flush_several;
+  assign flush_waiting_next = flush_waiting + FLUSH_BITS'(flush_request) - FLUSH_BITS'(flush_insert);
 
   // output load
   assign out_load = out_free & (read_valid | bypass);
@@ -146,12 +168,15 @@ module afbin_ifq
       in_kept_probe <= 1'b0;
       hold_valid <= 1'b0;
       hold_blocked <= 1'b0;
+      out_waited <= 1'b0;
       read_valid <= 1'b0;
       out_valid <= 1'b0;
       mem_count <= '0;
       read_ptr <= '0;
       write_ptr <= '0;
+      flush_waiting <= '0;
       flush_pending <= 1'b0;
+      flush_several <= 1'b0;
     end else begin
       geo_ready <= accept_enable & ~hold_valid_next & ~flush_pending_next;
       accept_open <= accept_enable & ~hold_valid_next & ~flush_pending_next;
@@ -160,6 +185,7 @@ module afbin_ifq
       in_kept_probe <= in_keep & in_probe;
       hold_valid <= hold_valid_next;
       hold_blocked <= hold_left & ~out_free;
+      out_waited <= out_valid & ~prim_ready;
       read_valid <= mem_read | (read_valid & ~read_to_out);
       out_valid <= out_load | (out_valid & ~prim_ready);
       mem_count <= mem_count + (PTR_BITS + 1)'(mem_write) - (PTR_BITS + 1)'(mem_read);
@@ -169,7 +195,9 @@ module afbin_ifq
       if (mem_write) begin
         write_ptr <= write_ptr + 1'b1;
       end
+      flush_waiting <= flush_waiting_next;
       flush_pending <= flush_pending_next;
+      flush_several <= flush_waiting_next > FLUSH_BITS'(1);
     end
   end
 

@@ -27,6 +27,7 @@ module afbin_regs
   output fp32_t       guard_x,
   output fp32_t       guard_y,
   output logic [15:0] probe_id,
+  output logic        probe_armed,     // armed by a PROBE_ID write until the first match
   output logic        flush_request,   // pulse
   output logic        commit_request,  // pulse
   input  logic        commit_done,     // pulse
@@ -143,6 +144,7 @@ module afbin_regs
     .guard_x           (guard_x),
     .guard_y           (guard_y),
     .probe_id          (probe_id),
+    .probe_armed       (probe_armed),
     .flush_request     (flush_request),
     .commit_request    (commit_request),
     .commit_done       (commit_done),

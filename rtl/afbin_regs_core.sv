@@ -37,6 +37,7 @@ module afbin_regs_core
   output fp32_t       guard_x,
   output fp32_t       guard_y,
   output logic [15:0] probe_id,
+  output logic        probe_armed,
   output logic        flush_request,
   output logic        commit_request,
   input  logic        commit_done,
@@ -191,18 +192,22 @@ module afbin_regs_core
     end
   end
 
-  // latency probe: cycles from the handshake to the first append
+  // latency probe: cycles from the handshake to the first append. A PROBE_ID write arms it; either
+  // reset and the first match disarm it, so the reset value of PROBE_ID, or an ID that the crossing
+  // sends again after a reset, times nothing. The input FIFO marks a primitive only while armed.
   assign probe_clear = conf_edge & (conf_probe_gen != probe_gen);
   assign probe_next = probe_cycles == 16'hFFFF ? probe_cycles : probe_cycles + 16'd1;
 
   always_ff @(posedge clk) begin
     if (rst_cross) begin
       probe_gen <= 1'b0;
+      probe_armed <= 1'b0;
       probe_running <= 1'b0;
       probe_valid <= 1'b0;
       probe_cycles <= '0;
     end else if (probe_clear) begin
       probe_gen <= conf_probe_gen;
+      probe_armed <= 1'b1;
       probe_running <= 1'b0;
       probe_valid <= 1'b0;
       probe_cycles <= '0;
@@ -212,7 +217,8 @@ module afbin_regs_core
         probe_running <= 1'b0;
         probe_valid <= 1'b1;
       end
-    end else if (probe_start && !probe_valid) begin
+    end else if (probe_start && probe_armed) begin
+      probe_armed <= 1'b0;
       probe_running <= 1'b1;
       probe_cycles <= 16'd1;
     end

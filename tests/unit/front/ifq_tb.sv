@@ -6,8 +6,8 @@ module ifq_tb;
   localparam realtime PERIOD = 0.909ns;
   localparam logic [15:0] PROBE = 16'h00AB;
 
-  typedef enum int {READY_ALWAYS, READY_NEVER, READY_TWO_OF_THREE, READY_RANDOM} ready_mode_t;
-  typedef enum int {VALID_ALWAYS, VALID_NEVER, VALID_RANDOM, VALID_ONE} valid_mode_t;
+  typedef enum int {READY_ALWAYS, READY_NEVER, READY_TWO_OF_THREE, READY_RANDOM, READY_ONE_OF_THREE} ready_mode_t;
+  typedef enum int {VALID_ALWAYS, VALID_NEVER, VALID_RANDOM, VALID_ONE, VALID_BURST} valid_mode_t;
 
   typedef struct packed {
     logic  probe;
@@ -21,6 +21,7 @@ module ifq_tb;
   logic         geo_valid = 1'b0;
   logic         geo_ready;
   logic [415:0] geo_data = '0;
+  logic         probe_armed = 1'b1;
   logic         probe_start;
   logic         prim_accepted;
   logic         prim_valid;
@@ -38,6 +39,7 @@ module ifq_tb;
     .geo_ready     (geo_ready),
     .geo_data      (geo_data),
     .probe_id      (PROBE),
+    .probe_armed   (probe_armed),
     .probe_start   (probe_start),
     .prim_accepted (prim_accepted),
     .prim_valid    (prim_valid),
@@ -60,6 +62,8 @@ module ifq_tb;
   int          last_deliver_cycle = 0;
   logic        accepted_last = 1'b0;
   logic        match_last = 1'b0;
+  int          burst_left = 0;
+  int          ready_low_cycles = 0;
   ready_mode_t ready_mode = READY_ALWAYS;
   valid_mode_t valid_mode = VALID_NEVER;
   int          ready_phase = 0;
@@ -93,6 +97,7 @@ module ifq_tb;
         $display("ERROR cycle %0d: prim_accepted %b, expected %b", cycle, prim_accepted, accepted_last);
         errors++;
       end
+      if (!geo_ready && accept_enable) ready_low_cycles++;
       if (probe_start !== (accepted_last & match_last)) begin
         $display("ERROR cycle %0d: probe_start %b, expected %b", cycle, probe_start, accepted_last & match_last);
         errors++;
@@ -123,11 +128,12 @@ module ifq_tb;
         last_deliver_cycle = cycle;
       end
       accepted_last <= geo_valid & geo_ready;
-      match_last <= geo_data[399:384] == PROBE;
+      // the FIFO marks a match only while the probe is armed
+      match_last <= (geo_data[399:384] == PROBE) & probe_armed;
       if (geo_valid && geo_ready) begin
         entry_t e;
         e.prim = prim_t'(geo_data);
-        e.probe = geo_data[399:384] == PROBE;
+        e.probe = (geo_data[399:384] == PROBE) & probe_armed;
         expected.push_back(e);
         accepted++;
         last_accept_cycle = cycle;
@@ -156,6 +162,17 @@ module ifq_tb;
           geo_data <= random_prim();
         end
       end
+      VALID_BURST: begin
+        if (!geo_valid || accepted_last) begin
+          if (burst_left > 0) begin
+            geo_valid <= 1'b1;
+            geo_data <= random_prim();
+            burst_left <= burst_left - 1;
+          end else begin
+            valid_mode <= VALID_NEVER;
+          end
+        end
+      end
       VALID_ONE: begin
         if (!geo_valid || accepted_last) begin
           geo_valid <= 1'b1;
@@ -171,6 +188,8 @@ module ifq_tb;
       READY_ALWAYS: prim_ready <= 1'b1;
       READY_NEVER: prim_ready <= 1'b0;
       READY_TWO_OF_THREE: prim_ready <= ready_phase != 2;
+      // the lane's rate for a one-pair primitive: one taken every 3 cycles
+      READY_ONE_OF_THREE: prim_ready <= ready_phase == 2;
       default: prim_ready <= ($urandom % 4) != 0;
     endcase
   end
@@ -211,6 +230,8 @@ module ifq_tb;
     int low_cycles;
     int tokens_before;
     int deliver_cycle;
+    int first_cycle;
+    int burst_cycles;
     logic ready_in_reset;
 
     $display("ifq bench: reset");
@@ -341,6 +362,62 @@ module ifq_tb;
     wait_cycles(5000);
     drain();
     check("random", expected.size() == 0, $sformatf("%0d primitives through in order", delivered));
+
+    // a burst at the lane's rate for one-pair primitives: while the lane reads the macros one
+    // cycle in 3, the other 2 are free for writes, so the FIFO takes 2 entries in 3 cycles
+    $display("ifq bench: burst at the lane rate");
+    drain();
+    ready_mode = READY_ONE_OF_THREE;
+    start_accepted = accepted;
+    first_cycle = -1;
+    ready_low_cycles = 0;
+    @(negedge clk);
+    burst_left = 40;
+    valid_mode = VALID_BURST;
+    while (accepted - start_accepted < 40) begin
+      @(posedge clk);
+      if (first_cycle < 0 && accepted > start_accepted) first_cycle = cycle;
+    end
+    burst_cycles = last_accept_cycle - first_cycle + 1;
+    low_cycles = ready_low_cycles;
+    drain();
+    check("burst_lane_rate", burst_cycles <= 62 && expected.size() == 0,
+          $sformatf("40 entries taken in %0d cycles at one read in 3 cycles (at most 62: 2 in 3 cycles once the first entry spills), geo_ready low in %0d cycles",
+                    burst_cycles, low_cycles));
+
+    // flush requests while the FIFO is full: each one gives its own token
+    $display("ifq bench: flush requests while full");
+    tokens_before = tokens_seen;
+    ready_mode = READY_NEVER;
+    valid_mode = VALID_ALWAYS;
+    low_cycles = 0;
+    while (low_cycles < 50) begin
+      @(posedge clk);
+      low_cycles = geo_ready ? 0 : low_cycles + 1;
+    end
+    valid_mode = VALID_NEVER;
+    for (int f = 0; f < 4; f++) begin
+      pulse_flush();
+      wait_cycles(20);
+    end
+    ready_mode = READY_ALWAYS;
+    wait_cycles(200);
+    check("flush_while_full", tokens_seen - tokens_before == 4 && expected.size() == 0,
+          $sformatf("%0d tokens from 4 flush requests made while the FIFO was full", tokens_seen - tokens_before));
+
+    // disarmed probe: matching primitives are neither marked nor start the probe
+    $display("ifq bench: probe disarmed");
+    @(negedge clk);
+    probe_armed = 1'b0;
+    valid_mode = VALID_RANDOM;
+    ready_mode = READY_RANDOM;
+    start_accepted = accepted;
+    wait_cycles(400);
+    drain();
+    @(negedge clk);
+    probe_armed = 1'b1;
+    check("probe_disarmed", expected.size() == 0 && accepted - start_accepted > 100,
+          $sformatf("%0d primitives through with the probe disarmed, none marked", accepted - start_accepted));
 
     // accept_enable low stops input
     $display("ifq bench: accept_enable");

@@ -61,6 +61,7 @@ module regs_tb;
   fp32_t       guard_x;
   fp32_t       guard_y;
   logic [15:0] probe_id;
+  logic        probe_armed;
   logic        flush_request;
   logic        commit_request;
   logic        commit_done = 1'b0;
@@ -129,6 +130,7 @@ module regs_tb;
     .guard_x        (guard_x),
     .guard_y        (guard_y),
     .probe_id       (probe_id),
+    .probe_armed    (probe_armed),
     .flush_request  (flush_request),
     .commit_request (commit_request),
     .commit_done    (commit_done),
@@ -313,6 +315,19 @@ module regs_tb;
       #0.1ns;
       signal = 1'b0;
     end
+  endtask
+
+  // the input FIFO's side of the probe: a start in the cycle after the handshake, the first
+  // append 24 cycles later, so a timed primitive reads 25 cycles
+  task automatic probe_primitive();
+    pulse_core(probe_start, 1);
+    repeat (23) @(posedge clk);
+    #0.1ns;
+    probe_append = 1'b1;
+    @(posedge clk);
+    #0.1ns;
+    probe_append = 1'b0;
+    settle();
   endtask
 
   task automatic wait_for_pready();
@@ -551,6 +566,68 @@ module regs_tb;
     settle();
     check("random_resets", flush_pulses == flushes_before && commit_pulses == commits_before,
           "20 single resets at random phases made no flush or commit");
+
+    // the probe is armed by a PROBE_ID write alone: not by either reset, nor by the copy of
+    // PROBE_ID that the crossing sends again after a reset
+    $display("regs bench: probe arming");
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #RESET_LENGTH;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    settle();
+    apb_write(CTRL, 32'h1, 1'b0);
+    settle();
+    probe_primitive();
+    expect_read(PROBE_CYCLES, 32'h0, '1);
+    check("probe_after_resets", !probe_armed && probe_id == 16'h0, "no PROBE_ID write after both resets: ID 0 is not timed");
+    apb_write(PROBE_ID, 32'h0ABC, 1'b0);
+    settle();
+    check("probe_armed", probe_armed && probe_id == 16'h0ABC, "a PROBE_ID write arms the probe");
+    pulse_core(probe_start, 1);
+    @(posedge clk);
+    #0.1ns;
+    check("probe_first_match", !probe_armed, "the first match disarms the probe, so the FIFO marks no later match");
+    repeat (22) @(posedge clk);
+    #0.1ns;
+    probe_append = 1'b1;
+    @(posedge clk);
+    #0.1ns;
+    probe_append = 1'b0;
+    settle();
+    expect_read(PROBE_CYCLES, 32'h8000_0019, '1);
+    // a later start while disarmed changes nothing
+    pulse_core(probe_start, 1);
+    pulse_core(probe_append, 1);
+    settle();
+    expect_read(PROBE_CYCLES, 32'h8000_0019, '1);
+    check("probe_later_match", !probe_armed, "a later start while disarmed leaves the result as it was");
+    // rst_n alone for 16 pclk cycles: PROBE_ID is kept and sent again, and the probe stays disarmed
+    rst_n = 1'b0;
+    #RESET_LENGTH;
+    rst_n = 1'b1;
+    settle();
+    probe_primitive();
+    expect_read(PROBE_ID, 32'h0ABC, '1);
+    expect_read(PROBE_CYCLES, 32'h0, '1);
+    check("probe_after_core_reset", !probe_armed && probe_id == 16'h0ABC, "after rst_n alone the resent PROBE_ID times nothing");
+    // presetn alone for 16 pclk cycles, armed before it
+    apb_write(PROBE_ID, 32'h0ABC, 1'b0);
+    settle();
+    presetn = 1'b0;
+    #RESET_LENGTH;
+    presetn = 1'b1;
+    settle();
+    probe_primitive();
+    expect_read(PROBE_CYCLES, 32'h0, '1);
+    check("probe_after_apb_reset", !probe_armed, "presetn alone clears the arming");
+    // a timed primitive without a hit: the count runs, [31] stays clear
+    apb_write(PROBE_ID, 32'h2222, 1'b0);
+    settle();
+    pulse_core(probe_start, 1);
+    settle();
+    expect_read(PROBE_CYCLES, 32'h0, '1);
+    check("probe_no_hit", !probe_armed, "a timed primitive without a hit leaves PROBE_CYCLES at 0");
 
     $display("regs: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
