@@ -163,6 +163,15 @@ offer that has not been accepted. ``geo_ready`` is 0 in each of these cases.
        an enable write within about 4 ``pclk`` cycles.
    * - The FIFO holds 68 primitives: 64 in its two macros and 4 in flops.
      - ``geo_ready`` rises again when an entry leaves (FIFO unit bench, check ``full``).
+   * - An entry stayed in the FIFO's hold flop in the cycle before, with room in the FIFO.
+       It stays there when the output can't take it and the macros don't: their one port
+       reads in that cycle, or the output has been blocked for only one cycle while the
+       macros are empty.
+     - Low for that one cycle. While the lane reads the macros, the port reads in one cycle
+       and writes in the others, so the FIFO takes at most 2 primitives in 3 cycles. At one
+       pair per primitive the lane reads one primitive every 3 cycles, so the FIFO still
+       fills: 40 primitives offered back to back are taken in 62 cycles (FIFO unit bench,
+       check ``burst_lane_rate``).
    * - A flush request has reached the FIFO and its token is not yet inserted.
      - Low from the cycle after the request reaches the FIFO until the token is in the input
        flops.
@@ -320,7 +329,7 @@ with [269] = 1.
      - Writing CTRL with [1] = 1 inserts a flush token (mask 0, end of batch, ID 0) behind
        every primitive accepted before the request reached the FIFO. It closes the batch like
        an end-of-batch flag, so a flush of an empty batch gives one empty beat. The token is
-       not counted in PRIMS. BATCHES counts every released batch, empty ones included.
+       not counted in PRIMS. Each flush request gives its own token, also while the FIFO is full.
 
 The flush request crosses to the core in 2 to 3 ``clk`` cycles after the write's access
 edge, so the split point moves by a few primitives under traffic. Leave 32 ``clk`` cycles
@@ -352,7 +361,8 @@ unit bench, check ``map``).
      - RW
      - 0
      - [0] enable. Every CTRL write writes it, so keep [0] = 1 when you flush or commit. A write
-       with [1] = 1 requests one flush and a write with [2] = 1 requests a commit. [2:1] read 0.
+       with [1] = 1 requests one flush and a write with [2] = 1 requests a commit. Bits [31:1]
+       read 0.
    * - 0x004
      - STATUS
      - RO
@@ -374,14 +384,16 @@ unit bench, check ``map``).
      - RO
      - 0
      - [15:0] ``clk`` cycles from the probed primitive's handshake to its first append,
-       saturating at 0xFFFF. [31] valid. Reads 0 after a PROBE_ID write until a snapshot
-       carries the new arming.
+       saturating at 0xFFFF. [31] valid. [30:16] read 0. Reads 0 after a PROBE_ID write until
+       a snapshot carries the new arming.
    * - 0x020 to 0x02C
      - PRIMS, PAIRS, BEATS, BATCHES
      - RO
      - 0
      - 32-bit counters that wrap, cleared by ``rst_n`` only (specification, section
-       Registers). Read through the snapshot.
+       Registers). Read through the snapshot. BATCHES counts batches whose last beat has
+       entered the output buffer, empty batches included. With ``rast_ready`` at 0, BATCHES
+       can therefore run up to two batches ahead of the end-of-batch beats taken.
    * - 0x800 to 0x9FC
      - PLANE
      - WO
@@ -402,7 +414,8 @@ STATUS
 STATUS, PROBE_CYCLES and the counters are copies of a core snapshot. The APB side requests a
 new snapshot as soon as the last one has arrived, which is every 4 ``pclk`` cycles. Every copy
 loads at one ``pclk`` edge from core flops that hold still between requests, so one read never
-mixes two snapshots. Two reads may come from different snapshots.
+mixes two snapshots. Two reads may come from different snapshots. Every copy shows the core as
+it stood between 7 and 2 ``pclk`` cycles before the read's setup cycle.
 
 .. list-table::
    :header-rows: 1
@@ -427,6 +440,8 @@ mixes two snapshots. Two reads may come from different snapshots.
    * - [5]
      - Busy. 1 while work lies between the FIFO and the output buffer, and for 32 ``clk``
        cycles after.
+   * - [31:6]
+     - Read 0.
 
 Plane-table commit
 ==================
@@ -458,7 +473,9 @@ port. A commit swaps the buffers at a primitive boundary. Use this sequence.
      - Read STATUS until [2] reads 0.
      - Swaps the index when the replicator is between primitives. Waits until no pair tagged
        with the old buffer has table reads left, sets tables_valid and acknowledges. The same
-       snapshot shows [2] = 0 and the new index.
+       snapshot shows [2] = 0 and the new index. Every primitive accepted more than 6 ``clk``
+       cycles after the commit write's access edge reads the new buffer. One accepted earlier
+       reads either buffer, by where the replicator stands.
    * - 5
      - Write the next shadow when you need it.
      - Accepts PLANE writes again.
@@ -515,8 +532,10 @@ counters and open batch. Read STATUS, write GUARD_X and GUARD_Y if they differ f
 set enable. A commit that the core had issued before the reset still swaps and drains. The
 first snapshot after the reset carries it, so STATUS[2] reads 1 and PLANE writes are refused
 until the core acknowledges. Read STATUS until [3] = 1 and [2] = 0 before you write the
-tables, as after any commit. In ``test_mode`` the resets come straight from the pins, with no
-synchroniser delay.
+tables, as after any commit. In ``test_mode`` each reset reaches the ports two edges sooner than
+in the table: ``geo_ready`` and ``rast_valid`` are 0 from the second ``clk`` edge after ``rst_n``
+falls (the third if it falls too close to the first), and ``apb_pready`` follows ``presetn`` at
+once.
 
 Meeting requests
 ================
@@ -544,7 +563,9 @@ the outcome, or that the order is free.
      - Register unit bench, check ``commit`` (two writes, one request)
    * - Commit request while the replicator is inside a primitive
      - The swap waits for the primitive boundary. Every pair of a primitive reads one
-       buffer.
+       buffer. Every primitive accepted more than 6 ``clk`` cycles after the commit write's
+       access edge reads the new buffer. One accepted earlier reads either buffer, by where
+       the replicator stands.
      - Run ``commit``, commit during traffic (three rounds, one swap point that fits)
    * - Swap while pairs tagged with the old buffer still read it
      - The acknowledge waits for their reads. A PLANE write right after the acknowledge
@@ -565,6 +586,11 @@ the outcome, or that the order is free.
      - Two tokens. The second closes an empty batch, which gives one empty beat.
      - Run ``flush`` (back to back). Register unit bench, check ``flush`` (five writes, five
        requests)
+   * - Flush writes while the FIFO is full
+     - One token each, in order, as the FIFO takes entries again. Each token after the first
+       closes an empty batch, which gives one empty beat.
+     - FIFO unit bench, check ``flush_while_full`` (four requests 20 cycles apart on a full
+       FIFO, four tokens)
    * - Flush with enable = 0
      - Carried out.
      - Run ``flush`` (together with disable)
@@ -599,6 +625,15 @@ the outcome, or that the order is free.
    * - PROBE_ID write while a probed primitive is in flight
      - The old count is cleared and the probe waits for the new ID.
      - Register unit bench, check ``probe``
+   * - Primitive with the probed ID after the timed one
+     - Not timed, and it does not end the timed primitive's count. A timed primitive without
+       a hit leaves [31] clear.
+     - Register unit bench, checks ``probe_first_match``, ``probe_later_match`` and
+       ``probe_no_hit``. FIFO unit bench, check ``probe_disarmed`` (no mark while disarmed)
+   * - Either reset, then a primitive with the ID that PROBE_ID holds
+     - Not timed. Either reset disarms the probe, and only a PROBE_ID write arms it.
+     - Register unit bench, checks ``probe_after_resets``, ``probe_after_core_reset`` and
+       ``probe_after_apb_reset``
    * - PROBE_CYCLES read while its primitive is binned
      - [31] = 0 until the first append. Once [31] = 1, the count does not change.
      - Run ``commit``, eight rounds of polling
@@ -636,9 +671,14 @@ the outcome, or that the order is free.
      - Run ``commit``, APB reset behind a held lane (three rounds). Every held pair must fit
        one swap point. In poppy all 48 PLANE writes of each round were refused.
    * - APB transfer held across ``presetn``
-     - Completes in the first cycle after the reset with the reset state.
+     - Completes in the first cycle after the reset with the reset state. A held write takes
+       effect when it completes. A held PLANE write is refused, because the index is unknown.
      - Register unit bench, check ``apb_reset_alone``. Run ``resets`` (``apb_pready`` 0
        during the reset)
+   * - Flush or commit written while ``rst_n`` is low
+     - Lost. No token and no swap follow, and STATUS[2] reads 0 after the reset.
+     - In part: in the two rows above on ``rst_n`` at a commit handshake and while a flush
+       request crosses, the earliest reset points fall before the write's access edge
    * - APB access during ``rst_n`` alone
      - Served. PLANE writes are refused.
      - Run ``resets`` (CTRL read during the core reset, refused write in the first cycle

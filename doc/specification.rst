@@ -48,7 +48,9 @@ Sizes
    * - Input FIFO
      - 64 primitives
      - Bypassed when empty, so an idle block adds 1 cycle. The two macros hold 64; with the
-       4 staging flops in front of them the block takes 68 before ``geo_ready`` falls.
+       4 staging flops in front of them the FIFO holds 68 when full, and ``geo_ready`` stays
+       low while it is full. With room in the FIFO, ``geo_ready`` can also be low for a cycle
+       at a time (see `Primitive input`_).
 
 Data flow
 ---------
@@ -224,8 +226,13 @@ coordinates are FP32 clip-space values.
      - Reserved. Ignored and not carried.
 
 ``geo_ready`` is low while the core is in reset, while the core does not see enable = 1 and
-tables_valid = 1 (see `Plane-table commit`_), while the input FIFO is full, and in the cycle in
-which the FIFO inserts a flush token.
+tables_valid = 1 (see `Plane-table commit`_), while the input FIFO is full, while a flush
+request waits for its token to be inserted, and in the cycle after one in which an entry stays
+in the FIFO's hold flop. An entry stays there when the output can't take it and the macros
+don't: their one port reads in that cycle, or the output has been blocked for only one cycle
+while the macros are empty. While the lane reads the macros, the port reads in one cycle and
+writes in the others, so the FIFO then takes at most 2 primitives in 3 cycles. At one pair per
+primitive the lane reads one primitive every 3 cycles, so the FIFO still fills.
 
 Output beats
 ------------
@@ -481,10 +488,11 @@ the four corners of the closed square [bx * 2^14, (bx + 1) * 2^14] x [by * 2^14,
 is at least 0. The corner x is (bx + 1) * 2^14 where a_k > 0, else bx * 2^14, and the corner y
 is chosen likewise from b_k.
 
-With the box clipping, this test is exact for a triangle against the closed square (a
-separating-axis test over the three edge normals and the two axes). The same test applied to a
-block of bins clipped to the box is therefore exact too, so a descent over 8 x 8, 4 x 4 and
-2 x 2 blocks clipped to the box never backtracks. The walker tests the four 8 x 8 blocks in the
+The test finds every bin whose inside the triangle meets and no bin that the triangle misses.
+A bin that the triangle touches only on its right or top edge may be left out, and no pixel
+centre lies there. The same test applied to a block of bins clipped to the box passes exactly
+when one of the block's bins inside the box passes, so a descent over 8 x 8, 4 x 4 and 2 x 2
+blocks clipped to the box never backtracks. The walker tests the four 8 x 8 blocks in the
 cycle that admission takes the pair and the 4 x 4 blocks in the next cycle. In the second cycle
 after admission it tests the 2 x 2 blocks and, beside them, all 16 bins of the 4 x 4 block, so
 it queues the hits of the first hit group in that cycle. It then walks the rest of the box in
@@ -624,7 +632,11 @@ Flush
 
 Writing 1 to CTRL[1] requests a flush. The request crosses to the core, where the input FIFO
 inserts a flush token (a null primitive with mask 0, flags EOB and ID 0) behind every primitive
-accepted before the request arrived. ``geo_ready`` is low in the cycle of the insertion. The token
+accepted before the request arrived. ``geo_ready`` is low in the cycle of the insertion. Each
+request gives its own token. Requests that arrive while the FIFO is full wait in a 32-bit count
+and give their tokens in order as the FIFO takes entries again, so a second request on a full
+FIFO closes an empty batch. The count overflows only after 2^32 - 1 waiting requests, which
+take at least 86 s of back-to-back CTRL writes with the FIFO full throughout. The token
 closes the batch like an end-of-batch flag, so no queued primitive is stranded, and a flush on an
 already empty batch gives one empty beat. The token is not counted in PRIMS. A flush with
 enable = 0 is still carried out. If you need to know exactly which primitives the flush
@@ -652,7 +664,7 @@ ignored without an error.
      - RW
      - 0
      - [0] enable. Writing 1 to [1] requests a flush and writing 1 to [2] requests a commit.
-       Bits [2:1] read 0.
+       Bits [31:1] read 0.
    * - 0x004
      - STATUS
      - RO
@@ -679,7 +691,7 @@ ignored without an error.
      - RO
      - 0
      - [15:0] cycles from acceptance to the first append of the probed primitive, saturating
-       at 0xFFFF, [31] valid.
+       at 0xFFFF, [31] valid. Bits [30:16] read 0.
    * - 0x020
      - PRIMS
      - RO
@@ -699,7 +711,9 @@ ignored without an error.
      - BATCHES
      - RO
      - 0
-     - Batches released, empty batches included.
+     - Batches whose last beat has entered the output buffer, empty batches included. With
+       ``rast_ready`` at 0, BATCHES can therefore run up to two batches ahead of the
+       end-of-batch beats taken.
    * - 0x800 to 0x9FC
      - PLANE
      - WO
@@ -707,8 +721,11 @@ ignored without an error.
      - Plane-table window into the shadow buffer. Reads give 0.
 
 GUARD_X, GUARD_Y, enable and PROBE_ID reach the core through the configuration crossing. Change
-them only while the block is idle. STATUS, PROBE_CYCLES and the counters are snapshots that the
-status crossing refreshes, so they lag the core by a few ``pclk`` cycles. The counters are 32
+GUARD_X, GUARD_Y and PROBE_ID only while the block is idle. Enable can change at any time. After
+the core sees enable = 0 it takes at most one more primitive, and it bins and releases every
+primitive that it has taken. STATUS, PROBE_CYCLES and the counters are snapshots that the status
+crossing refreshes. Every copy shows the core as it stood between 7 and 2 ``pclk`` cycles before
+the read's setup cycle. The counters are 32
 bits wide, wrap, and are cleared by the core reset only.
 
 STATUS fields
@@ -733,8 +750,11 @@ STATUS fields
    * - [4]
      - Core enabled, as seen through the status crossing.
    * - [5]
-     - Busy. 1 while a primitive, token, pair, hit or beat is anywhere between the input FIFO
-       and the output buffer, or a release is in progress.
+     - Busy. 1 while a primitive, token, pair, hit or beat is anywhere from the input FIFO to
+       the output buffer, the output buffer included, or a release is in progress, and for 32
+       ``clk`` cycles after.
+   * - [31:6]
+     - Read 0.
 
 After either reset the index is unknown to APB. A STATUS read made after the status crossing
 has refreshed its snapshot makes it known, and that read returns [3] = 0. Later reads return
@@ -793,11 +813,14 @@ Latency probe
 -------------
 
 A write to PROBE_ID arms the probe and clears PROBE_CYCLES. The first primitive accepted after
-that whose ID matches is timed. PROBE_CYCLES[15:0] then holds the number of ``clk`` cycles from
+that whose ID matches is timed, and that match disarms the probe. Either reset disarms it too,
+so after a reset no primitive is timed until PROBE_ID is written, whatever value PROBE_ID
+holds. PROBE_CYCLES[15:0] then holds the number of ``clk`` cycles from
 its ``geo_*`` handshake to the first append of any of its pairs by a writer, and [31] is set.
 The count saturates at 0xFFFF: a first append 65,535 cycles or more after the handshake reads
-0x8000FFFF. Later primitives with the same ID are not timed until PROBE_ID is written again. A
-timed primitive without any hit leaves [31] clear.
+0x8000FFFF. Later primitives with the same ID are not timed until PROBE_ID is written again,
+and they do not end the count of the timed primitive. A timed primitive without any hit leaves
+[31] clear.
 
 Clocks, resets and crossings
 ============================
@@ -914,7 +937,9 @@ Resets
 
 ``rst_n`` and ``presetn`` are asynchronous at the pins. Each is synchronised by two flops in each
 clock domain and then distributed through a pipeline of at most three stages. All flops have
-synchronous resets. In ``test_mode`` the synchronised resets come straight from the pins.
+synchronous resets. In ``test_mode`` each reset reaches the ports two edges sooner than outside
+it: ``geo_ready`` and ``rast_valid`` are 0 from the second ``clk`` edge after ``rst_n`` falls
+(the third if it falls too close to the first), and ``apb_pready`` follows ``presetn`` at once.
 
 .. list-table::
    :header-rows: 1
