@@ -393,10 +393,12 @@ foreach chain $chains {
 }
 
 # A net that buffers and an even number of inverters lead back to scan_en
+# The depth bound only stops a loop: the timing-driven placement's repair has built scan_en
+# trees 17 cells deep, so the bound lies well beyond that.
 proc reaches_scan_enable {net scan_enable_net} {
   set path {}
   set inversions 0
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     lappend path [$net getName]
     if {[$net getName] eq [$scan_enable_net getName]} {
       return [expr {$inversions % 2 == 0}]
