@@ -7,7 +7,8 @@
 # arrivals, picks the window of clock_skew_aim that holds the most sinks, and then
 # - delays each branch whose sinks all come too early, by a buffer at the branch's input,
 #   so that its earliest sink reaches the window and its latest stays inside it;
-# - speeds up each branch whose sinks all come too late, by a larger driver.
+# - speeds up each branch whose sinks all come too late, by a larger driver where the driver
+#   meets sinks, and else by hanging the driver on an earlier net nearby.
 # The caller legalises the new and resized cells and routes their nets again.
 #
 # Arrivals are nominal (no derate), as in the clock report. A branch is a clock net below
@@ -124,6 +125,19 @@ proc balance_is_leaf {net} {
   return [expr {[llength [dict get $::balance_sinks $net]] > 0}]
 }
 
+# A branch of buffers alone, each of which drives sinks (a child without sinks is passed by)
+proc balance_feeds_leaves {net} {
+  if {[balance_is_leaf $net]} {
+    return 0
+  }
+  foreach child [dict get $::balance_children $net] {
+    if {[lindex [dict get $::balance_span $child] 2] > 0 && ![balance_is_leaf $child]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Span of all clk sinks now
 proc balance_span_all {} {
   set values [dict values [balance_arrivals]]
@@ -142,6 +156,14 @@ proc balance_pick {net low high} {
     if {$child_low < $low && $child_high + ($low - $child_low) <= $high} {
       lappend early $child
     } elseif {$child_high > $high && $child_low - ($child_high - $high) >= $low && [balance_is_leaf $child]} {
+      lappend late $child
+    } elseif {$child_high > $high && $child_low - ($child_high - $high) >= $low && ![dict get $::balance_gated $net]
+              && [balance_feeds_leaves $child]} {
+      # A late branch whose buffers all drive sinks: the tree builder put a second leaf level
+      # there (run r19 had 11 leaf buffers behind one leaf buffer, all 15 to 30 ps late).
+      # Sizing the leaves can't mend their late input, so the branch's driver moves to an
+      # earlier net of the ungated tree, which needs the branch's own net to be ungated. Higher
+      # branches are split into their children, which move more freely.
       lappend late $child
     } else {
       lassign [balance_pick $child $low $high] child_early child_late
@@ -233,8 +255,9 @@ proc balance_speed {net high} {
   }
   set before [balance_span_now $net]
   set master_name [[$driver getMaster] getName]
-  # An SRAM clock gate keeps its size; it can only hang on another net.
-  if {$master_name eq $::balance_sram_gate} {
+  # An SRAM clock gate keeps its size; it can only hang on another net. So does the driver of a
+  # branch of buffers alone: a larger one would slow its siblings as much as it speeds it.
+  if {$master_name eq $::balance_sram_gate || ![balance_is_leaf $net]} {
     balance_rehang $driver $net $high
     return
   }
@@ -281,13 +304,33 @@ proc balance_speed {net high} {
   }
 }
 
-# Hang a late SRAM clock gate on another net of the ungated tree
-# Each net whose driver stands within balance_reach of the gate is tried; the one that
-# brings the pin nearest the middle of the window is kept, if the whole tree's span does not
-# grow by it.
+# Hang a late SRAM clock gate, or the buffer that drives a late branch, on another net of the
+# ungated tree
+# Each net whose driver stands within balance_reach of the cell is tried, except the nets
+# below the cell, which would close a loop; the one that brings the branch's latest sink
+# nearest the middle of the window is kept, among those by which the whole tree's span does
+# not grow.
+proc balance_below {net} {
+  set below [dict create $net 1]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach child [dict get $::balance_children $current] {
+      dict set below $child 1
+      lappend queue $child
+    }
+  }
+  return $below
+}
+
 proc balance_rehang {driver net high} {
   set input [$driver findITerm CLK]
+  if {$input eq "NULL"} {
+    set input [$driver findITerm A]
+  }
   set input_net [$input getNet]
+  set below [balance_below $net]
   lassign [$driver getLocation] x y
   set middle [expr {0.5 * ($::balance_low + $high)}]
   lassign [balance_span_now $net] before_low before_high
@@ -295,7 +338,7 @@ proc balance_rehang {driver net high} {
   set best $input_net
   set best_cost [expr {abs($before_high - $middle)}]
   foreach candidate $::balance_ungated {
-    if {$candidate eq $input_net || $candidate eq $net} {
+    if {$candidate eq $input_net || [dict exists $below $candidate]} {
       continue
     }
     set candidate_driver ""
@@ -315,24 +358,28 @@ proc balance_rehang {driver net high} {
     $input connect $candidate
     lassign [balance_span_now $net] new_low new_high
     set cost [expr {abs($new_high - $middle)}]
-    if {$cost < $best_cost} {
-      set best $candidate
-      set best_cost $cost
+    if {$cost >= $best_cost} {
+      continue
     }
+    # A net that the whole tree's span refuses gives way to the next best one.
+    lassign [balance_span_all] all_low all_high
+    if {$all_high > [lindex $all_before 1] + $::balance_span_slack
+        || $all_low < min($::balance_low, [lindex $all_before 0])} {
+      continue
+    }
+    set best $candidate
+    set best_cost $cost
   }
   $input disconnect
   $input connect $best
   lassign [balance_span_now $net] new_low new_high
-  lassign [balance_span_all] all_low all_high
-  if {$best ne $input_net && ($all_high > [lindex $all_before 1] || $all_low < min($::balance_low, [lindex $all_before 0]))} {
-    $input disconnect
-    $input connect $input_net
-    set best $input_net
-  }
   if {$best ne $input_net} {
     lappend ::balance_touched $input_net $best
     puts [format "BALANCE move %s from %s to %s: %.1f ps, then %.1f ps" [$driver getName] \
       [$input_net getName] [$best getName] $before_high $new_high]
+  } else {
+    puts [format "BALANCE keep %s on %s: no net within %.0f um brings %.1f ps nearer %.1f ps without the tree's span growing" \
+      [$driver getName] [$input_net getName] $::balance_reach $before_high $middle]
   }
 }
 
@@ -430,7 +477,13 @@ proc balance_clock {width} {
 set balance_least_share 0.95
 set balance_most_late 200
 
-# Largest distance from an SRAM clock gate to the driver of a net it may hang on, in um
+# Growth of the whole tree's latest arrival that a move may cause, in ps. The load that a
+# moved branch adds high up shifts every sink a little: in run r19 a move that brought a
+# branch of 190 sinks from 360.3 into the window at 341.1 ps made the latest sink elsewhere
+# 0.2 ps later, and a bound of 0 refused it.
+set balance_span_slack 1.0
+
+# Largest distance from a cell that the step moves to the driver of a net it may hang on, in um
 set balance_reach 60.0
 set balance_sram_gate ICGx8DC_ASAP7_75t_SL
 

@@ -47,11 +47,13 @@ set hold_margin 3
 # slew repair buffered a net that crosses a table column with a BUFx2 that drives 43.6 fF,
 # and setup fell from +9.6 to -83.7 ps at SS with no pass left to mend it.
 set eco_passes 4
-# The clock is balanced at its branches in the first passes, on the extracted wires of the
-# pass before, to 52 ps at SS: the clock report's limit is 60 ps at SS, FF and TT.
+# The clock is balanced at its branches in every pass that finds it over the aim, on the
+# extracted wires of the pass before, to 52 ps at SS: the clock report's limit is 60 ps at SS,
+# FF and TT. Each pass's reroute moves the skew: in run r19 it rose from 58.9 ps after the
+# second pass's balance to 65.4 ps after its reroute, so the third and fourth passes balance too.
 set eco_route_calls 4
 set clock_skew_aim 52
-set clock_balance_passes 2
+set clock_balance_passes 4
 
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   set shift_before [shift_mode_slack]
