@@ -551,3 +551,30 @@ of run r18_release, 2026-12-26; ``r16_eco_trial/README.rst`` gives every command
   moved, 4 nets rerouted, V4 and above unchanged; setup +13.7 ps at SS, hold +7.7 ps at FF.
 - Clock report of the variant (``clock_report.rst``): pass, skew 51.8, 42.4 and 40.8 ps.
 - Picture: ``eco.png``. The first runs on a candidate layout are in ``r16_eco_trial/candidate``.
+
+r19_fifo: the FIFO and probe RTL in a scratch checkout
+------------------------------------------------------
+``make final`` at 8 threads in a scratch checkout of the RTL of commit 8a51c0c (input FIFO,
+flush count, probe arming), 2026-12-27. The run was repeated from the stage that each fix
+changed; the layout of its last pass is the one recorded here.
+
+- Placement first stopped in the scan stitch: the timing-driven placement's repair had built a
+  ``scan_en`` tree 17 cells deep, past the stitch's walk limit of 16. Commit 095d67b raises the
+  limit to 64.
+- With the flow of release 1.2, the ECO stage ended at -15.4 ps of setup at SS (worst
+  ``u_rel.u_word_queue.head[13]``, launched at 382.0 ps and captured at 311.2 ps of clock
+  arrival) and 77.9 ps of ``clk`` skew at SS without derates, over the clock report's 60 ps.
+  The clock balance had reached 78.6 ps. The tree builder had put a second leaf level in the
+  middle of the die: 11 leaf buffers behind ``clkbuf_leaf_138_clk`` and 8 behind each of
+  ``clkbuf_leaf_142_clk`` and ``clkbuf_leaf_144_clk``, with all their sinks 15 to 30 ps past
+  the window, and sizing those leaves gained nothing.
+- Commit c724063 moves the driver of such a branch to an earlier net within 60 um, as for an
+  SRAM clock gate, tries the next best net when a move would make the latest sink elsewhere
+  more than 1 ps later, and balances in all four ECO passes. The skew after each pass's
+  balance: 64.5, 59.0, 54.7 and 53.2 ps at SS.
+- Final stage: setup +11.3 ps at SS, hold +8.9 ps at FF, 125,881 standard cells, SLVT
+  15.9 %, utilisation 65.8 %.
+- Project checks on this layout: clock report pass (``clock_report.rst``: skew 53.2 ps at SS,
+  42.5 ps at FF), hold buffers 2.97 %, SLVT 15.88 %, outline 65.76 %, spare report pass
+  (largest distance 13.0 um). Not run: sign-off; the release run r20_release rebuilds this
+  flow on a clean checkout.

@@ -215,6 +215,18 @@ module ifq_tb;
     wait_cycles(100);
   endtask
 
+  // offer primitives with the consumer stopped until geo_ready has stayed low for 50 cycles
+  task automatic fill_until_full();
+    int low;
+    ready_mode = READY_NEVER;
+    valid_mode = VALID_ALWAYS;
+    low = 0;
+    while (low < 50) begin
+      @(posedge clk);
+      low = geo_ready ? 0 : low + 1;
+    end
+  endtask
+
   task automatic pulse_flush();
     @(negedge clk);
     flush_request = 1'b1;
@@ -322,14 +334,8 @@ module ifq_tb;
 
     // fill until geo_ready stays low, then drain in order
     $display("ifq bench: full and empty");
-    ready_mode = READY_NEVER;
-    valid_mode = VALID_ALWAYS;
     start_accepted = accepted;
-    low_cycles = 0;
-    while (low_cycles < 50) begin
-      @(posedge clk);
-      low_cycles = geo_ready ? 0 : low_cycles + 1;
-    end
+    fill_until_full();
     check("full", accepted - start_accepted == 68 && !geo_ready && prim_valid,
           $sformatf("%0d entries held when full (64 in the macros, 4 in flops)", accepted - start_accepted));
     valid_mode = VALID_NEVER;
@@ -388,13 +394,7 @@ module ifq_tb;
     // flush requests while the FIFO is full: each one gives its own token
     $display("ifq bench: flush requests while full");
     tokens_before = tokens_seen;
-    ready_mode = READY_NEVER;
-    valid_mode = VALID_ALWAYS;
-    low_cycles = 0;
-    while (low_cycles < 50) begin
-      @(posedge clk);
-      low_cycles = geo_ready ? 0 : low_cycles + 1;
-    end
+    fill_until_full();
     valid_mode = VALID_NEVER;
     for (int f = 0; f < 4; f++) begin
       pulse_flush();

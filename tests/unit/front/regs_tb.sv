@@ -319,15 +319,19 @@ module regs_tb;
 
   // the input FIFO's side of the probe: a start in the cycle after the handshake, the first
   // append 24 cycles later, so a timed primitive reads 25 cycles
-  task automatic probe_primitive();
-    pulse_core(probe_start, 1);
-    repeat (23) @(posedge clk);
+  task automatic probe_append_after(input int cycles);
+    repeat (cycles) @(posedge clk);
     #0.1ns;
     probe_append = 1'b1;
     @(posedge clk);
     #0.1ns;
     probe_append = 1'b0;
     settle();
+  endtask
+
+  task automatic probe_primitive();
+    pulse_core(probe_start, 1);
+    probe_append_after(23);
   endtask
 
   task automatic wait_for_pready();
@@ -588,13 +592,7 @@ module regs_tb;
     @(posedge clk);
     #0.1ns;
     check("probe_first_match", !probe_armed, "the first match disarms the probe, so the FIFO marks no later match");
-    repeat (22) @(posedge clk);
-    #0.1ns;
-    probe_append = 1'b1;
-    @(posedge clk);
-    #0.1ns;
-    probe_append = 1'b0;
-    settle();
+    probe_append_after(22);
     expect_read(PROBE_CYCLES, 32'h8000_0019, '1);
     // a later start while disarmed changes nothing
     pulse_core(probe_start, 1);
