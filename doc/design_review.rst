@@ -112,10 +112,12 @@ simulator.
        behind a rejected pair of the same primitive on the same lane, may take more than 30
        cycles to its first append.
      - Serious
-     - None needed. The descent reaches the last group in 3 cycles like any other, so the
-       first append comes 27 cycles after acceptance plus 3 for the rejected pair.
-     - Bench run latency, whose vectors limit this case to 30 cycles. It measures 30 cycles
-       in both simulators.
+     - None. The descent reaches the last group in 3 cycles like any other, so the first
+       append comes 27 cycles after acceptance plus 3 for the rejected pair. Each further own
+       pair ahead on the lane adds 3 cycles: a one-bin pair behind seven culled pairs takes
+       46 cycles, over the goal of 30. The goal is missed and stands open in signoff/pending.
+     - Bench run latency: this case is limited to 30 cycles by its vectors and measures 30;
+       one-bin primitives behind 0 to 7 culled pairs measure 25 to 46 cycles.
 
 Release 1.1: SRAM clock gating
 ------------------------------

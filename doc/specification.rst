@@ -1025,10 +1025,13 @@ Latency
 -------
 
 The ``latency`` bench run prints ``FIGURE first_append_cycles N``, the largest PROBE_CYCLES over
-isolated primitives. The goal is at most 30 cycles. The run includes slivers whose first walked
-group misses, overlaps where no vertex lies in the viewport, near-plane and guard-band pairs,
-and primitives whose first pair is rejected. An RTL assertion checks the same bound whenever no
-unit is stalled.
+isolated primitives. The goal is at most 30 cycles, and the block misses it: the figure is 46.
+The run includes slivers whose first walked group misses, overlaps where no vertex lies in the
+viewport, near-plane and guard-band pairs, primitives whose first pair is rejected, and lone
+one-bin primitives behind 0 to 7 culled pairs (masks 0x80 to 0xFF, with viewports 0 to 6 off the
+screen), which take 25 to 46 cycles. An RTL assertion checks, whenever no unit is stalled, that
+the first append comes at most 27 cycles after the later of the acceptance and the cycle before
+the lane took the primitive's latest pair; it sets no total.
 
 .. list-table:: Latency budget, acceptance to the first append of the first issued pair
    :header-rows: 1
@@ -1086,11 +1089,12 @@ after admission, and the hit leaves the queue in the third. The crossbar passes 
 writer without a register. A one-bin pair queues its hit in the admission cycle, so its first
 append comes 2 cycles earlier (25 cycles).
 
-The 3 cycles between the budget and the goal cover one rejected pair of the same primitive ahead
-on the same lane (a lane takes 3 cycles per pair), so such a primitive reaches its first append
-after 30 cycles. Each further rejected pair of that primitive ahead on the same lane adds 3
-cycles. That is contention of the lane by the primitive's own pairs, and the latency goal does
-not cover it. A unit that needs more cycles takes them from another unit's line in this table.
+A lane takes 3 cycles per pair, so each pair of the same primitive ahead on the same lane adds
+3 cycles, whether it is rejected, culled or hits nothing. A lone primitive whose first hit comes
+behind k such pairs reaches its first append after 25 + 3k cycles for a one-bin pair and 27 + 3k
+for a larger one. The goal of 30 cycles holds for k = 0 and k = 1 and is missed from k = 2: 46
+cycles at k = 7 (mask 0xFF with only viewport 7 on the screen). A unit that needs more cycles
+takes them from another unit's line in this table.
 
 Macros
 ======
