@@ -578,3 +578,30 @@ changed; the layout of its last pass is the one recorded here.
   42.5 ps at FF), hold buffers 2.97 %, SLVT 15.88 %, outline 65.76 %, spare report pass
   (largest distance 13.0 um). Not run: sign-off; the release run r20_release rebuilds this
   flow on a clean checkout.
+
+r20_release: release 1.3
+------------------------
+``make signoff`` on a clean checkout of commit c724063 with build/ empty (folder /work/rel13,
+build/ linked to an empty cache folder), 01:41 to 03:09 UTC (88 min) on 2026-12-27. Synthesis
+and every layout stage gave files byte-identical to run r19_fifo (``1_synth.v``,
+``6_final.def``), as the flow runs at a fixed 8 threads.
+
+- Project checks: clock report (skew 53.2, 42.5 and 44.1 ps at SS, FF and TT), hold-buffer
+  share (2.97 %), SLVT share (15.88 %), outline (65.76 %), scan flush of the 16 chains (17,386
+  flops; 264 unused spare flops left out), floorplan check, spare report and four-state reset
+  runs: 8 of 8 pass.
+- Whole sign-off (``signoff.txt``, ``signoff run signoff/afbin.toml -j 4 --record``, 02:03 to
+  03:09 UTC): SIGNOFF PASS, 28 checks pass, 6 not applicable (frozen, antenna, rebuilt,
+  levels, faults, record). Setup +19.9 ps at SS and hold +8.5 ps at FF; IR 0.44 % on VDD and
+  0.38 % on VSS; lvs 0 opens of 134,027 nets; coverage 1405 of 1405 lines and 631 of 631
+  branches; mutants 27 of 30 and 19 of 20 (survivors 8, 17, 29, 102); gatesim 24 of 24;
+  equiv 17,442 registers; power 96.74 mW on the workload at TT.
+- Release bars: `signoff run --release -j 4` on this database started at 03:21 UTC and had not ended when this entry was written.
+- Views: rebuilt from this database, ``make views-check`` 12 of 12 and ``make
+  views-bad-inputs`` 11 of 11 failing as expected (``views_check.txt``).
+- eqcheck: synthesised netlist exit 0 in 77 s and final netlist exit 0 in 73 s.
+- Power by class: ``power_by_class.rst`` (sign-off's workload run: 51.5 mW of instances and
+  45.2 mW of fixed macro figures).
+
+Pictures: ``final.png``, ``final_clock.png`` (the final stage's, reduced to 1,200 pixels);
+``doc/layout.png`` is drawn from this run's DEF by ``flow/overview.py``.
