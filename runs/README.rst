@@ -596,7 +596,8 @@ and every layout stage gave files byte-identical to run r19_fifo (``1_synth.v``,
   0.38 % on VSS; lvs 0 opens of 134,027 nets; coverage 1405 of 1405 lines and 631 of 631
   branches; mutants 27 of 30 and 19 of 20 (survivors 8, 17, 29, 102); gatesim 24 of 24;
   equiv 17,442 registers; power 96.74 mW on the workload at TT.
-- Release bars: `signoff run --release -j 4` on this database started at 03:21 UTC and had not ended when this entry was written.
+- Release bars (``release_verdict.txt``, ``signoff run signoff/afbin.toml --release -j 4``,
+  03:21 to 04:37 UTC): SIGNOFF PASS, 29 checks pass, record 20 of 20.
 - Views: rebuilt from this database, ``make views-check`` 12 of 12 and ``make
   views-bad-inputs`` 11 of 11 failing as expected (``views_check.txt``).
 - eqcheck: synthesised netlist exit 0 in 77 s and final netlist exit 0 in 73 s.

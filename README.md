@@ -75,7 +75,10 @@ culled-pair cases came after the release.
   report, power table and pictures; runs/signoff.csv holds its recorded figures, but for
   `bench_first_append_cycles`, which `signoff run signoff/afbin.toml --only bench --record` on
   main renewed to 46 after the latency run's culled-pair cases came in.
-- `signoff run signoff/afbin.toml --release -j 4` on the same database started at 03:21 UTC and had not ended at this commit.
+- `signoff run signoff/afbin.toml --release -j 4` on the same database (03:21 to 04:37 UTC, after
+  the `--record` run) ended: `SIGNOFF PASS afbin: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults`; its record check compares 20 figures with the release's
+  runs/signoff.csv (runs/r20_release/release_verdict.txt).
 - The hand-off views were rebuilt from that database with `make views` in the same checkout:
   `make views-check` passes 12 of 12 checks (GDS, LEF, both netlists, SPEF, the three Liberty
   models, func and shift at SS, FF and TT), and `make views-bad-inputs` shows 11 of 11 bad
