@@ -437,7 +437,8 @@ Open:
   of the released flow), and its load and driver counts share one shape; the bad-input harnesses of tests/scan, tests/spares,
   tests/power and tests/views share the shape of their expect and alter lines; the rest match
   by shape alone (the small Verilog netlists of tests/scan/bad_inputs.sh against RTL modules).
-  Left as they are.
+  Release 1.3 (`duplicates --change --base 8a0efe0`, 1 pair): the register bench's probe
+  steps after `rst_n` alone and after `presetn` alone share one shape. Left as they are.
 - The metal-only ECO stage's `clock`, `scan` and `unscanned` lines (a used spare flop or
   clock gate) ran only in check-only mode, which stops before routing
   (runs/r16_eco_trial/flop_check.txt): they chose a clock net and a chain place but were
