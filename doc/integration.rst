@@ -357,9 +357,20 @@ Open items
 The README (section Closed and open) and the sign-off pending list keep the open items.
 Those that matter for integration are these.
 
-- Release 1.2 (run r18_release, a clean checkout of commit 37acc16): ``make signoff`` ends
-  SIGNOFF PASS, and its clock report passes at every corner.
-  Releases 1.1 (r14_release) and 1.0 (r11_release) were signed off the same way.
+- Release 1.3 (run r20_release, a clean checkout of commit c724063): ``make signoff`` ends
+  SIGNOFF PASS, ``signoff run --release`` passes, and its clock report passes at every corner.
+  Releases 1.2 (r18_release), 1.1 (r14_release) and 1.0 (r11_release) were signed off the
+  same way.
+- Release 1.3 changes what the ports show in three places (interface, sections Primitive
+  input and Meeting requests): ``geo_ready`` can be low for a cycle while the FIFO has room,
+  and while the lane reads the FIFO takes at most 2 primitives in 3 cycles; every flush
+  request gives its own token, also on a full FIFO; and the latency probe times only the
+  first match after a PROBE_ID write, so after a reset nothing is timed until PROBE_ID is
+  written.
+- The first-append goal of 30 cycles is missed: a lone primitive whose first hit comes
+  behind k pairs of its own on the lane takes 25 + 3k cycles for a one-bin pair (46 at
+  k = 7) (specification, section Latency). Size the geometry engine's attribute buffer for
+  that figure.
 - From release 1.2 all 56 SRAM clock gates are the ``ICGx8DC_ASAP7_75t_SL`` of the RTL in the
   layout. In release 1.1 the plane table's write gate on ``pclk`` was an
   ``ICGx2_ASAP7_75t_SL`` with a ``BUFx16f_ASAP7_75t_SL`` behind it (floor plan and clock
@@ -373,7 +384,7 @@ Those that matter for integration are these.
   The view's port slacks equal those of ``flow/afbin.sdc`` on the same netlist and
   parasitics within 0.1 ps (``make views-check``, release database).
 - At one lane the block takes one primitive-viewport pair per 3 cycles (333 pairs per 1,000
-  cycles in the ``workload`` run). Its 105,124 cells at synthesis (releases 1.1 and 1.2, runs
-  r14_release and r18_release) are 24 % over the planned 85,000, inside the fixed outline.
+  cycles in the ``workload`` run). Its 105,560 cells at synthesis (release 1.3, run
+  r20_release, 39 of them macros) are 24 % over the planned 85,000, inside the fixed outline.
 - The README lists the mutants that survive the bench, each argued there to be invisible at
   the ports.

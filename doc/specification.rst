@@ -892,7 +892,7 @@ cycles (the FIFO output and the reads of the release unit) does not change while
 stopped. The ports, the registers and the cycle behaviour at the ports are those of release
 1.0.
 
-In the layout of release 1.2 all 56 gates are the instantiated ``ICGx8DC_ASAP7_75t_SL``. In
+From the layout of release 1.2 all 56 gates are the instantiated ``ICGx8DC_ASAP7_75t_SL``. In
 that of release 1.1 the plane table's write gate on ``pclk`` was resized to
 ``ICGx2_ASAP7_75t_SL`` with a ``BUFx16f_ASAP7_75t_SL`` behind it by the clock-tree builder (floor
 plan and clock plan, section Clocking); its function was unchanged.

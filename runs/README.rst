@@ -535,6 +535,7 @@ the flow runs at a fixed 8 threads.
 Pictures: ``final.png``, ``final_clock.png`` (the final stage's, reduced to 1,200 pixels);
 ``doc/layout.png`` is drawn from this run's DEF by ``flow/overview.py``; the spare clusters of
 the same layout are in ``r17_spares/spares.png``.
+
 - eqcheck: synthesised netlist exit 0 in 132 s and final netlist exit 0 in 108 s, in the ``.ci/run``
   of commit 37acc16 (its ``1_synth.v`` and ``6_final.def`` equal this run's byte for byte).
 
