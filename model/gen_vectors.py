@@ -148,10 +148,13 @@ class Run:
         self.cycles += self.binning_cycles(self.model.last_pairs)
         self.count_release()
 
-    def quiesce(self):
+    def wait_beats(self):
         self.comment("expect %d beats" % len(self.model.beats))
         self.lines.append("Q")
         self.cycles += 100
+
+    def quiesce(self):
+        self.wait_beats()
         for address in (am.PRIMS, am.PAIRS, am.BEATS, am.BATCHES):
             self.read(address)
 
@@ -383,10 +386,8 @@ def latency_culled(run):
         run.delay(0x40)
         run.primitive(primitive)
         run.cycles += 30
-        # wait for the beats without the counter reads of quiesce, to stay within CYCLE_LIMIT
-        run.comment("expect %d beats" % len(run.model.beats))
-        run.lines.append("Q")
-        run.cycles += 100
+        # the beats without the counter reads of quiesce, to stay within CYCLE_LIMIT
+        run.wait_beats()
         run.delay(0x40)
         run.read(am.PROBE_CYCLES, 0x80000000)
 

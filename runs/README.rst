@@ -577,8 +577,9 @@ changed; the layout of its last pass is the one recorded here.
   15.9 %, utilisation 65.8 %.
 - Project checks on this layout: clock report pass (``clock_report.rst``: skew 53.2 ps at SS,
   42.5 ps at FF), hold buffers 2.97 %, SLVT 15.88 %, outline 65.76 %, spare report pass
-  (largest distance 13.0 um). Not run: sign-off; the release run r20_release rebuilds this
-  flow on a clean checkout.
+  (largest distance 13.0 um). Not run: sign-off; the release run r20_release rebuilt this
+  layout byte for byte on a clean checkout, so its pictures and sign-off excerpt
+  (``r20_release/final.png``, ``r20_release/signoff.txt``) stand for this run too.
 
 r20_release: release 1.3
 ------------------------

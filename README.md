@@ -51,7 +51,7 @@ culled-pair cases came after the release.
 | Outline | 2.2:1 at 63 % | die 384.912 x 174.960 um (67,344 um2, goal at most 67,345), 2.2000:1; 63.0 % at the floorplan, 65.8 % final | goals; `make outline` |
 | SLVT share | at most 25 % | 15.88 % of cells | `make slvt-share` |
 | Hold buffers | under 7 % of cell area | 2.97 % | `make hold-buffers` |
-| First append | at most 30 cycles | **missed**: 46 on the latency run of main, 25 + 3 cycles for each own pair ahead on the lane (one-bin primitive behind 0 to 7 culled pairs, masks 0x80 to 0xFF); 30 on the latency run of release 1.3, which had no such case | goals (bench); signoff/pending |
+| First append | at most 30 cycles | **missed**: 46 on the latency run of main (`signoff run --only bench --record` on commit 750bda5, and its `.ci/run`), 25 + 3 cycles for each own pair ahead on the lane (one-bin primitive behind 0 to 7 culled pairs, masks 0x80 to 0xFF); 30 on the latency run of release 1.3, which had no such case | goals (bench); signoff/pending |
 | Pairs per lane per 1,000 cycles | at least 320 | 333 | goals (bench) |
 | clk insertion | at most 380 ps | 302.6 to 355.7 ps at SS, 202.7 to 245.2 at FF, 238.8 to 282.8 at TT | `make clock-report` (runs/r20_release/clock_report.rst) |
 | clk skew | at most 60 ps | 53.2 ps at SS, 42.5 at FF, 44.1 at TT, without derates | `make clock-report` |
