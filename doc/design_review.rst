@@ -114,10 +114,12 @@ simulator.
      - Serious
      - None. The descent reaches the last group in 3 cycles like any other, so the first
        append comes 27 cycles after acceptance plus 3 for the rejected pair. Each further own
-       pair ahead on the lane adds 3 cycles: a one-bin pair behind seven culled pairs takes
-       46 cycles, over the goal of 30. The goal is missed and stands open in signoff/pending.
+       pair ahead on the lane adds 3 cycles: a pair of more than one bin behind seven culled
+       pairs takes 48 cycles, a one-bin pair 46, over the goal of 30. The goal is missed and
+       stands open in signoff/pending.
      - Bench run latency: this case is limited to 30 cycles by its vectors and measures 30;
-       one-bin primitives behind 0 to 7 culled pairs measure 25 to 46 cycles.
+       this case behind seven culled pairs measures 48, primitives of 17 bins behind 0 to 7
+       culled pairs 27 to 48 cycles, one-bin primitives 25 to 46.
 
 Release 1.1: SRAM clock gating
 ------------------------------

@@ -368,9 +368,9 @@ Those that matter for integration are these.
   first match after a PROBE_ID write, so after a reset nothing is timed until PROBE_ID is
   written.
 - The first-append goal of 30 cycles is missed: a lone primitive whose first hit comes
-  behind k pairs of its own on the lane takes 25 + 3k cycles for a one-bin pair (46 at
-  k = 7) (specification, section Latency). Size the geometry engine's attribute buffer for
-  that figure.
+  behind k pairs of its own on the lane takes 25 + 3k cycles for a one-bin pair and 27 + 3k
+  for a larger one, 48 cycles at k = 7 (specification, section Latency). Size the geometry
+  engine's attribute buffer for 48 cycles.
 - From release 1.2 all 56 SRAM clock gates are the ``ICGx8DC_ASAP7_75t_SL`` of the RTL in the
   layout. In release 1.1 the plane table's write gate on ``pclk`` was an
   ``ICGx2_ASAP7_75t_SL`` with a ``BUFx16f_ASAP7_75t_SL`` behind it (floor plan and clock

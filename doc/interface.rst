@@ -703,7 +703,8 @@ fails when it expects an outcome that this table forbids (``+wrong=NAME``), and 
 The RTL also asserts that the probed primitive's first append comes within 27 cycles of its
 acceptance whenever no unit is stalled. Each of its own pairs that waited for the lane moves
 the start of those 27 cycles to that pair's acceptance by the lane, so the assertion sets no
-total: a one-bin pair behind seven culled pairs of its primitive passes it at 46 cycles.
+total: a pair of more than one bin behind seven culled pairs of its primitive passes it at 48
+cycles.
 
 Rules without a check
 =====================

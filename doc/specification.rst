@@ -1025,13 +1025,15 @@ Latency
 -------
 
 The ``latency`` bench run prints ``FIGURE first_append_cycles N``, the largest PROBE_CYCLES over
-isolated primitives. The goal is at most 30 cycles, and the block misses it: the figure is 46.
+isolated primitives. The goal is at most 30 cycles, and the block misses it: the figure is 48.
 The run includes slivers whose first walked group misses, overlaps where no vertex lies in the
 viewport, near-plane and guard-band pairs, primitives whose first pair is rejected, and lone
-one-bin primitives behind 0 to 7 culled pairs (masks 0x80 to 0xFF, with viewports 0 to 6 off the
-screen), which take 25 to 46 cycles. An RTL assertion checks, whenever no unit is stalled, that
-the first append comes at most 27 cycles after the later of the acceptance and the cycle before
-the lane took the primitive's latest pair; it sets no total.
+primitives behind 0 to 7 culled pairs (masks 0x80 to 0xFF, with viewports 0 to 6 off the
+screen): one-bin primitives, which take 25 to 46 cycles, primitives of 17 bins, which take 27
+to 48 cycles, and the corner-bin case of SR-6 behind seven culled pairs, which takes 48. An RTL
+assertion checks, whenever no unit is stalled, that the first append comes at most 27 cycles
+after the later of the acceptance and the cycle before the lane took the primitive's latest
+pair; it sets no total.
 
 .. list-table:: Latency budget, acceptance to the first append of the first issued pair
    :header-rows: 1
@@ -1092,9 +1094,10 @@ append comes 2 cycles earlier (25 cycles).
 A lane takes 3 cycles per pair, so each pair of the same primitive ahead on the same lane adds
 3 cycles, whether it is rejected, culled or hits nothing. A lone primitive whose first hit comes
 behind k such pairs reaches its first append after 25 + 3k cycles for a one-bin pair and 27 + 3k
-for a larger one. The goal of 30 cycles holds for k = 0 and k = 1 and is missed from k = 2: 46
-cycles at k = 7 (mask 0xFF with only viewport 7 on the screen). A unit that needs more cycles
-takes them from another unit's line in this table.
+for a larger one. The goal of 30 cycles holds for k = 0 and k = 1 and is missed from k = 2: 48
+cycles at k = 7 for a pair of more than one bin (mask 0xFF with only viewport 7 on the screen),
+46 for a one-bin pair. A unit that needs more cycles takes them from another unit's line in this
+table.
 
 Macros
 ======
@@ -1242,14 +1245,16 @@ steps (``make bench``, run b01_bench). The runs
      - 3
      - 7,325
    * - ``latency``
-     - 20 isolated primitives, each probed and each closing its own batch: 6 slivers, 4
+     - 37 isolated primitives, each probed and each closing its own batch: 6 slivers, 4
        vertex-less overlaps, 3 near-plane or guard-band pairs, 3 with a rejected first pair,
-       3 one-bin pairs, and one whose whole-viewport box hits only bin (15, 15) behind a
-       rejected pair, held to 30 cycles by the command ``P``.
-     - 20
-     - 2234
-     - 20
-     - 15,987
+       3 one-bin pairs, one whose whole-viewport box hits only bin (15, 15) behind a
+       rejected pair, held to 30 cycles by the command ``P``, and 17 behind 0 to 7 culled
+       pairs (masks 0x80 to 0xFF): 8 one-bin primitives, 8 of 17 bins and the same corner-bin
+       case behind seven.
+     - 37
+     - 2379
+     - 37
+     - 24,461
    * - ``dr01``
      - Culled, rejected, mask-0 and zero-hit pairs, with end of batch on each, and between
        appends to one bin.

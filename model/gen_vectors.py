@@ -16,8 +16,8 @@ COMMAND = "python3 model/gen_vectors.py"
 NUM_LANES = 2
 APB_CYCLES = 33
 # Bound on each run's estimated cycles, which keeps every bench run short. The latency run's
-# estimate is 20,545 cycles with its culled-pair cases.
-CYCLE_LIMIT = 21000
+# estimate is 23,910 cycles with its culled-pair cases.
+CYCLE_LIMIT = 24000
 LATENCY_LIMIT = 30
 EOB = lane.FLAG_EOB
 CULL_BACK = lane.FLAG_CULL_BACK
@@ -363,26 +363,42 @@ def run_latency():
 
 
 def latency_culled(run):
-    """Lone one-bin primitives whose first pairs are culled. Viewports 0 to 6 lie 1e5 px off
-    the screen, so their pairs become null pairs, and only the pair of viewport 7 hits. Masks
-    0x80 to 0xFF put 0 to 7 culled pairs ahead of it on the lane. No limit line follows these
-    reads: the goal judges their counts."""
+    """Lone primitives whose first pairs are culled. Viewports 0 to 6 lie 1e5 px off the screen,
+    so their pairs become null pairs, and only the pair of viewport 7 hits. Masks 0x80 to 0xFF
+    put 0 to 7 culled pairs ahead of it on the lane. Each count is taken for a one-bin pair and
+    for a pair of 17 bins, which takes 2 cycles more; the corner-bin case of SR-6 comes
+    behind seven. No limit line follows these reads: the goal judges their counts."""
     planes = [lane.make_plane(0.0, 0.0, 512.0, 512.0, -1.0e5, -1.0e5) for _ in range(7)]
     planes.append(lane.make_plane(0.0, 0.0, 512.0, 512.0, 512.0, 512.0))
     run.comment("plane tables with viewports 0 to 6 off the screen")
     run.load_tables(planes)
     run.commit()
     generator = random.Random(1004)
+    cases = []
     for ahead in range(8):
-        primitive_id = 0x200 + ahead
         mask = 0x80 | ((1 << ahead) - 1)
-        primitive = one_bin_primitive(generator, planes[7], 7, 7, primitive_id, mask, EOB)
+        cases.append(("one-bin pair", ahead,
+                      one_bin_primitive(generator, planes[7], 7, 7, 0x200 + ahead, mask, EOB)))
+    for ahead in range(8):
+        mask = 0x80 | ((1 << ahead) - 1)
+        cases.append(("pair of several bins", ahead,
+                      pixel_primitive(planes[7], [(650, 500), (425, 630), (425, 370)],
+                                      0x210 + ahead, mask, EOB)))
+    # case SR-6: the whole-viewport box that hits only bin (15, 15), behind seven culled pairs
+    corner = [(30, 2450), (1700, 10), (2000, 2000)]
+    cases.append(("corner bin", 7, pixel_primitive(planes[7], corner, 0x220, 0xFF, EOB)))
+    for text, ahead, primitive in cases:
         results = [classify(run.model, primitive, viewport)
-                   for viewport in range(8) if mask >> viewport & 1]
+                   for viewport in range(8) if primitive.mask >> viewport & 1]
         assert all(result.kind == "null" for result in results[:-1]), [r.kind for r in results]
-        assert results[-1].kind == "ordinary" and len(results[-1].hits) == 1, results[-1].kind
-        run.comment("probe one-bin pair behind %d culled pairs, ID %04x" % (ahead, primitive_id))
-        run.accepted_write(am.PROBE_ID, primitive_id)
+        assert results[-1].kind == "ordinary", results[-1].kind
+        several = len(results[-1].hits) > 1
+        assert several == (text == "pair of several bins"), (text, results[-1].hits)
+        if text == "corner bin":
+            assert results[-1].box == (0, 15, 0, 15) and results[-1].hits == (255,), text
+        run.comment("probe %s behind %d culled pairs, ID %04x"
+                    % (text, ahead, primitive.primitive_id))
+        run.accepted_write(am.PROBE_ID, primitive.primitive_id)
         run.delay(0x40)
         run.primitive(primitive)
         run.cycles += 30
