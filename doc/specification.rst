@@ -1225,7 +1225,8 @@ the vectors as ``python3 model/gen_vectors.py`` prints them. Cycles is the run's
 ``FIGURE cycles`` line, measured by the bench in poppy on the RTL of commit 41b0096 at
 ``NUM_LANES`` = 1 with the plusargs of ``tests/bench/runs.txt``; the cycles of ``commit``,
 ``flush`` and ``resets`` come from the bench of commit 941265a, with the interface-rule
-steps (``make bench``, run b01_bench). The runs
+steps (``make bench``, run b01_bench), and those of ``latency`` from its vectors of commit
+a1926ac on the RTL of release 1.3 (``make bench``, the same count in Verilator). The runs
 ``commit``, ``flush`` and ``resets`` add directed steps, and their cycles include them.
 
 .. list-table::

@@ -1,6 +1,6 @@
 name,figure,value
 afbin,bench_cycles,7325
-afbin,bench_first_append_cycles,46
+afbin,bench_first_append_cycles,48
 afbin,bench_lanes,1
 afbin,bench_pairs_per_kcycle,333
 afbin,cell_area_um2,17680.3

@@ -19,7 +19,7 @@ with their commits.
 Commits after c724063 add run records, unit-bench clean-ups, documents and the README, and
 the latency run's culled-pair cases. The RTL, the constraints and the flow are as they were
 at c724063, so main rebuilds the layout of release 1.3. With the culled-pair cases the
-latency run measures 46 cycles against the first-append goal of 30: the goal is missed and
+latency run measures 48 cycles against the first-append goal of 30: the goal is missed and
 stands open (section Closed and open), so a whole sign-off of main ends `SIGNOFF OPEN` with
 that one item.
 
@@ -51,7 +51,7 @@ culled-pair cases came after the release.
 | Outline | 2.2:1 at 63 % | die 384.912 x 174.960 um (67,344 um2, goal at most 67,345), 2.2000:1; 63.0 % at the floorplan, 65.8 % final | goals; `make outline` |
 | SLVT share | at most 25 % | 15.88 % of cells | `make slvt-share` |
 | Hold buffers | under 7 % of cell area | 2.97 % | `make hold-buffers` |
-| First append | at most 30 cycles | **missed**: 46 on the latency run of main (`signoff run --only bench --record` on commit 750bda5, and its `.ci/run`), 25 + 3 cycles for each own pair ahead on the lane (one-bin primitive behind 0 to 7 culled pairs, masks 0x80 to 0xFF); 30 on the latency run of release 1.3, which had no such case | goals (bench); signoff/pending |
+| First append | at most 30 cycles | **missed**: 48 on the latency run of main (`signoff run --only bench --record` on commit a1926ac); behind k culled pairs of its own on the lane (masks 0x80 to 0xFF) a one-bin primitive takes 25 + 3k cycles and a larger one 27 + 3k, 48 at k = 7; 30 on the latency run of release 1.3, which had no such case | goals (bench); signoff/pending |
 | Pairs per lane per 1,000 cycles | at least 320 | 333 | goals (bench) |
 | clk insertion | at most 380 ps | 302.6 to 355.7 ps at SS, 202.7 to 245.2 at FF, 238.8 to 282.8 at TT | `make clock-report` (runs/r20_release/clock_report.rst) |
 | clk skew | at most 60 ps | 53.2 ps at SS, 42.5 at FF, 44.1 at TT, without derates | `make clock-report` |
@@ -74,7 +74,7 @@ culled-pair cases came after the release.
   whole sign-off run). runs/r20_release holds its excerpt (`signoff.txt`), clock report, spare
   report, power table and pictures; runs/signoff.csv holds its recorded figures, but for
   `bench_first_append_cycles`, which `signoff run signoff/afbin.toml --only bench --record` on
-  main renewed to 46 after the latency run's culled-pair cases came in.
+  main renewed to 48 from the latency run with its culled-pair cases (commit a1926ac).
 - `signoff run signoff/afbin.toml --release -j 4` on the same database (03:21 to 04:37 UTC, after
   the `--record` run) ended: `SIGNOFF PASS afbin: 29 passed; not applicable: frozen, antenna,
   rebuilt, levels, faults`; its record check compares 20 figures with the release's
@@ -400,16 +400,18 @@ Closed:
   run; the busy-scene figure on release 1.2 is 88.09 mW, as in release 1.1 (own run outside sign-off, runs/r18_release/power_busy.rst).
 
 Open:
-- First-append goal: missed. The latency run measures 46 cycles against the goal of 30
+- First-append goal: missed. The latency run measures 48 cycles against the goal of 30
   (`bench_first_append_cycles`, signoff/pending row
   `afbin:goals:bench_first_append_cycles`). A lone primitive whose first hit comes behind k
   pairs of its own on the lane, culled, rejected or without a hit, takes 25 + 3k cycles for a
   one-bin pair and 27 + 3k for a larger one, because the lane takes every pair in 3 cycles.
-  The run's one-bin primitives behind 0 to 7 culled pairs (masks 0x80 to 0xFF, viewports 0 to
-  6 off the screen) measure 25, 28, 31, 34, 37, 40, 43 and 46 cycles. A whole sign-off of main
-  therefore ends `SIGNOFF OPEN` on this item; release 1.3's latency run did not hold these
-  cases. The RTL latency assertion moves its bound with each own pair that the lane takes and
-  sets no total.
+  Behind 0 to 7 culled pairs (masks 0x80 to 0xFF, viewports 0 to 6 off the screen) the run's
+  one-bin primitives measure 25 to 46 cycles, its primitives of 17 bins 27 to 48, and the
+  corner-bin case of SR-6 behind seven 48 (`signoff run --only bench --record` on commit
+  a1926ac). The geometry engine's attribute buffer must cover 48 cycles. A whole sign-off of
+  main therefore ends `SIGNOFF OPEN` on this item; release 1.3's latency run did not hold
+  these cases. The RTL latency assertion moves its bound with each own pair that the lane
+  takes and sets no total.
 - The count of waiting flush requests has 32 bits: 2^32 - 1 requests, at least 86 s of
   back-to-back CTRL writes with the FIFO full throughout, would overflow it.
 - The outcome of a flush or commit written while `rst_n` is low is checked only in part: the
