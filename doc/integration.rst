@@ -362,11 +362,11 @@ Those that matter for integration are these.
   Releases 1.2 (r18_release), 1.1 (r14_release) and 1.0 (r11_release) were signed off the
   same way.
 - Release 1.3 changes what the ports show in three places (interface, sections Primitive
-  input and Meeting requests): ``geo_ready`` can be low for a cycle while the FIFO has room,
-  and while the lane reads the FIFO takes at most 2 primitives in 3 cycles; every flush
-  request gives its own token, also on a full FIFO; and the latency probe times only the
-  first match after a PROBE_ID write, so after a reset nothing is timed until PROBE_ID is
-  written.
+  input and Meeting requests): ``geo_ready`` can be low for several cycles in a row while
+  the FIFO has room, and while the replicator takes one primitive every n cycles the FIFO
+  takes n - 2 primitives in n cycles; every flush request gives its own token, also on a
+  full FIFO; and the latency probe times only the first match after a PROBE_ID write, so
+  after a reset nothing is timed until PROBE_ID is written.
 - The first-append goal of 30 cycles is missed: a lone primitive whose first hit comes
   behind k pairs of its own on the lane takes 25 + 3k cycles for a one-bin pair and 27 + 3k
   for a larger one, 48 cycles at k = 7 (specification, section Latency). Size the geometry

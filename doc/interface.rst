@@ -163,15 +163,14 @@ offer that has not been accepted. ``geo_ready`` is 0 in each of these cases.
        an enable write within about 4 ``pclk`` cycles.
    * - The FIFO holds 68 primitives: 64 in its two macros and 4 in flops.
      - ``geo_ready`` rises again when an entry leaves (FIFO unit bench, check ``full``).
-   * - An entry stayed in the FIFO's hold flop in the cycle before, with room in the FIFO.
-       It stays there when the output can't take it and the macros don't: their one port
-       reads in that cycle, or the output has been blocked for only one cycle while the
-       macros are empty.
-     - Low for that one cycle. While the lane reads the macros, the port reads in one cycle
-       and writes in the others, so the FIFO takes at most 2 primitives in 3 cycles. At one
-       pair per primitive the lane reads one primitive every 3 cycles, so the FIFO still
-       fills: 40 primitives offered back to back are taken in 62 cycles (FIFO unit bench,
-       check ``burst_lane_rate``).
+   * - An entry was left in the FIFO's hold flop in the cycle before, with room in the
+       FIFO. That happens when the output can't take the entry and the macros' one port is
+       busy in that cycle, with a read or with the write of an earlier entry, or when the
+       output has been blocked for only one cycle while the macros are empty.
+     - Low for several cycles in a row. While the replicator takes one primitive every n
+       cycles, the FIFO takes n - 2 primitives in n cycles (2 in 3 for n = 3, one pair per
+       primitive), so it still fills: at one pair per primitive 40 primitives offered back to
+       back are taken in 62 cycles (FIFO unit bench, check ``burst_lane_rate``).
    * - A flush request has reached the FIFO and its token is not yet inserted.
      - Low from the cycle after the request reaches the FIFO until the token is in the input
        flops.
@@ -404,9 +403,10 @@ unit bench, check ``map``).
 The configuration crossing carries enable, GUARD_X, GUARD_Y and PROBE_ID to the core. It
 resends the whole set every 3 ``pclk`` cycles, as soon as the core has taken the last copy, so
 a write reaches the core within about 4 ``pclk`` cycles. The bench leaves 10 ``pclk`` cycles
-after a PROBE_ID write before it offers the probed primitive. Change GUARD_X and GUARD_Y only
-while STATUS[5] reads 0, because the lanes take the new value at one ``clk`` edge and a pair in
-flight may use either value.
+after a PROBE_ID write before it offers the probed primitive. Change GUARD_X, GUARD_Y and
+PROBE_ID only while STATUS[5] reads 0. The lanes take a new guard value at one ``clk`` edge, so
+a pair in flight may use either value, and a probed primitive in flight keeps its mark after a
+PROBE_ID write (section Meeting requests).
 
 STATUS
 ------
@@ -623,8 +623,10 @@ the outcome, or that the order is free.
      - Register unit bench, check ``status_enable``. Every bench run learns the index this
        way
    * - PROBE_ID write while a probed primitive is in flight
-     - The old count is cleared and the probe waits for the new ID.
-     - Register unit bench, check ``probe``
+     - The old count is cleared. A primitive with the new ID that is taken before the old
+       one's first append can be timed to that append, so write PROBE_ID only while the
+       block is idle.
+     - Register unit bench, check ``probe`` (the count cleared by the write)
    * - Primitive with the probed ID after the timed one
      - Not timed, and it does not end the timed primitive's count. A timed primitive without
        a hit leaves [31] clear.

@@ -49,8 +49,8 @@ Sizes
      - 64 primitives
      - Bypassed when empty, so an idle block adds 1 cycle. The two macros hold 64; with the
        4 staging flops in front of them the FIFO holds 68 when full, and ``geo_ready`` stays
-       low while it is full. With room in the FIFO, ``geo_ready`` can also be low for a cycle
-       at a time (see `Primitive input`_).
+       low while it is full. With room in the FIFO, ``geo_ready`` can also be low for some
+       cycles (see `Primitive input`_).
 
 Data flow
 ---------
@@ -227,12 +227,13 @@ coordinates are FP32 clip-space values.
 
 ``geo_ready`` is low while the core is in reset, while the core does not see enable = 1 and
 tables_valid = 1 (see `Plane-table commit`_), while the input FIFO is full, while a flush
-request waits for its token to be inserted, and in the cycle after one in which an entry stays
-in the FIFO's hold flop. An entry stays there when the output can't take it and the macros
-don't: their one port reads in that cycle, or the output has been blocked for only one cycle
-while the macros are empty. While the lane reads the macros, the port reads in one cycle and
-writes in the others, so the FIFO then takes at most 2 primitives in 3 cycles. At one pair per
-primitive the lane reads one primitive every 3 cycles, so the FIFO still fills.
+request waits for its token to be inserted, and in the cycle after one in which an entry is left
+in the FIFO's hold flop. That happens when the output can't take the entry and the macros' one
+port is busy in that cycle, with a read or with the write of an earlier entry, or when the
+output has been blocked for only one cycle while the macros are empty. With room in the FIFO,
+``geo_ready`` can therefore be low for several cycles in a row. While the replicator takes one
+primitive every n cycles, the FIFO takes n - 2 primitives in n cycles (2 in 3 for n = 3, one
+pair per primitive), so it still fills.
 
 Output beats
 ------------

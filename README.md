@@ -105,9 +105,10 @@ on the RTL of release 1.2 and pass on this one:
   before. Before, an entry went to the macros only while they held one, or in the second
   cycle that the output blocked the hold flop, so at the lane's rate the macros never held
   more than one entry. Check `burst_lane_rate`: 40 primitives at one read in 3 cycles took
-  115 cycles, now 62 (the port's limit is 2 primitives in 3 cycles while the lane reads). The
-  checks `sustained`, `two_of_three` and `full_rate_after_stalls` still pass: a one-cycle
-  stall puts no entry in the macros, and a replicator that takes every cycle empties them.
+  115 cycles, now 62 (with the replicator taking one primitive every n cycles the FIFO takes
+  n - 2 in n, 2 in 3 at the lane's rate). The checks `sustained`, `two_of_three` and
+  `full_rate_after_stalls` still pass: a one-cycle stall puts no entry in the macros, and a
+  replicator that takes every cycle empties them.
 - Probe arming (`afbin_regs_core`, `afbin_ifq`): a PROBE_ID write arms the probe; either reset
   and the first match disarm it, and the FIFO marks a primitive only while it is armed.
   Register unit bench, checks `probe_after_resets`, `probe_first_match`,
@@ -384,10 +385,10 @@ Closed:
   gates are the instantiated cell in the final layout of run r18_release (open row
   `pclk_sram_gate` of release 1.1, closed).
 - Input FIFO, flush requests and latency probe (release 1.3): each flush request gives its own
-  token, the FIFO fills at the rate of its free macro cycles while the lane reads, and the
-  probe is armed by a PROBE_ID write alone and times its first match only. The FIFO and
-  register unit benches hold a check for each fault that fails on the RTL of release 1.2
-  (section Release 1.3).
+  token, the FIFO takes n - 2 primitives in n cycles while the replicator takes one every n
+  cycles, and the probe is armed by a PROBE_ID write alone and times its first match only. The
+  FIFO and register unit benches hold a check for each fault that fails on the RTL of release
+  1.2 (section Release 1.3).
 - Specification and interface: the register bits that read 0, busy, BATCHES, the snapshot's
   age, enable while busy, the flush or commit written during `rst_n`, writes held across
   `presetn`, the commit's 6-cycle point, test-mode port timing and the bin hit test are stated
@@ -412,6 +413,10 @@ Open:
   main therefore ends `SIGNOFF OPEN` on this item; release 1.3's latency run did not hold
   these cases. The RTL latency assertion moves its bound with each own pair that the lane
   takes and sets no total.
+- The comment above the FIFO's write rule in `afbin_ifq` says that the FIFO fills at the rate
+  of its free macro cycles while the lane reads; it takes n - 2 primitives in n cycles while
+  the replicator takes one every n (specification, section Primitive input). The RTL stays as
+  released, comments too.
 - The count of waiting flush requests has 32 bits: 2^32 - 1 requests, at least 86 s of
   back-to-back CTRL writes with the FIFO full throughout, would overflow it.
 - The outcome of a flush or commit written while `rst_n` is low is checked only in part: the
@@ -424,7 +429,8 @@ Open:
 - Mutant survivors (runs r14_release, r18_release and r20_release, the same four): 27 of 30 caught (in run r20_release 3 more proved equivalent and 1 set aside; 4 proved equivalent in the two runs before) and 19 of 20. Survivor 8 (`u_zr.top_b` matters only when 1/w' is infinite or NaN, which sets outcode N, so the pair is extended or rejected and its record never carries it). Survivor 17 (a chunk pool's `ce_in` stuck at 1 at the macro pin): the pool's clock gate still opens only for an access or a reset, so the macro sees the stuck pin only at reset edges, where a read's data is never used. Survivor 29 (the reset term of the FIFO's high macro gate inverted, so the gate opens in every cycle out of reset): it changes power alone, since the macro ignores edges without `ce_in`; this is the gate-enable mutant that the locked bench can't see, and the RAM wrapper bench's stuck-open case fails on the same fault. Survivor 102 (an extra read of viewport 3's even head/tail table, whose data the writer and the release use only in the cycle after their own reads): the gated probes in `make bench` stop it with a read without write-back. Sign-off's bench may not reach inside the design, so its mutants check counts neither the probes nor the unit bench.
 - The busy-scene figure comes from an own run with the flow's parasitics, outside
   sign-off; sign-off times power on the locked workload alone.
-- The cell count, 105,085 standard cells at synthesis, is 24 % over the planned 85,000.
+- The cell count, 105,521 standard cells at synthesis in release 1.3, is 24 % over the planned
+  85,000.
 - One interface rule has no check (doc/interface.rst, section Rules without a check): a
   configuration write while busy, which the specification forbids and gives no response at
   the ports.
