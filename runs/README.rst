@@ -618,8 +618,9 @@ c724063), with the latency vectors of two later commits. Excerpt of the second i
 - Commit 750bda5: one-bin primitives behind 0 to 7 culled pairs (masks 0x80 to 0xFF,
   viewports 0 to 6 1e5 px off the screen) measured 25, 28, ..., 46 cycles; the run's figure
   was 46, recorded in runs/signoff.csv.
-- Commit a1926ac, 2026-12-27 07:03 UTC, 58 s: bench 16 of 16 items pass. Primitives of 17 bins behind
-  the same 0 to 7 culled pairs measure 27, 30, ..., 48 cycles, and the corner-bin case of SR-6
-  (whole-viewport box, only bin (15, 15) hit) behind seven measures 48, so the run's figure is
-  48 (``FIGURE first_append_cycles 48``, 24,461 cycles; ``make bench`` in poppy gives the same
-  two figures). ``--record`` renewed ``bench_first_append_cycles`` to 48.
+- Commit a1926ac, 2026-12-27 07:03 UTC, 58 s: bench 16 of 16 items pass. Primitives of 17
+  bins behind the same 0 to 7 culled pairs measure 27, 30, ..., 48 cycles, and the corner-bin
+  case of SR-6 (whole-viewport box, only bin (15, 15) hit) behind seven measures 48, so the
+  run's figure is 48 (``FIGURE first_append_cycles 48``, 24,461 cycles; ``make bench`` in
+  poppy gives the same two figures). ``--record`` renewed ``bench_first_append_cycles`` to
+  48. The one-bin cases gave 46, the figure listed for the miss before.

@@ -410,9 +410,8 @@ Open:
   one-bin primitives measure 25 to 46 cycles, its primitives of 17 bins 27 to 48, and the
   corner-bin case of SR-6 behind seven 48 (`signoff run --only bench --record` on commit
   a1926ac). The geometry engine's attribute buffer must cover 48 cycles. A whole sign-off of
-  main therefore ends `SIGNOFF OPEN` on this item; release 1.3's latency run did not hold
-  these cases. The RTL latency assertion moves its bound with each own pair that the lane
-  takes and sets no total.
+  main therefore ends `SIGNOFF OPEN` on this item. The RTL latency assertion moves its bound
+  with each own pair that the lane takes and sets no total.
 - The comment above the FIFO's write rule in `afbin_ifq` says that the FIFO fills at the rate
   of its free macro cycles while the lane reads; it takes n - 2 primitives in n cycles while
   the replicator takes one every n (specification, section Primitive input). The RTL stays as
