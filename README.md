@@ -421,9 +421,9 @@ Open:
 - The outcome of a flush or commit written while `rst_n` is low is checked only in part: the
   earliest reset points of the runs `commit` and `resets` fall before the write's access edge
   (doc/interface.rst, section Meeting requests).
-- CI time: the aim is 30 minutes and the limit 180. `.ci/run` of commit 750bda5 (release 1.3's
-  RTL and flow with the latency run's culled-pair cases) took 89 min, partly beside the
-  release run; the layout to GDS and the layout sign-off checks take 37 min of it and the scan
+- CI time: the aim is 30 minutes and the limit 180. `.ci/run` of commit ee120c9 (release
+  1.3's RTL and flow with the latency run of 37 primitives) took 89 min, alone on the
+  machine; the layout to GDS and the layout sign-off checks take 36 min of it and the scan
   flush 17 min. signoff/pending row `ci_time`.
 - Mutant survivors (runs r14_release, r18_release and r20_release, the same four): 27 of 30 caught (in run r20_release 3 more proved equivalent and 1 set aside; 4 proved equivalent in the two runs before) and 19 of 20. Survivor 8 (`u_zr.top_b` matters only when 1/w' is infinite or NaN, which sets outcode N, so the pair is extended or rejected and its record never carries it). Survivor 17 (a chunk pool's `ce_in` stuck at 1 at the macro pin): the pool's clock gate still opens only for an access or a reset, so the macro sees the stuck pin only at reset edges, where a read's data is never used. Survivor 29 (the reset term of the FIFO's high macro gate inverted, so the gate opens in every cycle out of reset): it changes power alone, since the macro ignores edges without `ce_in`; this is the gate-enable mutant that the locked bench can't see, and the RAM wrapper bench's stuck-open case fails on the same fault. Survivor 102 (an extra read of viewport 3's even head/tail table, whose data the writer and the release use only in the cycle after their own reads): the gated probes in `make bench` stop it with a read without write-back. Sign-off's bench may not reach inside the design, so its mutants check counts neither the probes nor the unit bench.
 - The busy-scene figure comes from an own run with the flow's parasitics, outside
@@ -469,25 +469,25 @@ signed off.
 - `make test` is the test command of CI (`.ci/run`). Every step runs, a failed one too; a
   step that fails today is named in tests/known_misses.txt with its reason (none today).
   Each step prints its time, and the last line the total. Times below are those printed by
-  `.ci/run` on a clean checkout of commit 750bda5 with build/ empty and an empty HOME, on this
-  machine (15 cores, 47 GB), 03:23 to 04:52 UTC on 2026-12-27, beside the release bars of run
-  r20_release until 04:37: `test: 23 passed, 0 failed, 0 listed misses, 5345 s` (89 min). Its
-  `signoff-layout` step ends `SIGNOFF PARTIAL ... open: goals`, the first-append goal that
-  signoff/pending lists.
+  `.ci/run` on a clean checkout of commit ee120c9 with build/ empty and an empty HOME, alone
+  on this machine (15 cores, 47 GB), 07:07 to 08:37 UTC on 2026-12-27: `test: 23 passed, 0
+  failed, 0 listed misses, 5359 s` (89 min). Its `signoff-layout` step ends `SIGNOFF PARTIAL
+  ... open: goals`, the first-append goal that signoff/pending lists. Its final DEF is byte
+  for byte that of run r20_release (release 1.3).
 
   | Step | What it runs | Time |
   |---|---|---|
-  | `model-test`, `unit-test` | 53 unit tests of the reference model; unit benches of the lane (with `bad_last.sh`), front end, back end and the RAM wrappers with `bad_gate.sh` | 3 s, 231 s |
-  | `bench`, `bench-tests` | the 12 bench runs in poppy with the macro probes of tests/probes; the locked and the gated probes, the latency limit and the interface-rule steps on bad inputs | 17 s, 81 s |
-  | `signoff-sources` | `signoff --only lock,design,bench,coverage,mutants -j 4` | 558 s |
-  | `synth`, `eqcheck-synth`, `eqcheck-test` | synthesis; eqcheck on its netlist and on a copy with one gate changed | 29 s, 85 s, 159 s |
-  | `final`, `eqcheck-final` | the layout to GDS, with the spare cells; eqcheck on the final netlist | 503 s, 78 s |
-  | `signoff-early` | `signoff --early` on the final DEF: sdc, constrained, exceptions | 313 s |
-  | `signoff-layout` | `signoff --only placement,macros,grid,routing,slack,bench,power,goals -j 8`; goals needs the die area of placement, the power of the power check and the bench's figures | 1,690 s |
+  | `model-test`, `unit-test` | 53 unit tests of the reference model; unit benches of the lane (with `bad_last.sh`), front end, back end and the RAM wrappers with `bad_gate.sh` | 3 s, 255 s |
+  | `bench`, `bench-tests` | the 12 bench runs in poppy with the macro probes of tests/probes; the locked and the gated probes, the latency limit and the interface-rule steps on bad inputs | 18 s, 85 s |
+  | `signoff-sources` | `signoff --only lock,design,bench,coverage,mutants -j 4` | 599 s |
+  | `synth`, `eqcheck-synth`, `eqcheck-test` | synthesis; eqcheck on its netlist and on a copy with one gate changed | 25 s, 78 s, 155 s |
+  | `final`, `eqcheck-final` | the layout to GDS, with the spare cells; eqcheck on the final netlist | 498 s, 81 s |
+  | `signoff-early` | `signoff --early` on the final DEF: sdc, constrained, exceptions | 321 s |
+  | `signoff-layout` | `signoff --only placement,macros,grid,routing,slack,bench,power,goals -j 8`; goals needs the die area of placement, the power of the power check and the bench's figures | 1,672 s |
   | `hold-buffers`, `slvt-share`, `outline`, `clock-report` | the project's layout checks | 19 s |
-  | `scan-test`, `layout-test` | scan flush of the 16 chains and its bad inputs (unused spares, a tied clock); the judges on bad inputs | 1,049 s, 396 s |
-  | `floorplan-check`, `floorplan-test` | floorplan and scan targets, and 25 bad inputs | 5 s, 104 s |
-  | `spare-report`, `spare-test`, `reset-x` | the spare report, and its 10 bad inputs; four-state reset runs | 4 s, 18 s, 2 s |
+  | `scan-test`, `layout-test` | scan flush of the 16 chains and its bad inputs (unused spares, a tied clock); the judges on bad inputs | 1,021 s, 391 s |
+  | `floorplan-check`, `floorplan-test` | floorplan and scan targets, and 25 bad inputs | 4 s, 104 s |
+  | `spare-report`, `spare-test`, `reset-x` | the spare report, and its 10 bad inputs; four-state reset runs | 5 s, 23 s, 2 s |
 
 - `make final` builds the layout in build/afbin/ at 8 threads (651 s in the `.ci/run` of
   commit 1fa2d02 alone, 19 min in that of commit 37acc16 beside the release run, 18 min
