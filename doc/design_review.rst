@@ -119,7 +119,8 @@ simulator.
        stands open in signoff/pending.
      - Bench run latency: this case is limited to 30 cycles by its vectors and measures 30;
        this case behind seven culled pairs measures 48, primitives of 17 bins behind 0 to 7
-       culled pairs 27 to 48 cycles, one-bin primitives 25 to 46.
+       culled pairs 27 to 48 cycles, one-bin primitives 25 to 46 (run b02_latency, commit
+       a1926ac).
 
 Release 1.1: SRAM clock gating
 ------------------------------

@@ -706,7 +706,7 @@ The RTL also asserts that the probed primitive's first append comes within 27 cy
 acceptance whenever no unit is stalled. Each of its own pairs that waited for the lane moves
 the start of those 27 cycles to that pair's acceptance by the lane, so the assertion sets no
 total: a pair of more than one bin behind seven culled pairs of its primitive passes it at 48
-cycles.
+cycles (run b02_latency, commit a1926ac).
 
 Rules without a check
 =====================

@@ -1026,7 +1026,8 @@ Latency
 -------
 
 The ``latency`` bench run prints ``FIGURE first_append_cycles N``, the largest PROBE_CYCLES over
-isolated primitives. The goal is at most 30 cycles, and the block misses it: the figure is 48.
+isolated primitives. The goal is at most 30 cycles, and the block misses it: the figure is 48
+(run b02_latency, commit a1926ac).
 The run includes slivers whose first walked group misses, overlaps where no vertex lies in the
 viewport, near-plane and guard-band pairs, primitives whose first pair is rejected, and lone
 primitives behind 0 to 7 culled pairs (masks 0x80 to 0xFF, with viewports 0 to 6 off the

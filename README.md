@@ -489,9 +489,8 @@ signed off.
   | `floorplan-check`, `floorplan-test` | floorplan and scan targets, and 25 bad inputs | 4 s, 104 s |
   | `spare-report`, `spare-test`, `reset-x` | the spare report, and its 10 bad inputs; four-state reset runs | 5 s, 23 s, 2 s |
 
-- `make final` builds the layout in build/afbin/ at 8 threads (651 s in the `.ci/run` of
-  commit 1fa2d02 alone, 19 min in that of commit 37acc16 beside the release run, 18 min
-  for synthesis and layout in run r18_release). Every stage is redone only when
+- `make final` builds the layout in build/afbin/ at 8 threads (498 s in the `.ci/run` of
+  commit ee120c9 alone, the layout of release 1.3). Every stage is redone only when
   the content of its inputs, or the command with its thread count, changes: run every layout
   target at the same `THREADS`, or the stages are built again.
 - `make signoff` builds the layout, runs the project's checks (clock report, hold-buffer
